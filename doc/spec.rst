@@ -1,0 +1,277 @@
+Catshark-MLD specification
+==========================
+
+Catshark-MLD is a two-layer max-log MIMO soft detector and descrambler for NR and LTE PDSCH. One macro
+(``catshark``) serves two 100 MHz carriers at 30 kHz spacing with four receive antennas and two layers. It holds
+both carriers' whitened channel estimates, detects every resource element with a max-log search over all
+candidates of one layer and a slicer on the other, scales the bit metrics to 6-bit LLRs, descrambles them with
+each carrier's Gold sequences and returns them in element order. The macro is built on ASAP7 from 16 copies of
+one hardened tile (``catshark_tile``), the top's own logic and 14 SRAMs, and runs on a 1474.56 MHz core clock,
+twelve times the 122.88 MHz sample rate. The modem places two macros side by side in its detector row.
+
+Ports, registers and the rules at the ports are given in the interface document (Catshark-MLD interface).
+
+Rate
+----
+
+Each candidate slice of a tile evaluates one candidate per cycle. With K slices (the parameter ``SLICES``, 2 or
+4) a tile spends (M1 + M2) / K cycles on an element whose layers carry M1- and M2-point constellations, and the
+16 tiles together take one 256QAM element every 512 / (16 K) = 32 / K cycles. Two carriers of 273 resource
+blocks at 30 kHz spacing carry at most
+
+   2 x 273 x 12 x 14 x 2000 = 183.46 M elements/s,
+
+and at K = 4 the block takes 1474.56 / 8 = 184.32 M elements/s. The 256QAM path therefore has 0.47% of spare
+rate and runs without an idle cycle in steady state. The front end takes one element every 8 cycles whatever
+the modulations.
+
+Algorithm
+---------
+
+For one element the top forms the Gram matrix G = H^H H and the matched-filter output u = H^H y. For each of
+two layer orders it completes the square without square roots. With i the sliced and j the enumerated layer,
+
+   g = g_ii,  s = g_jj - abs(g_ij)^2 / g_ii,  q = g_ij / g_ii,  c = u_i / g_ii,  e = (u_j - g_ji u_i / g_ii) / s,
+
+and for a candidate x_j the tile computes t = c - q x_j, slices x_i as the nearest constellation point of t and
+forms d = g abs(t - x_i)^2 + s abs(x_j - e)^2. Both orders give the quadratic form (x - x_zf)^H G (x - x_zf),
+which differs from abs(y - H x)^2 by a constant of the element, so the candidates of both orders update one
+shared set of minima. Order A slices layer 1 and enumerates layer 2; order B slices layer 2 and enumerates
+layer 1.
+
+Each layer carries its own constellation, x_l = x_int / sqrt(N_l), with N = 2, 10, 42 and 170 for QPSK to
+256QAM. The top multiplies c by sqrt(N_i), e by sqrt(N_j), q by sqrt(N_i / N_j), g by 1 / N_i and s by 1 / N_j,
+so that tiles enumerate and slice plain odd integers.
+
+For every LLR position n and bit value v the tile keeps the least distance M[n][v] of the candidates whose bit
+n is v, and returns the difference M[n][1] - M[n][0]. The top scales it to an LLR, rounds, saturates and flips
+its sign where the carrier's scrambling sequence is 1 (TS 38.211, section 5.2.1, and TS 36.211, section 7.2).
+
+Number formats
+--------------
+
+Every value is an integer. ``x >> n`` shifts right arithmetically (it rounds towards minus infinity),
+``sat(x, w)`` limits x to the signed range of w bits, ``usat(x, w)`` to 0 .. 2^w - 1, ``clamp(x, lo, hi)`` to
+lo .. hi, and ``bitlen(v)`` is the number of bits of v >= 0 (``bitlen(0)`` is 0). A complex value z has parts
+zR and zJ.
+
+Constants
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation code m
+     - Qm
+     - L
+     - N
+     - SQ[m] = round(4096 sqrt(N))
+     - IN[m] = round(2^24 / N)
+   * - 0
+     - 2
+     - 2
+     - 2
+     - 5793
+     - 8388608
+   * - 1
+     - 4
+     - 4
+     - 10
+     - 12953
+     - 1677722
+   * - 2
+     - 6
+     - 8
+     - 42
+     - 26545
+     - 399458
+   * - 3
+     - 8
+     - 16
+     - 170
+     - 53405
+     - 98690
+
+QR[mi][mj] = round(4096 sqrt(N_mi / N_mj)), with rows for the sliced modulation mi and columns for the
+enumerated modulation mj:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mi
+     - mj = 0
+     - mj = 1
+     - mj = 2
+     - mj = 3
+   * - 0
+     - 4096
+     - 1832
+     - 894
+     - 444
+   * - 1
+     - 9159
+     - 4096
+     - 1999
+     - 993
+   * - 2
+     - 18770
+     - 8394
+     - 4096
+     - 2036
+   * - 3
+     - 37763
+     - 16888
+     - 8241
+     - 4096
+
+Gram matrix and matched filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With h(r, l) the estimate of antenna r and layer l and y(r) the samples, exactly:
+
+   g11 = sum over r of h(r,1)R^2 + h(r,1)J^2, and g22 alike for layer 2
+
+   g12R = sum over r of h(r,1)R h(r,2)R + h(r,1)J h(r,2)J
+
+   g12J = sum over r of h(r,1)R h(r,2)J - h(r,1)J h(r,2)R
+
+   u(l)R = sum over r of h(r,l)R y(r)R + h(r,l)J y(r)J
+
+   u(l)J = sum over r of h(r,l)R y(r)J - h(r,l)J y(r)R
+
+Normalization
+~~~~~~~~~~~~~
+
+   E = max(0, bitlen(max(g11, g22)) - 16)
+
+   a = g11 >> E,  b = g22 >> E,  pR = g12R >> E,  pJ = g12J >> E
+
+   u1R = sat(u(1)R >> E, 20), and u1J, u2R and u2J alike
+
+a and b lie below 2^16 and pR and pJ fit in 18 bits.
+
+Reciprocal
+~~~~~~~~~~
+
+For 0 <= v < 2^16, ``recip(v)`` gives (R, k): with v' = max(v, 1), k = 16 - bitlen(v') and
+R = floor((2^31 - 1) / (v' << k)). R lies in 2^15 .. 2^16 - 1 and 1 / v' is close to R 2^(k - 31).
+
+One order
+~~~~~~~~~
+
+An order takes (gi, gj, P, ui, uj, mi, mj). Order A takes (a, b, p, u1, u2, m1, m2) and order B takes
+(b, a, conj(p), u2, u1, m2, m1), where m1 = ``elem_mod[1:0]``, m2 = ``elem_mod[3:2]`` and conj(p) has parts
+pR and -pJ.
+
+   (R, k) = recip(gi)
+
+   q0R = sat((PR R) >> (20 - k), 24), and q0J alike (11 fraction bits)
+
+   cR = sat((uiR R) >> (17 - k), 24), and cJ alike (14 fraction bits)
+
+   s = usat(gj - (((PR^2 + PJ^2) R) >> (31 - k)), 16)
+
+   wR = sat(ujR - ((PR cR + PJ cJ) >> 14), 21)
+
+   wJ = sat(ujJ - ((PR cJ - PJ cR) >> 14), 21)
+
+   (Rs, ks) = recip(s)
+
+   eR = sat((wR Rs) >> (17 - ks), 24), and eJ alike (14 fraction bits)
+
+The operands of the order are
+
+   QR = sat((q0R QR[mi][mj]) >> 12, 16), and QJ alike (11 fraction bits)
+
+   CR = sat((cR SQ[mi]) >> 20, 16), and CJ alike (6 fraction bits)
+
+   ER = sat((eR SQ[mj]) >> 20, 16), and EJ alike (6 fraction bits)
+
+   Gf = gi IN[mi],  Sf = s IN[mj]
+
+Element exponent
+~~~~~~~~~~~~~~~~
+
+The four weights of both orders share one exponent:
+
+   F = max(Gf and Sf of both orders),  E2 = max(0, bitlen(F) - 16)
+
+   G = Gf >> E2,  S = Sf >> E2 (each below 2^16)
+
+   X = E + E2 - 24
+
+A distance d of the tile times 2^X is the distance in squared units of the channel estimates with unit-energy
+constellations.
+
+Candidate distance
+~~~~~~~~~~~~~~~~~~
+
+For a candidate x_j of the enumerated layer, with odd integer parts in -(Lj - 1) .. Lj - 1:
+
+   tR = CR - ((QR xR - QJ xJ) >> 5)
+
+   tJ = CJ - ((QR xJ + QJ xR) >> 5)
+
+   x_iR = clamp(2 (tR >> 7) + 1, -(Li - 1), Li - 1), and x_iJ alike
+
+   epsR = sat(tR - 64 x_iR, 11), and epsJ alike
+
+   delR = sat(64 xR - ER, 11), and delJ alike
+
+   d = usat((G (epsR^2 + epsJ^2) + S (delR^2 + delJ^2)) >> 12, 20)
+
+Bit labels and minima
+~~~~~~~~~~~~~~~~~~~~~
+
+A point's bits follow TS 38.211, section 5.1. The in-phase level carries the even bits and the quadrature level
+the odd bits. For the in-phase part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - level
+   * - QPSK
+     - (1 - 2 b0)
+   * - 16QAM
+     - (1 - 2 b0) (2 - (1 - 2 b2))
+   * - 64QAM
+     - (1 - 2 b0) (4 - (1 - 2 b2) (2 - (1 - 2 b4)))
+   * - 256QAM
+     - (1 - 2 b0) (8 - (1 - 2 b2) (4 - (1 - 2 b4) (2 - (1 - 2 b6))))
+
+and the quadrature part alike with b1, b3, b5 and b7.
+
+LLR position n is bit n of layer 1 for n < Qm1 and bit n - Qm1 of layer 2 for Qm1 <= n < Qm1 + Qm2. A candidate
+of either order is the pair (x_i, x_j), and it updates M[n][v] for each position n with that position's bit v
+of the pair. Every M[n][v] starts at 2^20 - 1 for each element. The tile returns
+
+   D[n] = sat(M[n][1] - M[n][0], 20)
+
+for n = 0 .. 15, which is zero for n >= Qm1 + Qm2.
+
+LLR
+~~~
+
+Position n of an element of carrier c takes the scale of its layer's modulation m, ``SCALE`` of (c, m), with
+mantissa A (16 bits) and shift h (6 bits). With r = h - X and P = D[n] A:
+
+   v = P 2^(-r) for r <= 0, else v = sign(P) ((abs(P) + 2^(r - 1)) >> r)
+
+   LLR = clamp(v, -31, 31)
+
+which rounds half away from zero. The LLR is then negated where the scrambling bit of position n is 1. An
+element with a block of 273 or more gives zero at every position.
+
+Scrambling
+~~~~~~~~~~
+
+Each sequence is the Gold sequence c(i) of TS 38.211, section 5.2.1, with N_C = 1600, x1(0) = 1 and x1(i) = 0 for
+i = 1 .. 30, and x2 set from c_init. A carrier with one codeword (``CONTROL`` bit c low) has one sequence, from
+c_init = ``CINIT`` (c, 0, p). Position n of the k-th element after a restart takes c(B + n), where B is the sum
+of Qm1 + Qm2 over the earlier elements since the restart. A carrier with two codewords has two sequences, from
+``CINIT`` (c, 0, p) and (c, 1, p). Position n < Qm1 takes c0(B0 + n) and position Qm1 + n takes c1(B1 + n), where
+B0 sums Qm1 and B1 sums Qm2 over the earlier elements. An element with ``elem_first`` restarts its carrier's
+sequences from the registers of its slot parity p, and its own first position takes c(0). After a core reset
+each carrier's sequences stand as restarted with c_init = 0. Every accepted element advances its carrier's
+sequences, whatever its block.
