@@ -239,6 +239,8 @@ slot parity p and block b uses the estimate of (c, p, b) as it stands when the e
 * An element whose ``elem_block`` is 273 or more is accepted and returns an LLR word of zeros in its place in
   the order. It counts in ``ELEM_ZERO``, and its descrambling sequences advance as for any element.
 * Estimates of different regions (carrier and slot parity) never overwrite each other.
+* A core reset does not clear the SRAMs. An element that reads an entry with no estimate written since the
+  last core reset gives an unspecified word.
 
 Throughput
 ----------
@@ -270,9 +272,11 @@ registers are acknowledged and change nothing. An instance that is in register r
 reset while the request is for a core register, drops the request and gives no acknowledge, so the master
 times out. Requests that an instance drops in register reset are not forwarded either.
 
-The acknowledge of a request to an own (``reg_clk``) register leaves the claiming instance's west pins 4
-cycles after the request entered them. A core register answers within 16 cycles. Each hop to the east adds 4
-cycles. The master's time-out must be at least 16 + 4h cycles for hop count h.
+The acknowledge of a request to an own (``reg_clk``) register leaves the claiming instance's west pins 3
+cycles after the request entered them, and that of a core register 7 cycles after it at the nominal clock
+frequencies. Each hop to the east adds 4 cycles. These figures were measured in the simulation of two abutted
+instances of the register chain and core registers. The master's time-out must be at least 16 + 4h cycles for
+hop count h.
 
 Registers
 ---------
@@ -336,18 +340,21 @@ Each reset is asserted asynchronously and taken into its own domain on a clock e
 at least 8 ``reg_clk`` cycles (32.6 ns) with both clocks running, for either reset alone or both together.
 
 ``core_rst_n`` low closes the core ports on a ``core_clk`` edge: ``chan_ready``, ``elem_ready`` and
-``llr_valid`` fall within 4 ``core_clk`` edges after the pin falls, on an edge, and stay low until the reset has
-ended. Transfers that complete before the ports close are discarded. No transfer completes on the core ports
-from the fifth edge after the pin falls until the reset ends. The core's logic, the tiles, the channel store,
-the reorder buffer's contents and the core registers are cleared. The register chain keeps working, but
-requests for core registers are dropped and counted in ``DROPPED``, and so is a core request in flight when the
-reset arrives. The core answers no request that it saw before its reset.
+``llr_valid`` fall on the third ``core_clk`` edge after the pin falls, or on the fourth where the pin falls
+close to an edge, and stay low until the reset has ended. Transfers that complete before the ports close are
+discarded. No transfer completes on the core ports from the fifth edge after the pin falls until the reset ends.
+The core's logic, the tiles, the channel store, the reorder buffer's contents and the core registers are
+cleared. The register chain keeps working, but requests for core registers are dropped and counted in
+``DROPPED``, and so is a core request in flight when the reset arrives. The core answers no request that it saw
+before its reset.
 
 ``reg_rst_n`` low closes the chain on a ``reg_clk`` edge in the same way: ``chain_out_req`` and
-``chain_ret_out_ack`` fall within 4 ``reg_clk`` edges after the pin falls and stay low until the reset has
-ended, so requests are neither forwarded nor answered. A core register write in flight may or may not take
-effect. The core keeps working with the register values it holds.
+``chain_ret_out_ack`` fall on the third ``reg_clk`` edge after the pin falls, or on the fourth, and stay low
+until the reset has ended, so requests are neither forwarded nor answered. A core register write in flight may
+or may not take effect. The core keeps working with the register values it holds.
 
-After the pin rises, the domain's ports open within 16 edges of its clock. The first edge at which a port's
-``ready`` (or ``req`` and ``ack`` on the chain) is high can transfer, and the block accepts a transfer on that
-first edge.
+After the pin rises, the domain's ports open on the twelfth edge of its clock, or on the thirteenth where the
+pin rises close to an edge, so that the first transfer can complete on the next edge. The core's units leave
+reset on the fifth edge and the tiles on the sixth. These edge counts were measured in the same simulation and
+in a simulation of the whole block. The first edge at which a port's ``ready`` (or ``req`` and ``ack`` on the
+chain) is high can transfer, and the block accepts a transfer on that first edge.

@@ -254,7 +254,7 @@ LLR
 ~~~
 
 Position n of an element of carrier c takes the scale of its layer's modulation m, ``SCALE`` of (c, m), with
-mantissa A (16 bits) and shift h (6 bits). With r = h - X and P = D[n] A:
+mantissa A (16 bits) and shift h (6 bits), both unsigned. With r = h - X and P = D[n] A:
 
    v = P 2^(-r) for r <= 0, else v = sign(P) ((abs(P) + 2^(r - 1)) >> r)
 
@@ -271,7 +271,97 @@ i = 1 .. 30, and x2 set from c_init. A carrier with one codeword (``CONTROL`` bi
 c_init = ``CINIT`` (c, 0, p). Position n of the k-th element after a restart takes c(B + n), where B is the sum
 of Qm1 + Qm2 over the earlier elements since the restart. A carrier with two codewords has two sequences, from
 ``CINIT`` (c, 0, p) and (c, 1, p). Position n < Qm1 takes c0(B0 + n) and position Qm1 + n takes c1(B1 + n), where
-B0 sums Qm1 and B1 sums Qm2 over the earlier elements. An element with ``elem_first`` restarts its carrier's
+B0 sums Qm1 and B1 sums Qm2 over the earlier elements. In one-codeword mode the second sequence holds. An element with ``elem_first`` restarts its carrier's
 sequences from the registers of its slot parity p, and its own first position takes c(0). After a core reset
 each carrier's sequences stand as restarted with c_init = 0. Every accepted element advances its carrier's
 sequences, whatever its block.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - element input
+     - ``elem_input``
+     - two-entry skid buffer on ``elem_*``, tag checks, reorder-slot allocation, scrambling mask of each
+       element
+   * - channel store
+     - ``chan_store``
+     - two-entry skid buffer on ``chan_*``, five pairs of 256x128 SRAMs by region, the ordering rules between
+       estimates and elements, the read for each element and the feed of the front end
+   * - front end
+     - ``front_end``
+     - Gram matrix, matched filter, normalization, reciprocals and the operands of both orders, one element
+       every 8 cycles
+   * - issue
+     - ``issue``
+     - per-tile credits (2 per tile), round-robin choice, registered operand buses per wing, two beats per
+       element
+   * - tile
+     - ``catshark_tile``
+     - two operand entries, candidate enumerator, K slices, minimum unit and result register
+   * - collect
+     - ``collect``
+     - arbitration of the 16 result ports and per-tile in-order metadata
+   * - LLR
+     - ``llr_unit``
+     - scaling, rounding, saturation, descrambling and packing into 96 bits
+   * - reorder buffer
+     - ``reorder_buffer``
+     - 512 entries in two banks, in-order release, registered ``llr_*`` outputs
+   * - chain and registers
+     - ``reg_chain``, ``core_regs``
+     - chain registers and hop decode on ``reg_clk``, own registers, four-phase handshake to the core
+       registers
+   * - wrappers
+     - ``sram_256x128``, ``sram_256x64``, ``sram_256x32``, ``clock_gate``, ``sync_bit``, ``reset_sync``
+     - SRAMs, the integrated clock gate with its test enable, synchronizers and reset synchronizers
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - organization
+   * - channel store
+     - ``fakeram_256x128``
+     - 10
+     - five pairs of 256 x 256 bits. Region 2 x carrier + slot parity starts at entry 320 x region, an entry
+       is region x 320 + block, and entry e lies in pair e / 256 at address e mod 256.
+   * - reorder buffer, bits 63:0
+     - ``fakeram_256x64``
+     - 2
+     - one per bank; bank = slot mod 2, address = slot / 2
+   * - reorder buffer, bits 95:64
+     - ``fakeram7_256x32``
+     - 2
+     - one per bank, beside the 256x64 of its bank
+
+Every SRAM is single-ported. A write to a channel pair that collides with an element's read waits one cycle.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (1474.56 MHz) clocks the datapath and the core registers. ``reg_clk`` (245.76 MHz) clocks the
+register chain and its own registers. The clocks are asynchronous. The only crossings are the four-phase
+handshake of the core registers (request and acknowledge through two-stage synchronizers, address and data
+held while the request is high), and the core reset taken into the ``reg_clk`` domain. In the ``shift`` mode
+both clocks run at 200 MHz with ``scan_en`` and ``scan_mode`` high; the ``func`` mode holds both low.
+
+Each reset is taken into its domain by two flip-flops with an asynchronous clear followed by two plain
+flip-flops, and only the last stage's output is used, as a synchronous reset, so the internal reset asserts
+and ends on a clock edge. ``scan_mode`` blocks the clear. Every flip-flop outside the synchronizers is a scan
+flip-flop without asynchronous reset. The port flag of each domain closes its ports on the edge at which the
+synchronized reset is seen and opens them a fixed number of cycles after it ends, once the reset has reached
+every pipelined destination. Every clock-gate enable is ORed with its domain's reset.
+
+Clock gates with the test enable on ``scan_en`` sit on the slices and minimum unit of each tile, on the front
+end, on the LLR unit and on the register banks that are written rarely.

@@ -1,7 +1,7 @@
 package catshark_pkg;
 
   // candidate slices in a tile; set from the first synthesis
-  localparam int SLICES = 4;
+  localparam int SLICES = 2;
 
   localparam int TILES = 16;
   localparam int OP_WIDTH = 130;

@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a second time after the first
+specification, by readers who had no part in it and worked concrete cases through it. Each finding is a row
+below with the failing case, its severity, the fix (or the reason for none) and the test or run that covers
+it. The last column says whether that test or run exists yet and what it showed, with the run that showed it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - R1
+     - high
+     - With x = x_int / sqrt(N), scaling g and s by the inverse of the norm makes distances sqrt(N) too
+       large (13 times at 256QAM), or mis-slices at 16QAM if the norm is taken as N. Bit-exact tests cannot
+       see it, since the model follows the specification.
+     - c and e are multiplied by sqrt(N) and g and s by 1 / N, with constants per layer (specification,
+       section "Number formats").
+     - model self-test against a floating-point brute-force detector over all candidate pairs at every
+       modulation pair, and noise-free elements giving the sent bits' signs (``model/test_model.py``)
+     - written, see the verification chapter
+   * - R2
+     - medium
+     - 256QAM fills the 96-bit reorder entry, so per-word output tags had no storage (512 x 4 bits in
+       flip-flops, about 4,500 cells).
+     - The LLR port carries no tags. Words leave in element order and the modem knows each word's carrier
+       and modulation.
+     - bench run ``full`` (mixed modulations on both carriers, every word compared in order)
+     - planned
+   * - R3
+     - high
+     - LTE rank 2 with two codewords has a Gold sequence per layer, so one sequence per carrier flips about
+       half the signs from the second element on.
+     - Codeword mode per carrier, a second c_init per carrier and slot parity, and in two-codeword mode each
+       layer's sequence advances by its own Qm per element.
+     - bench run ``lte2cw``, model self-test of the sequences
+     - planned
+   * - R4
+     - high
+     - A core reset just after a core-register request is taken leaves the request high. The late
+       acknowledge then merges onto the chain during the master's next request to another hop.
+     - Four-phase handshake. On the synchronized core reset the register side drops the request without
+       acknowledge and counts it in ``DROPPED``, and the core acts only on a request that it has seen low
+       since leaving reset.
+     - bench run ``core_reset`` (reset at each of the 48 core-cycle offsets of a read and a write, each
+       followed by a request to hop 1)
+     - planned
+   * - R5
+     - high
+     - A synchronous reset cannot reach flip-flops behind a closed clock gate, so a written register
+       survives reset and gated valid bits keep random start values.
+     - Every clock-gate enable is ORed with its domain's reset.
+     - four-state simulation from X with no control output unknown after reset; gate-level runs from random
+       starts; write, reset and read-back in ``core_reset``
+     - planned
+   * - R6
+     - high
+     - With the reset pipelined to the far flip-flops, the port handshakes stay active for a few edges after
+       the reset asserts, so transfers complete into logic that is being cleared.
+     - A port flag per domain gates ``elem_ready``, ``chan_ready``, ``llr_valid`` and the chain outputs at
+       the pins. Its timing was changed again by finding D4.
+     - bench runs ``core_reset``, ``reg_reset`` and ``both_resets`` with the no-handshake monitor
+     - planned
+   * - R7
+     - medium
+     - Under a long ``llr_ready`` stall, slot n + 2's estimates can overwrite a region while the tail of
+       slot n still waits in the modem. Releasing a region on the next element of the other parity
+       deadlocks when a slot has no data.
+     - The interface states the port rule (estimates for slot n + 2 only after the last element of slot n
+       of that carrier). The block guards accepted elements, and the testbench checks its own stimulus
+       against the rule.
+     - bench run ``pingpong``
+     - planned
+   * - R8
+     - medium
+     - ``chan_block`` of 400 in region 1 lands in region 2, and blocks 320 to 511 of region 3 address past
+       the 1,280 entries.
+     - Estimates with a block of 273 or more are discarded and counted. Elements with such a block return
+       a zero word and are counted.
+     - bench run ``range`` (blocks 273, 400 and 511 during traffic)
+     - planned
+   * - R9
+     - high
+     - Two rows of five 84 um channel SRAMs (168 um) do not fit the spine's north half, and with the reorder
+       row the SRAMs leave no room for issue and collect.
+     - The SRAM rows take the spine's full height with a logic column beside them. The spine is about
+       150 x 240 um and the block about 480 x 240 um.
+     - macro floorplan by query with halos and pin channels, ``check_placement``, the floorplan check in CI
+       and the early sign-off run on the placed DEF
+     - planned
+   * - R10
+     - high
+     - A 258-bit operand bus, an 84-bit result bus and controls need 345 pins on the 45 um spine-facing tile
+       edge, which holds 234 at one pin per four M4 tracks.
+     - Operands in two beats of 130 bits and results of 81 bits, 214 bus pins. Clock, reset and scan pins
+       are on other edges.
+     - tile pin placement and the pin-spacing check in CI
+     - planned
+   * - R11
+     - medium
+     - With the scan flip-flop's clock-to-output, setup, clock OCV and the 5% data derate, a tile stage has
+       about 500 ps of logic, not 560, and a spine-to-tile path keeps about 360 ps after skew and OCV.
+     - Budgets restated. Slice, minimum loop and front-end stages are designed to them, and spine-to-tile
+       paths carry wire only.
+     - placed timing of both levels at SS with derates (run records in ``runs/``)
+     - planned
+   * - R12
+     - medium
+     - A registered ``chan_ready`` cannot fall in time when an accepted write collides with a read, so the
+       next beat is accepted with nowhere to go.
+     - Two-entry skid buffer on ``chan_*`` with ``chan_ready`` from its registered occupancy.
+     - bench run ``collide``; timing shows no path from a ``chan_`` input to a ``chan_`` output
+     - planned
+   * - R13
+     - medium
+     - The SRAMs have 1,612 input pins with 50 ps of hold, about 8,000 hold buffers that the pin channels
+       and cell estimates did not allow for.
+     - Hold buffers are budgeted in channel area and cell counts. SRAM clocks are hung on the register tree
+       after clock tree synthesis with a lead of about 50 ps.
+     - top layout with all 14 SRAMs, counting hold buffers after repair, and hold on SRAM pins at the fast
+       corner
+     - planned
+   * - R14
+     - medium
+     - Port registers of ``core_clk`` on the north and south edges differ by about 100 ps of route from the
+       southwest pin, and a tree that meets 120 ps of global skew can leave them 60 ps apart against the
+       30 ps rule.
+     - The port registers of each clock are balanced as one group at both levels.
+     - port skew figures of the sign-off timing run at both levels, and the project's skew script
+     - planned
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - D1
+     - high
+     - With the LLR port stalled, L (carrier 0's last element of slot 0) waits for its read. Carrier 0 has no
+       slot 1, so the modem sends slot 2's estimate P for block 0, which is held for L, and then slot 2's
+       first element E in block 0. E has the same parity and also holds P off, so after L reads, E reads
+       slot 0's estimate and its LLRs are wrong without any report.
+     - A held estimate waits only for the elements of its region accepted before it, and an element's read
+       waits for every estimate accepted before it. The interface states that an element may follow as
+       soon as its estimate is accepted.
+     - bench run ``pingpong`` with that sequence
+     - planned
+   * - D2
+     - high
+     - LTE rank 2 with two codewords carries an MCS per codeword, so 64QAM on layer 1 with 16QAM on layer 2
+       is ordinary traffic. One modulation tag for both layers enumerates and slices layer 2 on the wrong
+       constellation, spoils layer 1 through the cancellation, and advances the descrambler by the wrong
+       count.
+     - ``elem_mod`` carries a modulation per layer (4 bits). Each layer is enumerated and sliced on its own
+       constellation, the operands take per-layer constants, and Qm1 + Qm2 LLRs are packed and descrambled.
+     - bench runs ``mixed`` and ``lte2cw`` with unequal modulations, and the model self-test at every
+       modulation pair
+     - planned
+   * - D3
+     - high
+     - Both reset synchronizer flip-flops have an asynchronous clear, so the internal reset can fall at any
+       point of the cycle while every other flip-flop takes it as synchronous data. A register-domain reset
+       just before the edge that launches a core write can load a mixed word of new request and reset
+       fields, which the core then writes into a live register.
+     - Two plain flip-flops follow the cleared pair in each domain, and only their output is the internal
+       reset, so that it both asserts and ends on a clock edge.
+     - bench runs ``reg_reset`` and ``both_resets`` at every offset; the reset structure is checked by the
+       crossing check of the sign-off run
+     - fixed in the RTL; runs planned
+   * - D4
+     - high
+     - A port flag cleared asynchronously by the reset pin makes ``elem_ready``, ``chan_ready``,
+       ``llr_valid`` and ``chain_out_req`` change at any time, so the modem's or the neighbour's registers
+       can take a half-changed value while they keep running.
+     - The ports close on a clock edge from the synchronized reset, and the internal reset starts after
+       they have closed. Transfers accepted before then are discarded, and the no-handshake monitor starts
+       at the fifth edge after the pin falls.
+     - bench runs ``core_reset``, ``reg_reset`` and ``both_resets``
+     - planned
