@@ -2,28 +2,31 @@ Catshark-MLD specification
 ==========================
 
 Catshark-MLD is a two-layer max-log MIMO soft detector and descrambler for NR and LTE PDSCH. One macro
-(``catshark``) serves two 100 MHz carriers at 30 kHz spacing with four receive antennas and two layers. It holds
-both carriers' whitened channel estimates, detects every resource element with a max-log search over all
+(``catshark``) serves 100 MHz carriers at 30 kHz spacing with four receive antennas and two layers. It holds the
+whitened channel estimates of two carriers, detects every resource element with a max-log search over all
 candidates of one layer and a slicer on the other, scales the bit metrics to 6-bit LLRs, descrambles them with
 each carrier's Gold sequences and returns them in element order. The macro is built on ASAP7 from 16 copies of
 one hardened tile (``catshark_tile``), the top's own logic and 14 SRAMs, and runs on a 1474.56 MHz core clock,
-twelve times the 122.88 MHz sample rate. The modem places two macros side by side in its detector row.
+twelve times the 122.88 MHz sample rate. The modem places the macros side by side in its detector row.
 
 Ports, registers and the rules at the ports are given in the interface document (Catshark-MLD interface).
 
 Rate
 ----
 
-Each candidate slice of a tile evaluates one candidate per cycle. With K slices (the parameter ``SLICES``, 2 or
-4) a tile spends (M1 + M2) / K cycles on an element whose layers carry M1- and M2-point constellations, and the
-16 tiles together take one 256QAM element every 512 / (16 K) = 32 / K cycles. Two carriers of 273 resource
-blocks at 30 kHz spacing carry at most
+Each candidate slice of a tile evaluates one candidate per cycle. With K slices (the parameter ``SLICES``) a tile
+spends (M1 + M2) / K cycles on an element whose layers carry M1- and M2-point constellations, and the 16 tiles
+together take one 256QAM element every 512 / (16 K) = 32 / K cycles. One carrier of 273 resource blocks at 30
+kHz spacing carries at most
 
-   2 x 273 x 12 x 14 x 2000 = 183.46 M elements/s,
+   273 x 12 x 14 x 2000 = 91.73 M elements/s.
 
-and at K = 4 the block takes 1474.56 / 8 = 184.32 M elements/s. The 256QAM path therefore has 0.47% of spare
-rate and runs without an idle cycle in steady state. The front end takes one element every 8 cycles whatever
-the modulations.
+K is 2, the value that brings the tile nearest its planned 19,000 cells at the first synthesis (18,623 cells
+at K = 2 against 30,747 at K = 4, both at the slow corner with the same script). The block then takes one
+256QAM element every 16 cycles, 1474.56 / 16 = 92.16 M elements/s, which serves one carrier with 0.47% of spare
+rate, so the modem arrays four instances for two carriers. The 256QAM path runs without an idle cycle in
+steady state. The front end takes one element every 8 cycles whatever the modulations, which is the rate of
+two carriers at K = 4.
 
 Algorithm
 ---------

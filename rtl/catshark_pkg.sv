@@ -7,7 +7,6 @@ package catshark_pkg;
   localparam int OP_WIDTH = 130;
   localparam int RES_WIDTH = 81;
   localparam int DIFF_WIDTH = 20;
-  localparam int DIST_WIDTH = 20;
   localparam int EXP_WIDTH = 6;
   localparam int SLOT_WIDTH = 9;
   localparam int FE_INTERVAL = 8;
