@@ -146,7 +146,7 @@ module catshark (
 
   // front end
   front_end u_front_end (
-    .clk      (core_clk),
+    .core_clk (core_clk),
     .rst      (rst_front),
     .scan_en  (scan_en),
     .start    (fe_start),
