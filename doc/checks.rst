@@ -1,0 +1,339 @@
+Layout checks
+=============
+
+Catshark-MLD is hardened as one macro ``catshark`` that holds 16 instances of the hardened tile
+``catshark_tile``, the top's own logic and 14 SRAMs. Four short scripts hold the placed (and later the
+routed) DEF of each level to the floorplan, scan and threshold-voltage targets that the sign-off command does
+not measure. Every script prints one line per item, ``pass`` or ``FAIL`` with the object and its figure, and
+exits non-zero on any failure. A file, instance, pin, layer or section that cannot be read or found is a
+failure, never a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make rule
+     - script
+     - input (make variable and default)
+   * - ``check-floorplan-tile``
+     - ``scripts/check_floorplan.tcl`` in OpenROAD
+     - ``CHECK_TILE_DEF`` (``build/catshark_tile/placed.def``) and ``CHECK_TILE_FLOORPLAN``
+       (``build/catshark_tile/floorplan.def``)
+   * - ``check-floorplan-top``
+     - ``scripts/check_floorplan.tcl`` in OpenROAD
+     - ``CHECK_TOP_DEF`` (``build/catshark/placed.def``) and ``CHECK_TOP_TILE_LEF``
+       (``build/catshark_tile/catshark_tile.lef``)
+   * - ``check-vt-tile``
+     - ``scripts/check_vt.py``
+     - ``CHECK_TILE_VT``, a DEF or a flat netlist (``CHECK_TILE_DEF``)
+   * - ``check-vt-top``
+     - ``scripts/check_vt.py``
+     - ``CHECK_TOP_VT`` (``CHECK_TOP_DEF``)
+   * - ``check-chain-pins``
+     - ``scripts/check_chain_pins.py``
+     - ``CHECK_TOP_DEF``
+   * - ``check-bad-inputs``
+     - all four, on the bad inputs below
+     - ``CHECK_TILE_DEF``, ``CHECK_TILE_FLOORPLAN`` and ``tests/cases/checks/``
+
+The rules stand in ``scripts/checks.mk`` and are run as ``make -f scripts/checks.mk RULE`` from the
+repository's root. They need ``openroad`` and Python 3, and read the kit's LEFs under ``$(PLATFORM_DIR)``.
+
+Floorplan of the tile
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+     - limit
+   * - ``outline``
+     - die width over die height
+     - 1.5, within 3%
+   * - ``utilization``
+     - standard-cell area (taps left out) over core area in the floorplan DEF
+     - 68%, within 2 points
+   * - ``bus_side``
+     - every ``op_*`` and ``res_*`` pin touches the west edge
+     -
+   * - ``bus_order``
+     - ``op_data`` and ``res_data`` pins in bit order along the edge, in either direction
+     -
+   * - ``bus_pitch``
+     - centre distance between neighbouring bus pins
+     - at least 4 M4 tracks
+   * - ``pin_side``
+     - ``core_clk``, ``rst`` and ``scan_*`` pins on an edge other than the west, and every signal pin in a group
+     -
+   * - ``supply_pins``
+     - every shape of every supply pin on M5, with one power and one ground pin at least
+     -
+
+The starting utilization is read from the floorplan DEF. Without one, the figure of the given DEF is printed
+as a note and the item is not judged.
+
+Floorplan of the top
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+     - limit
+   * - ``outline``
+     - die width over die height
+     - 2.0, within 3%
+   * - ``tiles``, ``tile_orient``
+     - ``u_tile_0`` to ``u_tile_15`` are ``catshark_tile`` instances whose ``op_valid`` and ``res_valid`` pins
+       face the spine (east for tiles 0 to 7, west for 8 to 15)
+     -
+   * - ``tile_grid``
+     - each wing holds its eight tiles on two distinct x and four distinct y origins, one tile a place
+     -
+   * - ``channel``
+     - gap between neighbouring tiles of a wing, along rows and columns
+     - at most 12 um
+   * - ``srams``, ``sram_orient``, ``sram_place``
+     - 14 SRAMs, each in R0 or MY and between the inner edges of the two wings
+     -
+   * - ``keepout``
+     - halos and placement blockages are listed; where a macro has a halo, no standard cell overlaps it
+     -
+   * - ``pin_side``
+     - ``chan_*`` and ``elem_*`` north, ``llr_*`` and ``scan_*`` south, ``chain_in_*`` and
+       ``chain_ret_out_*`` west, ``chain_out_*`` and ``chain_ret_in_*`` east, and ``core_clk``, ``reg_clk``,
+       ``core_rst_n`` and ``reg_rst_n`` on the south edge in its west half
+     -
+   * - ``supply_pins``
+     - every shape of every block supply pin on M7
+     -
+
+The orientation of a tile is judged by the side on which its bus pins end up, so R180 would pass for a west
+tile as MY does. A pin is on an edge when one of its shapes touches the die boundary. The "west end" of the
+clock and reset pins in the Catshark-MLD interface (section "Ports") is read as the west half of the south
+edge, because the interface gives no figure.
+
+Scan chains
+-----------
+
+Both levels trace each chain from ``scan_in[i]`` through the SI pins of scan flip-flops to ``scan_out[i]``,
+passing buffers and inverters. At the top, a chain also passes through a tile from its ``scan_in[k]`` to its
+``scan_out[k]``. Each flip-flop's clock is traced back through buffers, inverters and clock gates to a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+     - limit
+   * - ``scan_stitched``
+     - at least one scan input reaches a scan flip-flop
+     -
+   * - ``scan_chains``
+     - tile: 2 chains, top: 9 chains, each ending on its own ``scan_out[i]``, with no fork or loop; every scan
+       flip-flop and every tile chain on exactly one chain, and no plain flip-flop left
+     -
+   * - ``scan_domain``
+     - chains 0 to 7 (the tile's 0 and 1) on ``core_clk`` alone, chain 8 of the top on ``reg_clk`` alone
+     -
+   * - ``scan_lengths``
+     - spread of the chain lengths of one clock, in the level's own flip-flops; at the top, every
+       ``core_clk`` chain passes through the same number of tile chains
+     - 1 flip-flop
+
+Flip-flops with an asynchronous clear (the reset synchronizers' first two stages) have no scan twin and are
+counted in a note. A DEF from before stitching fails ``scan_stitched`` with "chains not stitched". The make
+variables ``CHECK_TILE_EXPECTED`` and ``CHECK_TOP_EXPECTED`` take a list of items that are expected to fail.
+Their failures are still printed but do not fail the rule, and an expected item that passes fails it, so that
+the list is kept short.
+
+Threshold voltage
+-----------------
+
+``check_vt.py`` counts every instance of a DEF's COMPONENTS section or of a flat netlist. The flavour of a
+standard cell is its name's suffix: ``_ASAP7_75t_SL`` is SLVT, ``_L`` is LVT and ``_R`` is RVT. SRAMs and
+tiles are counted apart, and any other cell name fails. The SLVT share is judged over the standard cells
+without taps, fill and decaps, because those are LVT and would lower the share. The limit is 25%. At the top
+the count covers the top's own cells; each tile is held at its own level.
+
+Chain pins
+----------
+
+``check_chain_pins.py`` reads the top's DEF and pairs every ``chain_in_*`` pin with its ``chain_out_*`` pin
+and every ``chain_ret_in_*`` pin with its ``chain_ret_out_*`` pin, for the widths of the Catshark-MLD
+interface (section "Ports"): ``req``, ``write``, ``addr[15:0]``, ``wdata[31:0]``, ``ack`` and
+``rdata[31:0]``. The west pin must touch the west edge and its partner the east edge, on the same layer, with
+the same depth into the die and exactly the same span along the edge, so that two abutted instances meet pin
+on pin. A pin that is missing, unplaced, off its edge or named ``chain_*`` without a partner fails.
+
+Left to the sign-off command
+----------------------------
+
+These targets are held by the sign-off command and are not checked here:
+
+* no signal or clock wire or pin above M5 in the tile and above M7 at the top (the ``routing`` check, with
+  ``routing.top_layer``), and no supply shape above those layers (``routing.top_supply_layer``);
+* no scan chain ending on a synchronizer's first stage (the ``crossings`` check, after layout);
+* macro overlaps and legal placement (the ``macros`` and ``placement`` checks).
+
+Bad inputs
+----------
+
+``scripts/make_bad_inputs.py`` writes every bad input. The small ones are committed in ``tests/cases/checks/``
+and say in their first line that they are generated. ``top_small.def`` is a hand-sized top with the real
+outline ratio, tile grid, SRAM masters and chain pins, shortened port buses, and scan chains of two flip-flops
+that pass through two tiles each. Its tiles are ``catshark_tile_stub.lef``, a stand-in with the tile's outline
+and a few of its pins. Copies of the placed tile DEF are larger than 200 kB, so ``check-bad-inputs`` writes
+them into ``build/checks/tile/`` from ``CHECK_TILE_DEF`` and ``CHECK_TILE_FLOORPLAN``. The rule first runs the
+checks on the real tile DEF and on ``top_small.def``, which must pass, and then counts a case as caught only
+when its check fails on the named item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - edit
+     - fails on
+   * - ``tile_outline``
+     - die 10% wider
+     - ``outline``
+   * - ``tile_utilization_floorplan``
+     - one extra row 20 um above the core in the floorplan DEF
+     - ``utilization``
+   * - ``tile_bus_east``
+     - ``op_data[5]`` moved to the east edge
+     - ``bus_side``
+   * - ``tile_bus_order``
+     - ``op_data[3]`` and ``op_data[4]`` swapped
+     - ``bus_order``
+   * - ``tile_bus_pitch``
+     - ``op_data[10]`` one M4 track south
+     - ``bus_pitch``
+   * - ``tile_clock_west``
+     - ``core_clk`` on the west edge
+     - ``pin_side``
+   * - ``tile_supply_m4``
+     - first ``VDD`` strap on M4
+     - ``supply_pins``
+   * - ``tile_chain_cut``
+     - one SI pin disconnected
+     - ``scan_chains``
+   * - ``tile_slvt``
+     - every third LVT logic cell made SLVT
+     - ``vt``
+   * - floorplan DEF of the tile
+     - none (chains are stitched at placement)
+     - ``scan_stitched``
+   * - ``top_channel_wide``
+     - outer west column 5 um further west (15 um channel)
+     - ``channel``
+   * - ``top_tile_facing``
+     - ``u_tile_2`` in R0
+     - ``tile_orient``
+   * - ``top_tile_grid``
+     - ``u_tile_13`` 1 um north of its row
+     - ``tile_grid``
+   * - ``top_sram_rotated``
+     - one channel SRAM turned by 90 degrees
+     - ``sram_orient``
+   * - ``top_sram_outside``
+     - one channel SRAM inside the west wing
+     - ``sram_place``
+   * - ``top_halo_cell``
+     - a 2 um halo on an SRAM and a flip-flop inside it
+     - ``keepout``
+   * - ``top_llr_north``
+     - ``llr_data[0]`` on the north edge
+     - ``pin_side``
+   * - ``top_clock_east``
+     - ``core_clk`` at x = 400 um on the south edge
+     - ``pin_side``
+   * - ``top_supply_m6``
+     - ``VDD`` on M6
+     - ``supply_pins``
+   * - ``top_scan_domain``
+     - a flip-flop of chain 8 clocked by ``core_clk``
+     - ``scan_domain``
+   * - ``top_scan_cut``
+     - chain 5 cut between its flip-flops
+     - ``scan_chains``
+   * - ``top_scan_tile_skipped``
+     - chain 0 bypasses ``u_tile_0``
+     - ``scan_chains``
+   * - ``top_chain_shift``
+     - ``chain_out_addr[3]`` one M4 track north
+     - ``chain_pins``
+   * - ``top_chain_layer``
+     - ``chain_ret_in_rdata[7]`` on M6
+     - ``chain_pins``
+   * - ``slvt_heavy.v``
+     - 3 of 10 cells SLVT
+     - ``vt``
+   * - ``vt_unknown.v``
+     - a cell with the suffix ``_ASAP7_75t_X``
+     - ``vt``
+
+All 26 cases were caught, and the real tile DEF and ``top_small.def`` passed, in the run of
+``check-bad-inputs`` described under Results.
+
+Results
+-------
+
+The figures come from the five rules and ``check-bad-inputs``, run with their default inputs on the DEFs that
+the tile placement wrote at 08:20 UTC and the top placement at 08:34 UTC on 23 December 2026. The flow
+scripts that wrote them were not yet committed, and the repository stood at commit ``e07dbd1``. Every rule
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - tile
+     - top
+   * - outline
+     - 80.514 x 54.810 um, 1.469 (2.1% from 1.5)
+     - 541.620 x 270.810 um, 2.000
+   * - utilization at the floorplan
+     - 68.0% (71.0% placed)
+     - not a target
+   * - bus pins
+     - 131 ``op_*`` and 83 ``res_*`` west, in bit order, 4.0 M4 tracks apart at the closest
+     -
+   * - widest tile channel
+     -
+     - 9.990 um in both wings
+   * - SRAMs
+     -
+     - 14 in the spine (181.062 to 360.504 um), none turned by 90 degrees
+   * - keep-outs
+     -
+     - no halos, 5 placement blockages of 50% density, each 6.76 um wide, between SRAMs
+   * - supply pins
+     - 15 ``VDD`` and 15 ``VSS`` shapes on M5
+     - 50 ``VDD`` and 50 ``VSS`` shapes on M7
+   * - scan chains
+     - 1409 and 1408 flip-flops on ``core_clk``
+     - 1840 (seven chains) and 1839 top flip-flops on ``core_clk``, each through 4 tile chains, and 266 on
+       ``reg_clk``; 6 flip-flops with asynchronous clear off the chains
+   * - SLVT share
+     - 0.3% of 19,549 cells
+     - 0.2% of 92,343 cells
+   * - chain pins
+     -
+     - 50 request and 33 return pairs matched
+
+The top's floorplan DEF of 08:28 UTC was also run through ``check-floorplan-top`` and failed only on
+``scan_stitched``, as expected before placement.
+
+Known limits
+------------
+
+* Only pins are judged for layers and sides. Routed wires are left to the sign-off ``routing`` check.
+* ``bus_order`` accepts either direction along the edge, and ``bus_pitch`` measures pin centres only.
+* ``sram_place`` bounds the SRAMs in x alone. Their rows and pin channels are not judged.
+* ``keepout`` only lists blockages. It judges halos, and the flow sets none, so no keep-out is judged on the
+  real top.
+* At the top, ``scan_lengths`` cannot see the lengths of the tiles' own chains, which the tile's run holds.
+* The SLVT share of the top leaves out the tiles' cells, so no share over the whole macro is formed.
+* ``top_small.def`` has shortened buses, so the top's port counts are judged only through ``chain_pins``.

@@ -1,0 +1,89 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_SRAM_LEFS := $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(sram).lef)
+
+CHECK_TILE_DEF ?= build/catshark_tile/placed.def
+CHECK_TILE_FLOORPLAN ?= build/catshark_tile/floorplan.def
+CHECK_TILE_VT ?= $(CHECK_TILE_DEF)
+CHECK_TILE_EXPECTED ?=
+CHECK_TOP_DEF ?= build/catshark/placed.def
+CHECK_TOP_VT ?= $(CHECK_TOP_DEF)
+CHECK_TOP_TILE_LEF ?= build/catshark_tile/catshark_tile.lef
+CHECK_TOP_EXPECTED ?=
+CHECK_OUT := build/checks
+
+# $(1) level, $(2) DEF, $(3) floorplan DEF, $(4) LEFs, $(5) failures listed as expected, $(6) log
+check_floorplan = mkdir -p $(CHECK_OUT); LEVEL=$(1) DEF=$(2) FLOORPLAN_DEF="$(3)" LEFS="$(4)" CHECK_EXPECTED="$(5)" \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(6) 2>&1; status=$$?; \
+  grep -v -e ODB-0127 -e ODB-0134 -e ODB-0227 -e ODB-0394 $(6); exit $$status
+
+.PHONY: check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-chain-pins check-bad-inputs
+
+check-floorplan-tile:
+	@$(call check_floorplan,catshark_tile,$(CHECK_TILE_DEF),$(CHECK_TILE_FLOORPLAN),$(CHECK_LEFS),$(CHECK_TILE_EXPECTED),$(CHECK_OUT)/floorplan_tile.log)
+
+check-floorplan-top:
+	@$(call check_floorplan,catshark,$(CHECK_TOP_DEF),,$(CHECK_LEFS) $(CHECK_SRAM_LEFS) $(CHECK_TOP_TILE_LEF),$(CHECK_TOP_EXPECTED),$(CHECK_OUT)/floorplan_top.log)
+
+check-vt-tile:
+	@$(PYTHON) scripts/check_vt.py $(CHECK_TILE_VT)
+
+check-vt-top:
+	@$(PYTHON) scripts/check_vt.py $(CHECK_TOP_VT)
+
+check-chain-pins:
+	@$(PYTHON) scripts/check_chain_pins.py $(CHECK_TOP_DEF)
+
+# bad inputs
+# each case is name:kind:item, and counts as caught only when its check fails on that item; the real
+# tile DEF and the small top run first and must pass
+CASES := tests/cases/checks
+BAD_TILE := $(CHECK_OUT)/tile
+TOP_LEFS := $(CHECK_LEFS) $(CHECK_SRAM_LEFS) $(CASES)/catshark_tile_stub.lef
+BAD_CASES := tile_outline:tile:outline tile_utilization_floorplan:floorplan:utilization tile_bus_east:tile:bus_side \
+  tile_bus_order:tile:bus_order tile_bus_pitch:tile:bus_pitch tile_clock_west:tile:pin_side \
+  tile_supply_m4:tile:supply_pins tile_chain_cut:tile:scan_chains $(BAD_TILE)/tile_slvt.def:vt:vt \
+  top_channel_wide:top:channel top_tile_facing:top:tile_orient top_tile_grid:top:tile_grid \
+  top_sram_rotated:top:sram_orient top_sram_outside:top:sram_place top_halo_cell:top:keepout \
+  top_llr_north:top:pin_side top_clock_east:top:pin_side top_supply_m6:top:supply_pins \
+  top_scan_domain:top:scan_domain top_scan_cut:top:scan_chains top_scan_tile_skipped:top:scan_chains \
+  top_chain_shift:chain:chain_pins top_chain_layer:chain:chain_pins $(CASES)/slvt_heavy.v:vt:vt $(CASES)/vt_unknown.v:vt:vt \
+  unstitched:unstitched:scan_stitched
+
+check-bad-inputs:
+	@mkdir -p $(CHECK_OUT)
+	@$(PYTHON) scripts/make_bad_inputs.py tile $(CHECK_TILE_DEF) $(CHECK_TILE_FLOORPLAN) $(BAD_TILE)
+	@bash -c 'missed=0; \
+	  run() { case $$1 in \
+	    placed) $(call run_floorplan,catshark_tile,$(CHECK_TILE_DEF),$(CHECK_TILE_FLOORPLAN),$(CHECK_LEFS)) ;; \
+	    tile) $(call run_floorplan,catshark_tile,$(BAD_TILE)/$$2.def,$(CHECK_TILE_FLOORPLAN),$(CHECK_LEFS)) ;; \
+	    floorplan) $(call run_floorplan,catshark_tile,$(CHECK_TILE_DEF),$(BAD_TILE)/$$2.def,$(CHECK_LEFS)) ;; \
+	    unstitched) $(call run_floorplan,catshark_tile,$(CHECK_TILE_FLOORPLAN),,$(CHECK_LEFS)) ;; \
+	    top) $(call run_floorplan,catshark,$(CASES)/$$2.def,,$(TOP_LEFS)) ;; \
+	    chain) $(PYTHON) scripts/check_chain_pins.py $(CASES)/$$2.def ;; \
+	    vt) $(PYTHON) scripts/check_vt.py $$2 ;; \
+	  esac; }; \
+	  for good in placed:tile top:top_small chain:top_small vt:$(CHECK_TILE_DEF); do \
+	    IFS=: read kind name <<< "$$good"; \
+	    if run $$kind $$name > $(CHECK_OUT)/good_$$kind.log 2>&1; then echo "clean  $$kind $$name"; \
+	    else echo "FAILED $$kind $$name, see $(CHECK_OUT)/good_$$kind.log"; missed=$$((missed + 1)); fi; \
+	  done; \
+	  for case in $(BAD_CASES); do \
+	    IFS=: read name kind item <<< "$$case"; \
+	    log=$(CHECK_OUT)/$$(basename $$name).log; \
+	    if run $$kind $$name > $$log 2>&1; then \
+	      echo "MISSED $$name: the check passed"; missed=$$((missed + 1)); \
+	    elif line=$$(grep -m1 "^FAIL $$item:" $$log); then \
+	      echo "caught $$name: $$line"; \
+	    else \
+	      echo "MISSED $$name: failed, but not on $$item"; grep -m3 "^FAIL" $$log; missed=$$((missed + 1)); \
+	    fi; \
+	  done; \
+	  echo "check-bad-inputs: $$missed missed"; [ $$missed -eq 0 ]'
+
+run_floorplan = LEVEL=$(1) DEF=$(2) FLOORPLAN_DEF="$(3)" LEFS="$(4)" QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
