@@ -1,0 +1,91 @@
+{
+  "top": "catshark",
+  "files": [
+    "rtl/catshark_pkg.sv",
+    "rtl/back_end.sv",
+    "rtl/catshark.sv",
+    "rtl/catshark_tile.sv",
+    "rtl/chan_store.sv",
+    "rtl/clock_gate.sv",
+    "rtl/collect.sv",
+    "rtl/core_regs.sv",
+    "rtl/core_reset.sv",
+    "rtl/descrambler.sv",
+    "rtl/elem_input.sv",
+    "rtl/elem_queue.sv",
+    "rtl/fe_gram.sv",
+    "rtl/fe_multiplier.sv",
+    "rtl/fe_order.sv",
+    "rtl/fe_reciprocal.sv",
+    "rtl/fe_scale.sv",
+    "rtl/feed.sv",
+    "rtl/front_end.sv",
+    "rtl/gold_jump.sv",
+    "rtl/issue.sv",
+    "rtl/issue_round_robin.sv",
+    "rtl/llr_unit.sv",
+    "rtl/port_flag.sv",
+    "rtl/reg_chain.sv",
+    "rtl/reorder_buffer.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sync_bit.sv",
+    "rtl/tile_enumerator.sv",
+    "rtl/tile_labels.sv",
+    "rtl/tile_minimum.sv",
+    "rtl/tile_operands.sv",
+    "rtl/tile_result.sv",
+    "rtl/tile_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.67817,
+      "target_ns": 0.67817
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.06902,
+      "target_ns": 4.06902
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "catshark_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/catshark_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cycles_per_element_times_slices",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

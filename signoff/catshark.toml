@@ -1,0 +1,62 @@
+include = "signoff/catshark.limits.toml"
+design = "designs/catshark.json"
+
+[files]
+synth = "build/catshark/synth.v"
+def = "build/catshark/final.def"
+gds = "build/catshark/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/catshark_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/catshark_shift.sdc"]
+
+# scan ports in functional mode take the north edge's budget; every input is driven by the modem's
+# port buffer and every output sees 5 fF
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.305]
+output_ns = [0.0, 0.305]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# while shifting, every port has a fifth of the 5 ns period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# views of the tile with its clock tree until the tile is routed
+[[macro]]
+name = "catshark_tile"
+lef = "build/catshark_tile/catshark_tile.lef"
+gds = "build/catshark_tile/final.gds"
+lib = { slow = "build/catshark_tile/catshark_tile_slow.lib", typical = "build/catshark_tile/catshark_tile_typical.lib", fast = "build/catshark_tile/catshark_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops take their scan twins and the chains are stitched by location in layout, the tiles' chains joined into chains 0 to 7; the RTL ties the scan outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each taken into its domain by a reset synchronizer"

@@ -1,0 +1,44 @@
+include = "signoff/catshark_tile.limits.toml"
+design = "designs/catshark_tile.json"
+
+[files]
+synth = "build/catshark_tile/synth.v"
+def = "build/catshark_tile/final.def"
+gds = "build/catshark_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/catshark_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/catshark_tile_shift.sdc"]
+
+# the spine's register and wire take 360 ps of every port path; res_ready feeds only flop enables
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# while shifting, every port has a fifth of the 5 ns period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops take their scan twins and the chains are stitched by location in layout; the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tile has no reset synchronizer to bypass; the pin keeps the tile's scan ports alike with the top's"
