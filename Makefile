@@ -134,6 +134,12 @@ $(TOP)/synth.v: $(TOP_RTL) constraints/catshark_func.sdc $(SYNTH_SCRIPT) $(TILE)
 top-early: $(TOP)/placed.def
 	signoff run signoff/catshark.toml --early $(TOP)/placed.def
 
+# every check of a landing, as CI runs it
+test:
+	scripts/ci_checks.sh
+
+.PHONY: test tools-check
+
 clean:
 	rm -rf $(TILE) $(TILE_K4) $(TOP)
 include flow/top.mk

@@ -157,5 +157,15 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - 
      - 100,454 um2 (70%), SLVT 0.5%
      - top-placement
+   * - top placement, run 4
+     - top
+     - placement and trial route
+     - +17.5 ps (route +10.5 ps)
+     - 0 (route 0)
+     - -8.3 ps (ideal clocks)
+     - none
+     - 
+     - 100,545 um2 (70%), SLVT 0.2%
+     - top-placement
 
 The top's placement runs use the working tree on top of commit 41e4886.

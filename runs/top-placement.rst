@@ -49,12 +49,15 @@ sources of each bit of the 5:1 read mux lay in both pin channels and next to the
 half: the low halves of pairs 0 to 3 share the west channel, the high halves the east channel, and pair 4
 faces the logic column (Catshark-MLD floorplan, section SRAMs).
 
-Run 3
------
+Runs 3 and 4
+------------
 
 Between runs 2 and 3 the tile was rebuilt (80.514 x 54.810 um before, 80.136 x 54.540 um after) and the
 top synthesized again, so a trial placed the new netlist with the SRAMs still paired as in run 2. The
-regrouping alone is worth 45 ps at the trial route, 135 mm of wire and 2,700 repair buffers.
+regrouping alone is worth 45 ps at the trial route, 135 mm of wire and 2,700 repair buffers. The new tile
+is a whole number of M3 pitches wide, which put the mirrored tiles' south pins 0.018 um off the top's M3
+tracks in run 3. Run 4 moves the west wing by that much (Catshark-MLD floorplan, section Outline of the
+block), and its placement differs from run 3 by that and by the draw of the placer.
 
 .. list-table::
    :header-rows: 1
@@ -94,35 +97,45 @@ regrouping alone is worth 45 ps at the trial route, 135 mm of wire and 2,700 rep
      - -8.3 ps
      - 1,325 mm
      - 30,354
+   * - 4
+     - +17.5 ps
+     - +10.5 ps
+     - 0
+     - -8.3 ps
+     - 1,336 mm
+     - 30,047
 
-Run 3 has no failing end on either reading. The worst paths are the front end's multiplier stages
-(``u_order_b.u_m3.b_q[3]`` to ``u_m3.low[31]``, +14.1 ps on placement, +11.2 ps on the trial route) and
-the reorder buffer's head check (``head_plus[1]`` to ``head_ready``, +9.6 ps on the trial route), both
-logic. No slew, capacitance or fanout limit is broken. The top's own cells are 14,991 flip-flops, 30,354
-repair buffers and 49,456 other cells, 13,863 um2 without taps, and SLVT takes 0.5% of them.
+Run 4 has no failing end on either reading. Its worst paths are a multiplier stage of the front end
+(``u_order_b.u_m3.b_q[10]`` to ``u_m3.high[24]``, +17.5 ps on placement, +11.8 ps on the trial route) and,
+on the trial route, the reorder buffer's head check (``head[3]`` to ``head_ready``, +10.5 ps), the result
+mux of collect (+12.5 ps, 318 ps of it repeated wire from a tile's capture register) and the channel read
+mux's select (+16.2 ps). No slew, capacitance or fanout limit is broken, and the power grid's check of
+shape connectivity passes for ``VDD`` and ``VSS`` on the placed database. The top's own cells are 14,991
+flip-flops, 30,047 repair buffers and 50,456 other cells, 13,954 um2 without taps, and SLVT takes 0.2% of
+them.
 
 The trial route ended after ten extra rounds with no overflow in its final report. The tightest gcell
-(221.2, 175.6 um, over ``u_chan_ram_2`` and ``u_chan_ram_6`` where the two SRAM rows meet) is at 119% of
-what detailed routing can fill, and 0.7% of the die is above 100%. Usage by layer (resource, demand,
-usage):
+(221.2, 176.7 um, over ``u_chan_ram_2`` where the two SRAM rows meet) is at 119% of what detailed routing
+can fill, and 0.6% of the die is above 100%. Usage by layer in run 4 (resource, demand, usage):
 
 ::
 
-   M2             2170647        160951            7.41%
-   M3             2776134        437931           15.77%
-   M4             2104533        364902           17.34%
-   M5             2529047        293133           11.59%
-   M6             3384276        435030           12.85%
-   M7             3495642        285444            8.17%
+   M2            2170969        164551         7.58%
+   M3            2776651        439817        15.84%
+   M4            2103655        367890        17.49%
+   M5            2528660        297543        11.77%
+   M6            3384276        436812        12.91%
+   M7            3495642        286178         8.19%
 
 Not covered
 -----------
 
-The clocks are ideal: there is no clock tree, so neither skew nor the port budgets' mean arrival are in
-these figures. Hold is not repaired: 753 ends miss it by up to 8.3 ps, 748 of them the first registers of
-the north ports (the skid buffers of ``chan_store`` and ``elem_input``, behind inputs with no minimum
-delay) and 5 the write data pins of ``u_chan_ram_8``. The tile's views come from its clock-tree stage and
-include its insertion delay of 157 to 197 ps in every arc, which the top's ideal clock does not offset. Paths from the tiles' outputs are read pessimistically and into their
-inputs optimistically until the top's tree is built to lead the tiles by that delay. Nothing was routed in
+The clocks are ideal. There is no clock tree, so neither skew nor the port budgets' mean arrival are in
+these figures. Hold is not repaired, and 753 ends miss it by up to 8.3 ps in run 4. Of these, 748 are the
+first registers of the north ports (the skid buffers of ``chan_store`` and ``elem_input``, behind inputs
+with no minimum delay), and 5 are SRAM write data pins. The tile's views come from its clock-tree stage
+and include its insertion delay of 157 to 197 ps in every arc, which the top's ideal clock does not
+offset. Paths from the tiles' outputs are therefore read pessimistically and paths into their inputs
+optimistically, until the top's tree is built to lead the tiles by that delay. Nothing was routed in
 detail, the power grid was not analysed for drop, and the sign-off command's early check was not run on
 this placement. All runs used the working tree on top of commit 41e4886.

@@ -87,3 +87,11 @@ check-bad-inputs:
 
 run_floorplan = LEVEL=$(1) DEF=$(2) FLOORPLAN_DEF="$(3)" LEFS="$(4)" QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# the flow-result check must refuse each of these
+check-flow-bad-inputs:
+	@for case in tests/cases/flow_results/*/; do \
+	  if python3 scripts/check_flow.py bad_input $$case > /dev/null 2>&1; then \
+	    echo "check_flow.py passed a bad input: $$case"; exit 1; \
+	  else echo "refused as expected: $$case"; fi; \
+	done

@@ -1,0 +1,335 @@
+Catshark-MLD floorplan
+======================
+
+Catshark-MLD is one macro, ``catshark``, of 541.080 x 270.540 um. Sixteen copies of the hardened tile
+``catshark_tile`` stand in two wings of two columns by four rows, the west wing mirrored so that every tile's
+bus pins face the middle. Between the wings a spine holds the top's own logic and its 14 SRAMs: ten channel
+SRAMs in two rows from the north edge, the four reorder SRAMs in a row at the south edge, and a column of
+logic between the SRAM groups. Channel estimates and elements enter on the north edge, LLR words leave on
+the south edge, and the register chain crosses from the west edge to the east edge through the wings'
+middle channel.
+
+The layout scripts find every object by query and take all sizes from the masters' LEF, so the figures
+below follow from the tile and SRAM sizes. They are those of run 4 in the record Top placement, with the
+tile at two slices (``SLICES = 2``).
+
+Tile
+----
+
+The tile's core holds its scan netlist at 68% utilization and is 1.5 times as wide as tall. Its height
+is rounded up to whole rows (0.27 um) and its width to whole sites (0.054 um), and a margin of 1.08 um
+(four rows) surrounds the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - cell area
+     - tile synthesis, every flip-flop replaced by its scan twin (2,817 scan flip-flops)
+     - 2,775.6 um2
+   * - core area
+     - 2,775.6 / 0.68
+     - 4,081.8 um2
+   * - core height
+     - (4,081.8 / 1.5)^0.5 = 52.16 um, up to 194 rows
+     - 52.380 um
+   * - core width
+     - 4,081.8 / 52.380 = 77.93 um, up to 1,444 sites
+     - 77.976 um
+   * - die
+     - core and 2 x 1.08 um
+     - 80.136 x 54.540 um
+   * - bus edge needed
+     - (214 bus pins + 4) x 0.192 um
+     - 41.9 um, under the height
+
+The operand and result buses take the west edge, centred, in the order ``op_valid``, ``op_data[0]`` to
+``op_data[129]``, ``res_ready``, ``res_valid``, ``res_data[0]`` to ``res_data[80]`` from the south, on M4
+at one pin every four tracks (0.192 um). The south edge holds ``scan_in[0]``, ``scan_out[0]``,
+``scan_en``, ``scan_mode`` and ``rst`` on M3 at 1.08 um spacing west of the middle, ``core_clk`` at the
+middle, and ``scan_in[1]`` and ``scan_out[1]`` east of it. With the clock pin at the middle of the edge,
+a mirrored copy keeps it in the same place.
+
+The tile routes on M2 to M5. Its grid has M1 and M2 rails and M5 straps 0.12 um wide at a pitch of
+5.4 um, with the ground strap 0.192 um beside each power strap. The M5 straps are the tile's supply pins,
+and its abstract blocks M1 to M5 over the whole outline.
+
+Outline of the block
+--------------------
+
+The tiles stand on a grid of 0.108 um in x (two sites, three M3 tracks) and of 2.16 um in y (eight rows,
+45 M4 tracks), so that the tiles' and SRAMs' M4 pins and the east wing's M3 pins meet the top's tracks. A
+mirrored tile's south pins meet the M3 tracks (0.009 um + n x 0.036 um) only if its east edge lies
+0.018 um off the M3 pitch. The tile is 2,226 M3 pitches wide, so the west wing stands 0.018 um east of the
+grid. The channels between tiles are the nearest such steps to 10 um, and the outer tiles stand one
+channel from the die edge. Every tile therefore has the same channel on all sides, and the register
+chain's pins, the clock trunk along the south edge and the top's grid have room outside the wings. The
+die is twice as wide as it is tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - column pitch
+     - 80.136 + 10 on the 0.108 um grid
+     - 90.180 um (channel 10.044 um)
+   * - row pitch
+     - 54.540 + 10 on the 2.16 um grid
+     - 64.800 um (channel 10.260 um)
+   * - wing
+     - 90.180 + 80.136 by 3 x 64.800 + 54.540
+     - 170.316 x 248.940 um
+   * - edge margin
+     - 10 um on each grid
+     - 10.044 um (x), 10.800 um (y)
+   * - die height
+     - 248.940 + 2 x 10.800
+     - 270.540 um
+   * - die width
+     - 2 x 270.540
+     - 541.080 um
+   * - core
+     - die less 2.16 um (eight rows) on every side
+     - 536.760 x 266.220 um
+   * - spine
+     - 541.080 - 2 x (10.044 + 170.316)
+     - 180.360 um, placed from x = 180.378 to 360.720 um (180.342 um)
+   * - SRAM rows
+     - 5 x 16.720 um and four 10 um channels (two pin channels, one against each wing)
+     - 123.600 um
+   * - logic column
+     - spine less SRAM rows
+     - 56.760 um, placed from x = 250.564 to 307.270 um (56.706 um)
+   * - free area of the spine
+     - 180.360 x 266.220 less 16,152 um2 of SRAMs
+     - 31,864 um2
+   * - spine utilization
+     - (10,826 um2 of scan netlist + 588 um2 of hold buffers) / 31,864 um2
+     - 35.8%
+
+The hold buffers are counted as five BUFx2 cells (0.073 um2 each) for each of the 1,612 SRAM inputs. The
+script grows the die in steps of 2.16 um of height, at 2:1, until the logic column is at least 36 um wide
+and the spine's utilization is at most 68%. With the present netlists the first outline meets both.
+
+Tiles
+-----
+
+Tiles 0 to 7 form the west wing in MY, tiles 8 to 15 the east wing in R0. In each wing the first four
+tiles stand in the column next to the spine, from south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tiles
+     - column
+     - x (um)
+     - orientation
+   * - 4, 5, 6, 7
+     - west, outer
+     - 10.062
+     - MY
+   * - 0, 1, 2, 3
+     - west, inner
+     - 100.242
+     - MY
+   * - 8, 9, 10, 11
+     - east, inner
+     - 360.720
+     - R0
+   * - 12, 13, 14, 15
+     - east, outer
+     - 450.900
+     - R0
+
+Tile t stands at y = 10.800 + 64.800 x (t mod 4) um, so the rows start at 10.800, 75.600, 140.400 and
+205.200 um.
+
+SRAMs
+-----
+
+Every SRAM has all its pins on its west edge on M4, and none is turned by 90 degrees. SRAMs that share a
+pin channel stand MY (pins east) and R0 (pins west) on either side of it, and SRAMs whose pin edges face
+away from each other abut. The channel SRAMs form five pairs (instances 2p and 2p + 1 of pair p, with the
+low half of the 256-bit word in the even instance). The low halves of pairs 0 to 3 share the west pin
+channel and the high halves the east pin channel, and pair 4 stands in the slot next to the logic column,
+its low half in the north row and its high half in the south row, both with their pins facing the column.
+Each bit of the channel read mux therefore gathers its five sources from one channel and the column, and
+each bit of write data goes to one side of the spine only. The rows abut, so each pin channel runs the
+168 um of both rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs (``u_chan_ram_N``, ``u_rob_ram_*``)
+     - half
+     - orientation
+     - x (um)
+     - y (um)
+   * - 0 (north), 4 (south)
+     - low
+     - MY
+     - 190.404
+     - 175.728, 91.728
+   * - 2 (north), 6 (south)
+     - low
+     - R0
+     - 217.124
+     - 175.728, 91.728
+   * - 8 (north), 9 (south)
+     - low, high
+     - MY
+     - 233.844
+     - 175.728, 91.728
+   * - 1 (north), 5 (south)
+     - high
+     - MY
+     - 307.270
+     - 175.728, 91.728
+   * - 3 (north), 7 (south)
+     - high
+     - R0
+     - 333.990
+     - 175.728, 91.728
+   * - ``lo_0``, ``hi_0``
+     - bank 0
+     - MY, R0
+     - 235.494, 262.214
+     - 10.800
+   * - ``hi_1``, ``lo_1``
+     - bank 1
+     - MY, R0
+     - 270.574, 288.934
+     - 10.800
+
+The reorder row is centred under the spine. The two SRAMs of a bank (bits 63:0 and 95:64 of the entry)
+face each other across a 10 um pin channel, and the banks stand back to back. Between the reorder row
+(up to y = 52.800 um) and the channel SRAMs (from y = 91.728 um) a band of 38.9 um crosses the whole spine
+for the issue and collect logic. A strip of 10.8 um above the SRAMs holds the registers of the north
+ports.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer and pitch
+     - place
+   * - north
+     - ``chan_*`` and ``elem_*`` (415 pins)
+     - M5, 0.192 um
+     - ``chan_valid`` and ``elem_valid`` meet at the middle of the spine. ``chan_data`` runs west from the
+       ``chan_`` controls and ``elem_data`` east from the ``elem_`` controls
+   * - south
+     - ``llr_*`` (98 pins)
+     - M5, 0.192 um
+     - centred on the spine, ``llr_data[47:0]``, ``llr_valid``, ``llr_ready``, ``llr_data[95:48]``
+   * - south
+     - ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``, ``scan_en``, ``scan_mode``,
+       ``scan_in[8]``, ``scan_out[8]``
+     - M5, 1.08 um
+     - from x = 4.32 um at the west end
+   * - south
+     - ``scan_in[c]`` and ``scan_out[c]``, c = 0 to 7
+     - M5, 1.08 um
+     - under the tile column of the chain's tiles, 4.32 um west (even c) or east (odd c) of its middle
+   * - west
+     - ``chain_in_*`` (50 pins), then ``chain_ret_out_*`` (33 pins)
+     - M4, 0.192 um
+     - centred on the middle channel of the wings (y = 135.27 um)
+   * - east
+     - ``chain_out_*``, then ``chain_ret_in_*``
+     - M4, 0.192 um
+     - at exactly the offsets of the west pins
+
+Every pin's offset is listed in the pin order table (Catshark-MLD pin order), which is generated from the
+placed layout.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - offset (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     -
+     - 0.54
+     - 0
+   * - M5
+     - straps outside the tiles, crossing the SRAMs' M4 rails
+     - 0.120
+     - 0.072
+     - 5.4
+     - 0.3
+   * - M6
+     - straps over the whole core, joining the tiles' M5 pins
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M7
+     - straps over the whole core, which are the block's supply pins
+     - 0.544
+     - 0.128
+     - 10.8
+     - 1.0
+
+The rails join the M5 straps through stacked vias, M5 joins M6 and M6 joins M7. The M6 to M7 vias are
+spread to a cut pitch of 0.34 x 0.08 um, because the default arrays break the V6 cut spacing rule. The
+core grid stays 0.5 um clear of the tiles up to M5, and the tiles' own grids are joined only from M6. Each
+SRAM's M4 rails are joined by the M5 straps that cross it.
+
+Rows, taps and blockages
+------------------------
+
+The rows are cut around every macro with a halo of 1.08 um, and every row piece carries end caps and
+taps (``TAPCELL_ASAP7_75t_L``) no more than 25 um apart, 14,724 end caps and 2,747 taps in all. Soft placement
+blockages keep global placement out of the wings (channels and margins), out of the 10 um strips between
+the wings and the SRAM rows, and out of the four pin channels of SRAM pairs. Design and timing repair and
+legalization may still use them. The pin channels are left free for the hold buffers of the SRAM inputs,
+which come after the clock tree. Between its halos a channel of the channel SRAMs offers 7.84 x 168 um
+for the 552 inputs of its four SRAMs. At five buffers an input these take about 200 um2, a sixth of the
+room.
+
+Scan chains
+-----------
+
+Every flip-flop outside the reset synchronizers' cleared pairs is replaced by its scan twin of the same
+size and flavour after synthesis. The chains are stitched after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - top flip-flops
+     - tile chains
+   * - ``scan_in[c]`` to ``scan_out[c]``, c = 0 to 7
+     - ``core_clk``
+     - 1,840 (1,839 in chain 7)
+     - both chains of tile 2c + 1, then both of tile 2c
+   * - ``scan_in[8]`` to ``scan_out[8]``
+     - ``reg_clk``
+     - 266
+     -
+
+The top's ``core_clk`` flip-flops are cut into eight groups of equal size from west to east, and the
+groups go to the chains in the order of their tiles' columns (chains 2 and 3 in the west outer column, 0
+and 1, 4 and 5, then 6 and 7). Within a group the flip-flops are stitched in a serpentine over vertical
+bands of 6 um. A tile chain holds 1,409 or 1,408 flip-flops, so a ``core_clk`` chain holds about 7,470.
+A chain segment never ends on the first stage of a synchronizer (``u_req_sync`` and ``u_ack_sync``), and
+the six cleared flip-flops of the reset synchronizers stay out of the chains.

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# runs every check of a landing and ends with one summary line; a step that cannot run counts as failed
+
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failed_names=()
+
+step() {
+  local name=$1
+  shift
+  local log="build/ci/${name}.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_names+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/      /'
+  fi
+}
+
+step model python3 model/test_model.py
+step function-tile signoff run signoff/catshark_tile.toml --only lock,design,bench${CI_MUTANTS:+,mutants} --out build/signoff/ci_function_tile
+step function-top signoff run signoff/catshark.toml --only lock,design,bench${CI_MUTANTS:+,mutants} --out build/signoff/ci_function_top
+
+step tile-flow make tile-route tile-gds
+step tile-early make tile-early
+step tile-floorplan make -f scripts/checks.mk check-floorplan-tile
+step tile-vt make -f scripts/checks.mk check-vt-tile
+step tile-results python3 scripts/check_flow.py catshark_tile build/catshark_tile
+
+step top-flow make top-place
+step top-early make top-early
+step top-floorplan make -f scripts/checks.mk check-floorplan-top
+step top-vt make -f scripts/checks.mk check-vt-top
+step top-chain-pins make -f scripts/checks.mk check-chain-pins
+step top-results python3 scripts/check_flow.py catshark build/catshark
+
+step equiv-tile make equiv-tile
+step equiv-top make equiv-top
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failed_names[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
