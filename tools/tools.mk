@@ -10,3 +10,9 @@ SYNTH_LEAK_PRICE := 1
 PNR := laypnr -no_splash -no_init -threads 4 -exit
 PNR_VERSION := laypnr --version
 SYNTH_VERSION := gatesyn --version
+
+# the tools that the flow and the checks call
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
