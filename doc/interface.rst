@@ -346,7 +346,9 @@ discarded. No transfer completes on the core ports from the fifth edge after the
 The core's logic, the tiles, the channel store, the reorder buffer's contents and the core registers are
 cleared. The register chain keeps working, but requests for core registers are dropped and counted in
 ``DROPPED``, and so is a core request in flight when the reset arrives. The core answers no request that it saw
-before its reset.
+before its reset. The register side takes a core reset in within 4 ``reg_clk`` edges after ``core_rst_n``
+falls, so a core-register request that enters on a later edge is dropped. Core registers answer requests that
+enter 14 or more ``reg_clk`` edges after ``core_rst_n`` rises.
 
 ``reg_rst_n`` low closes the chain on a ``reg_clk`` edge in the same way: ``chain_out_req`` and
 ``chain_ret_out_ack`` fall on the third ``reg_clk`` edge after the pin falls, or on the fourth, and stay low

@@ -1,0 +1,272 @@
+Catshark-MLD testbench
+======================
+
+The top-level testbench ``catshark_tb`` drives one ``catshark`` instance at its pins, as the modem and the
+register master would, and compares every LLR word with the expected words of a case file from the model. It
+instantiates the design once as ``dut``, overrides no parameter and reads no signal inside it. It writes no
+file and needs no DPI, so the same sources run in Verilator (``--binary --timing``) and in the four-state
+simulator.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/catshark_bench_pkg.sv``
+     - register addresses, chain and reset timing, the error counter and a seeded xorshift generator
+   * - ``tb/catshark_tb.sv``
+     - clocks, reset pins, the case reader, the port drivers, the chain master and the runs
+   * - ``tb/handshake_monitor.sv``
+     - protocol check of one valid/ready port
+   * - ``tb/reset_monitor.sv``
+     - closing and opening of one reset domain's ports
+   * - ``tb/chain_monitor.sv``
+     - forwarding, return path and acknowledges of the register chain
+   * - ``tb/chain_neighbour.sv``
+     - three modelled instances east of the design
+
+The package must be compiled before the other bench files, which the alphabetical order of ``tb/*.sv`` gives.
+``core_clk`` runs at the period given by ``+period_ns`` (0.67817 ns by default) and ``reg_clk`` at 4.06902 ns,
+started 0.1234 ns later. Both half periods are rounded to 1 ps, so the two clocks drift against each other.
+``scan_en``, ``scan_mode`` and ``scan_in`` are held low.
+
+A run is selected with ``+test=NAME`` and seeded with ``+seed=N`` (default 1). Each port has its own random
+stream, so a seed gives the same stimulus in every simulator. ``+case_dir=DIR`` reads the case files from
+another folder than ``tests/cases``.
+
+Case files
+----------
+
+The reader accepts the record format of the case files (``W``, ``Q``, ``C``, ``E``, ``B``, ``L``, ``S``, and
+``#`` comments). Each field is checked for its number of hex digits and its range, and a line that does not
+parse fails the run. The records between two ``S`` lines form a section. Inside a section, each maximal group
+of ``C``, ``E`` and ``L`` lines is a phase, and a ``W``, ``Q`` or ``B`` line waits until every estimate and
+element of the phases before it has been accepted and every word before it has been received.
+
+Within a phase the estimate and element ports run concurrently, each in file order, with these dependencies:
+
+* An element is offered only after every estimate before it in the file has been accepted.
+* An estimate for slot n + 2 of a carrier is offered only after every element of slot n of that carrier in the
+  section has been accepted (Catshark-MLD interface, "Channel store rules"). A case in which such an element comes
+  after the estimate in the file fails when it is read.
+
+Each ``S`` line after the first section is preceded by a core reset of minimum length, because the model's
+counters and sequences start from reset values at a section start. After every core reset the estimates of the
+next section are offered at once, and its elements only after its register writes.
+
+Stimulus
+--------
+
+Valid gaps and ``llr_ready`` stalls are drawn per port from one of three profiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - profile
+     - gap before an estimate or element
+     - ``llr_ready``
+   * - none
+     - 0
+     - always high
+   * - light
+     - 0 (60%), 1 to 4 (30%), 5 to 20 (10%)
+     - high 70% of the draws for 1 to 25 cycles, else low for 1 to 7
+   * - heavy
+     - 0 (30%), 1 to 8 (40%), 9 to 60 (30%)
+     - high for 1 to 13 cycles, else low for 1 to 41, and 40 to 300 in 15% of the low draws
+
+While ``valid`` is low, the data and tag inputs carry random values. The chain master drives random
+``chain_in_*`` fields while ``chain_in_req`` is low and random ``chain_in_wdata`` with reads.
+
+Checks
+------
+
+LLR words
+~~~~~~~~~
+
+Every word is compared with the next ``L`` line of the current section (four-state compare). A word beyond the
+section's expected words, or with no accepted element outstanding, is an extra word. At the end of a run all
+expected words must have arrived, no stimulus may be pending, and no word may appear during 200 further cycles
+with ``llr_ready`` high. An element accepted while 512 are outstanding is an error.
+
+Monitors
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - monitor
+     - checks
+   * - handshake (``chan``, ``elem``, ``llr``)
+     - ``valid`` and the data are held until the transfer, except while ``core_rst_n`` is low; no unknown
+       ``valid``, ``ready`` or data while valid; the design's ``ready`` (or ``llr_valid``) changes only in the time
+       step of a rising ``core_clk`` edge
+   * - reset, core ports
+     - ``chan_ready``, ``elem_ready`` and ``llr_valid`` are 0 from the 5th ``core_clk`` edge after
+       ``core_rst_n`` falls until it rises; ``chan_ready`` and ``elem_ready`` have been high by the 14th edge after
+       it rises; none of them is unknown once the first reset has acted
+   * - reset, chain
+     - the same for ``chain_out_req`` and ``chain_ret_out_ack`` on ``reg_clk`` edges
+   * - chain
+     - every request entering on ``chain_in_*`` leaves on ``chain_out_*`` exactly two ``reg_clk`` edges later,
+       hop count minus one (modulo 16), direction and address equal, write data equal for writes, and nothing
+       else leaves; every acknowledge on ``chain_ret_in_*`` leaves on ``chain_ret_out_*`` two edges later with its
+       data; an own acknowledge only for a hop-0 request, within 16 edges, and not at the same edge as a forwarded
+       one
+   * - chain, core reset
+     - no own acknowledge for a core register from the 5th ``reg_clk`` edge after ``core_rst_n`` fell behind the
+       request, and none for a core-register request that entered 5 or more edges into a core reset
+
+The chain master times a request out after 16 + 4h ``reg_clk`` cycles for hop count h. ``ID`` and ``DROPPED``
+must answer exactly 3 cycles after the request entered. A write must return zero data. ``DROPPED`` is compared
+with the bench's own count of timed-out hop-0 core-register requests since the last register reset.
+
+The modelled neighbours answer hop counts 1 to 3, as the model's row of four instances does. Registers below
+address 0x100 answer after 3 cycles, others after 3 to 16 cycles drawn at random, and each hop adds 4 cycles.
+Written values are read back, and unwritten registers read a fixed pattern (``0xE0 + hop`` in bits 31:24, the
+address in bits 11:0). Nothing answers hop counts 4 to 15.
+
+The bench also checks its own stimulus. When an estimate is accepted, every element of slot n - 2 and below of
+its carrier in the section must have been accepted. A ``chan_ready`` that stays low for more than 4 cycles is
+an error while the offered estimate cannot be waiting on an element. The bench takes that to be the case when
+every element accepted in the estimate's region has already left the LLR port, and the same has held for 16
+cycles for the regions of all estimates accepted before it.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case file
+     - stimulus
+     - checks beyond the common ones
+   * - ``workload``
+     - ``workload.txt``
+     - none
+     - prints ``FIGURE slices`` and ``FIGURE cycles_per_element``
+   * - ``mixed``, ``lte2cw``, ``range``
+     - own name
+     - light
+     - words, counters read by ``Q`` lines
+   * - ``full``
+     - ``full.txt``
+     - light, ``llr_ready`` held low first
+     - 512 elements outstanding with ``elem_ready`` low for 64 cycles; fails if the port stalls for 256 cycles with
+       fewer outstanding, or if the case ends first
+   * - ``pingpong``
+     - ``pingpong.txt``
+     - estimates and elements without gaps, light ``llr_ready``
+     - ``llr_ready`` low from the start until 64 elements past the first slot boundary of the first element's
+       carrier, the buffer is full, or 6,000 cycles have passed
+   * - ``collide``
+     - ``collide.txt``
+     - light
+     - the ``chan_ready`` bound must have been applied on at least one cycle
+   * - ``chain``
+     - ``chain.txt``
+     - light
+     - before the case: ``ID`` fields, read-only ``ID``, ``DROPPED``, ``CHAN_DISCARD`` and ``ELEM_ZERO``, all ones
+       and a random value through every ``CONTROL``, ``CINIT`` and ``SCALE`` (unlisted bits read zero), unmapped
+       addresses, hops 1 to 3, time-outs at hops 4, 9 and 14
+   * - ``stalls``
+     - ``stalls.txt``
+     - heavy
+     - as ``mixed``
+   * - ``core_reset``
+     - ``resets.txt``
+     - none, light in the last section
+     - see below
+   * - ``reg_reset``
+     - ``resets.txt``
+     - none, light in the last section
+     - see below
+   * - ``both_resets``
+     - ``resets.txt``
+     - none, light in the last section
+     - see below
+
+Every run reads ``ID`` after power-up and checks 0x4353 in bits 31:16, zero in bits 15:12, a ``SLICES`` value
+of 2 or 4 and revision 1.
+
+Reset runs
+~~~~~~~~~~
+
+Power-up asserts both reset pins 0.3 ns after time zero for 12 ``reg_clk`` cycles. Resets in the runs are
+asserted between clock edges and last at least 8 ``reg_clk`` cycles and 50 ps (minimum length) or 24
+cycles (long).
+
+In mid-traffic, a reset is asserted when the section has accepted 12 elements, p cycles after an element
+transfer (p = 0 to 7, the phases of the 8-cycle element cadence), with the next element's ``valid`` high.
+
+* ``core_reset``: 8 phases at minimum length and 8 long. Words received before the ports close must match the
+  expected words in order, and the bench then restarts from the next section. Then a core reset, of minimum
+  and long length alternately, is asserted at each of the 48 ``core_clk`` offsets (plus a quarter cycle) after
+  a write and after a read of ``CINIT`` (1, 1, 1) has entered the chain. An acknowledge is allowed only before
+  the reset reaches the register side and must carry the right data. A request to hop 1 follows once the reset
+  is asserted, and only the neighbour may answer it. A core-register request during a long reset must time
+  out. After the reset the register reads 0 and ``DROPPED`` equals the number of timed-out core-register
+  requests.
+* ``reg_reset``: 8 phases, minimum length and long alternately, with a read of ``CONTROL`` in flight. Traffic
+  continues and every word is compared. During a long reset a request to hop 1 must not be forwarded or answered.
+  The first request after the chain opens (entering on the 14th ``reg_clk`` edge after the pin rises) reads
+  ``DROPPED`` as 0 in exactly 3 cycles, then hop 1 and ``CONTROL`` (unchanged by the reset) are read. The 96
+  offset cases follow as for ``core_reset``, where the scratch register then reads its old value, or the new one
+  for a write.
+* ``both_resets``: both pins together, 8 phases at minimum length and 2 long, with a read of ``CONTROL`` in
+  flight, then the register checks of ``reg_reset`` and ``CONTROL`` reading 0.
+
+After each core reset the next section's first estimate is offered from the moment the pin rises, so it must
+transfer on the first edge with ``chan_ready`` high. Where the section's first element of that estimate's carrier
+has ``elem_first``, an extra element (modulation 0, carrier, slot and block of that estimate) follows as soon as
+the estimate has been accepted, because the SRAMs keep their contents through a core reset and an unwritten entry
+gives an unspecified word. With ``SCALE`` still at its reset value its word must be zero. The last section of each
+reset run then runs to its end with light stalls.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - run
+     - meaning
+   * - ``FIGURE slices K``
+     - ``workload``
+     - ``SLICES`` from bits 11:8 of ``ID``, read over the chain
+   * - ``FIGURE cycles_per_element X``
+     - ``workload``
+     - ``core_clk`` cycles between LLR words over the middle half of the run's words, with ``llr_ready`` always
+       high
+
+The workload run also prints the shortest and longest distance between two words in the measured range. Each
+run prints its counts of estimates, elements, words, mismatches, chain requests, time-outs and resets, and how
+often the ``chan_ready`` bound was applied.
+
+Pass and fail
+-------------
+
+A failed check prints a line starting with ``BENCH FAIL``. After 25 failures the run stops. A run passes only
+when its last line is ``BENCH PASS``. A watchdog fails the run when it exceeds 20 us plus 60 ``core_clk``
+cycles per record and 80 ``reg_clk`` cycles per register line (four times that plus 400 us in the reset runs,
+100 us more in ``chain``), or when no transfer or chain request has been seen for 20 us.
+
+Limits
+------
+
+* The ``chan_ready`` bound is applied only where the bench can prove that the estimate waits on no element, so
+  a colliding write that overlaps outstanding elements of its region is not held to 4 cycles.
+* The bench cannot see when the register side takes a core reset; it allows acknowledges up to the 4th
+  ``reg_clk`` edge after the fall.
+* The extra element after a core reset is checked only through its zero word, so a design whose ``SCALE`` is
+  not cleared shows as a mismatch, not as a lost transfer.
+* The forwarded ``chain_out_wdata`` of a read is not compared, because the master defines it only for writes.
+* The modelled neighbours drive ``chain_ret_in_rdata`` low while ``chain_ret_in_ack`` is low, so a design that
+  merges return data without the acknowledge is not caught.
+* The bench prints ``cycles_per_element`` and ``slices`` but does not hold them to the rate goal.
+* ``scan_out`` is not checked.
