@@ -64,9 +64,38 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "catshark_tb",
+    "files": [
+      "tb/catshark_bench_pkg.sv",
+      "tb/chain_monitor.sv",
+      "tb/chain_neighbour.sv",
+      "tb/handshake_monitor.sv",
+      "tb/reset_monitor.sv",
+      "tb/catshark_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=mixed +seed=1",
+      "+test=lte2cw +seed=1",
+      "+test=pingpong +seed=1",
+      "+test=range +seed=1",
+      "+test=full +seed=1",
+      "+test=collide +seed=1",
+      "+test=chain +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=reg_reset +seed=1",
+      "+test=both_resets +seed=1",
+      "+test=stalls +seed=1"
+    ]
+  },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/catshark_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

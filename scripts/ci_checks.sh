@@ -34,6 +34,8 @@ step tile-early make tile-early
 step tile-floorplan make -f scripts/checks.mk check-floorplan-tile
 step tile-vt make -f scripts/checks.mk check-vt-tile
 step tile-results python3 scripts/check_flow.py catshark_tile build/catshark_tile
+step tile-scan make scan-shift-tile
+step tile-xcheck make xcheck-tile
 
 step top-flow make top-place
 step top-early make top-early
@@ -41,6 +43,9 @@ step top-floorplan make -f scripts/checks.mk check-floorplan-top
 step top-vt make -f scripts/checks.mk check-vt-top
 step top-chain-pins make -f scripts/checks.mk check-chain-pins
 step top-results python3 scripts/check_flow.py catshark build/catshark
+step top-scan make scan-shift-top
+step top-xcheck make xcheck-top
+step own-bad-inputs make -f scripts/checks.mk check-flow-bad-inputs
 
 step equiv-tile make equiv-tile
 step equiv-top make equiv-top

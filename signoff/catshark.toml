@@ -35,12 +35,15 @@ load_ff = 5.0
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
 
 # views of the tile with its clock tree until the tile is routed
 [[macro]]

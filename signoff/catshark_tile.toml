@@ -42,3 +42,16 @@ reason = "flip-flops take their scan twins and the chains are stitched by locati
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the tile has no reset synchronizer to bypass; the pin keeps the tile's scan ports alike with the top's"
+
+# the top's SRAMs, for the top's testbench that tests the tile where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
