@@ -1,0 +1,91 @@
+# equivalence of the netlists with the RTL
+EQCHECK := eqcheck
+EQUIV_REF := $(SYNTH) ref --names slang
+EQUIV := build/equiv
+EQUIV_TILE := $(EQUIV)/catshark_tile
+EQUIV_TOP := $(EQUIV)/catshark
+EQUIV_BAD := $(EQUIV)/catshark_tile_bad
+EQUIV_TILE_LIBS = $(call corner_libs,SS,$(SYNTH_VTS))
+EQUIV_TOP_LIBS = $(EQUIV_TILE_LIBS) $(SRAM_LIBS) $(TILE)/catshark_tile_slow.lib
+
+.PHONY: equiv-tile equiv-top equiv-bad
+
+equiv-tile: $(EQUIV_TILE)/synth.pass $(EQUIV_TILE)/final.pass
+equiv-top: $(EQUIV_TOP)/synth.pass
+
+# the routed tile's netlist, without taps and fill
+$(TILE)/final.v: $(TILE)/final.def flow/tile_netlist.tcl
+	RESULTS=$(TILE) $(PNR) flow/tile_netlist.tcl > $(TILE)/netlist.log 2>&1
+
+# references, read as synthesis reads the RTL; the scan outputs are tied low in the RTL and are
+# left out of both sides
+$(EQUIV_TILE)/in/ref.v: $(TILE_RTL) tools/equiv.mk
+	mkdir -p $(@D)
+	$(EQUIV_REF) --top catshark_tile $(addprefix --lib ,$(EQUIV_TILE_LIBS)) --remove-port scan_out \
+	  --findings $(@D)/ref.findings -o $@ $(TILE_RTL) > $(@D)/ref.log 2>&1
+
+$(EQUIV_TOP)/in/ref.v: $(TOP_RTL) $(TILE)/catshark_tile_slow.lib tools/equiv.mk
+	mkdir -p $(@D)
+	$(EQUIV_REF) --top catshark $(addprefix --lib ,$(EQUIV_TOP_LIBS)) --blackbox catshark_tile \
+	  --remove-port scan_out --findings $(@D)/ref.findings -o $@ rtl/catshark_pkg.sv $(TOP_RTL) > $(@D)/ref.log 2>&1
+
+# netlists and the synthesis stages; the checker reads its inputs one folder below its own
+$(EQUIV_TILE)/in/synth.v: $(TILE)/synth.v scripts/remove_ports.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/remove_ports.py $< $@ catshark_tile scan_out
+
+$(EQUIV_TILE)/in/final.v: $(TILE)/final.v scripts/remove_ports.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/remove_ports.py $< $@ catshark_tile scan_out
+
+$(EQUIV_TOP)/in/synth.v: $(TOP)/synth.v scripts/remove_ports.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/remove_ports.py $< $@ catshark scan_out
+
+$(EQUIV_TILE)/in/stages/hints.lec: $(TILE)/synth.v
+	rm -rf $(@D)
+	cp -r $(TILE)/stages $(@D)
+
+$(EQUIV_TOP)/in/stages/hints.lec: $(TOP)/synth.v
+	rm -rf $(@D)
+	cp -r $(TOP)/stages $(@D)
+
+# job files; the checker takes no path through the build link, so libraries go by their real paths
+comma := ,
+equiv_liberty = [$(subst ' ','$(comma) ',$(foreach lib,$(realpath $(1)),'$(lib)'))]
+
+.PRECIOUS: $(EQUIV_TILE)/%.yaml $(EQUIV_TOP)/%.yaml
+
+$(EQUIV_TILE)/%.yaml: tools/equiv_tile.yaml
+	mkdir -p $(@D)
+	sed -e "s#@NETLIST@#$*#g" -e "s#@LIBERTY@#$(call equiv_liberty,$(EQUIV_TILE_LIBS))#" $< > $@
+
+$(EQUIV_TOP)/%.yaml: tools/equiv_top.yaml $(TILE)/catshark_tile_slow.lib
+	mkdir -p $(@D)
+	sed -e "s#@NETLIST@#$*#g" -e "s#@LIBERTY@#$(call equiv_liberty,$(EQUIV_TOP_LIBS))#" $< > $@
+
+# only exit 0 passes; 1 is a difference, 2 no answer within the budget
+$(EQUIV_TILE)/%.pass: $(EQUIV_TILE)/%.yaml $(EQUIV_TILE)/in/%.v $(EQUIV_TILE)/in/ref.v $(EQUIV_TILE)/in/stages/hints.lec
+	rm -f $@
+	cd $$(realpath $(@D)) && $(EQCHECK) --config $*.yaml > $*.out 2>&1 || { tail -n 4 $*.out; exit 1; }
+	tail -n 1 $(@D)/$*.out
+	touch $@
+
+$(EQUIV_TOP)/%.pass: $(EQUIV_TOP)/%.yaml $(EQUIV_TOP)/in/%.v $(EQUIV_TOP)/in/ref.v $(EQUIV_TOP)/in/stages/hints.lec
+	rm -f $@
+	cd $$(realpath $(@D)) && $(EQCHECK) --config $*.yaml > $*.out 2>&1 || { tail -n 4 $*.out; exit 1; }
+	tail -n 1 $(@D)/$*.out
+	touch $@
+
+# the check seen to fail: the tile's netlist with one AND gate made an OR must end in exit 1
+equiv-bad: $(EQUIV_TILE)/in/ref.v $(EQUIV_TILE)/in/stages/hints.lec scripts/swap_cell.py
+	rm -rf $(EQUIV_BAD)
+	mkdir -p $(EQUIV_BAD)/in
+	cp -r $(EQUIV_TILE)/in/ref.v $(EQUIV_TILE)/in/ref.v.boxes $(EQUIV_TILE)/in/stages $(EQUIV_BAD)/in/
+	$(PYTHON) scripts/remove_ports.py $(TILE)/synth.v $(EQUIV_BAD)/synth.v catshark_tile scan_out
+	$(PYTHON) scripts/swap_cell.py $(EQUIV_BAD)/synth.v $(EQUIV_BAD)/in/synth.v AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L
+	sed -e "s#@NETLIST@#synth#g" -e "s#@LIBERTY@#$(call equiv_liberty,$(EQUIV_TILE_LIBS))#" tools/equiv_tile.yaml \
+	  > $(EQUIV_BAD)/synth.yaml
+	cd $$(realpath $(EQUIV_BAD)) && { $(EQCHECK) --config synth.yaml > synth.out 2>&1; echo $$? > synth.rc; }
+	tail -n 1 $(EQUIV_BAD)/synth.out
+	test "$$(cat $(EQUIV_BAD)/synth.rc)" = 1
