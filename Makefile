@@ -143,3 +143,5 @@ test:
 clean:
 	rm -rf $(TILE) $(TILE_K4) $(TOP)
 include flow/top.mk
+include scripts/timing.mk
+include tools/equiv.mk

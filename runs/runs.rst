@@ -167,5 +167,16 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - 
      - 100,545 um2 (70%), SLVT 0.2%
      - top-placement
+   * - equivalence with the RTL
+     - tile, top
+     - routed (tile), synthesis (top)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18,403 cells (tile), 64,499 (top)
+     - tile-equivalence
 
 The top's placement runs use the working tree on top of commit 41e4886.
+The equivalence runs use the working tree on top of commit 1289afa.

@@ -38,6 +38,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops take their scan twins and the chains are stitched by location in layout; the RTL ties the scan outputs low"
 
+[[retimed]]
+registers = ["u_minimum.*"]
+reason = "synthesis joins rows of u_minimum.leads (leads[10][0] is written as leads[1][8]), which the RTL reader keeps apart; make equiv-tile proves the synthesized and the routed netlist equal to the RTL with registers free"
+
 [[allow]]
 what = "unread_input"
 names = ["scan_mode"]
