@@ -28,7 +28,7 @@ First review
        section "Number formats").
      - model self-test against a floating-point brute-force detector over all candidate pairs at every
        modulation pair, and noise-free elements giving the sent bits' signs (``model/test_model.py``)
-     - written, see the verification chapter
+     - passes (11 checks, 21 planted model faults caught)
    * - R2
      - medium
      - 256QAM fills the 96-bit reorder entry, so per-word output tags had no storage (512 x 4 bits in
@@ -36,7 +36,7 @@ First review
      - The LLR port carries no tags. Words leave in element order and the modem knows each word's carrier
        and modulation.
      - bench run ``full`` (mixed modulations on both carriers, every word compared in order)
-     - planned
+     - passes in the bench group of the sign-off run at commit 7601f9d
    * - R3
      - high
      - LTE rank 2 with two codewords has a Gold sequence per layer, so one sequence per carrier flips about
@@ -44,7 +44,7 @@ First review
      - Codeword mode per carrier, a second c_init per carrier and slot parity, and in two-codeword mode each
        layer's sequence advances by its own Qm per element.
      - bench run ``lte2cw``, model self-test of the sequences
-     - planned
+     - passes in the bench group of the sign-off run at commit 7601f9d; the model's own sequence test passes
    * - R4
      - high
      - A core reset just after a core-register request is taken leaves the request high. The late
@@ -54,7 +54,7 @@ First review
        since leaving reset.
      - bench run ``core_reset`` (reset at each of the 48 core-cycle offsets of a read and a write, each
        followed by a request to hop 1)
-     - planned
+     - passes in the bench group of the sign-off run at commit 7601f9d
    * - R5
      - high
      - A synchronous reset cannot reach flip-flops behind a closed clock gate, so a written register
@@ -62,7 +62,7 @@ First review
      - Every clock-gate enable is ORed with its domain's reset.
      - four-state simulation from X with no control output unknown after reset; gate-level runs from random
        starts; write, reset and read-back in ``core_reset``
-     - planned
+     - ``xcheck-top`` and ``xcheck-tile`` pass on RTL and netlists; ``core_reset`` in the bench group of the sign-off run at commit 7601f9d; gate-level runs from random starts not run yet
    * - R6
      - high
      - With the reset pipelined to the far flip-flops, the port handshakes stay active for a few edges after
@@ -70,7 +70,7 @@ First review
      - A port flag per domain gates ``elem_ready``, ``chan_ready``, ``llr_valid`` and the chain outputs at
        the pins. Its timing was changed again by finding D4.
      - bench runs ``core_reset``, ``reg_reset`` and ``both_resets`` with the no-handshake monitor
-     - planned
+     - passes in the bench group of the sign-off run at commit 7601f9d
    * - R7
      - medium
      - Under a long ``llr_ready`` stall, slot n + 2's estimates can overwrite a region while the tail of
@@ -80,7 +80,7 @@ First review
        of that carrier). The block guards accepted elements, and the testbench checks its own stimulus
        against the rule.
      - bench run ``pingpong``
-     - planned
+     - passes in the bench group of the sign-off run at commit 7601f9d
    * - R8
      - medium
      - ``chan_block`` of 400 in region 1 lands in region 2, and blocks 320 to 511 of region 3 address past
@@ -88,7 +88,7 @@ First review
      - Estimates with a block of 273 or more are discarded and counted. Elements with such a block return
        a zero word and are counted.
      - bench run ``range`` (blocks 273, 400 and 511 during traffic)
-     - planned
+     - passes in the bench group of the sign-off run at commit 7601f9d
    * - R9
      - high
      - Two rows of five 84 um channel SRAMs (168 um) do not fit the spine's north half, and with the reorder
@@ -97,7 +97,7 @@ First review
        150 x 240 um and the block about 480 x 240 um.
      - macro floorplan by query with halos and pin channels, ``check_placement``, the floorplan check in CI
        and the early sign-off run on the placed DEF
-     - planned
+     - the floorplan check passes on the placed top and the early sign-off run passes as far as it goes
    * - R10
      - high
      - A 258-bit operand bus, an 84-bit result bus and controls need 345 pins on the 45 um spine-facing tile
@@ -105,7 +105,7 @@ First review
      - Operands in two beats of 130 bits and results of 81 bits, 214 bus pins. Clock, reset and scan pins
        are on other edges.
      - tile pin placement and the pin-spacing check in CI
-     - planned
+     - the floorplan check passes on the placed tile (closest bus pins 4.0 M4 tracks apart)
    * - R11
      - medium
      - With the scan flip-flop's clock-to-output, setup, clock OCV and the 5% data derate, a tile stage has
@@ -113,14 +113,14 @@ First review
      - Budgets restated. Slice, minimum loop and front-end stages are designed to them, and spine-to-tile
        paths carry wire only.
      - placed timing of both levels at SS with derates (run records in ``runs/``)
-     - planned
+     - met: tile routed at +8.0 ps, top placed at +17.5 ps (run records tile-route and top-placement)
    * - R12
      - medium
      - A registered ``chan_ready`` cannot fall in time when an accepted write collides with a read, so the
        next beat is accepted with nowhere to go.
      - Two-entry skid buffer on ``chan_*`` with ``chan_ready`` from its registered occupancy.
      - bench run ``collide``; timing shows no path from a ``chan_`` input to a ``chan_`` output
-     - planned
+     - ``collide`` passes in the bench group of the sign-off run at commit 7601f9d; the absence of a ``chan_`` input to ``chan_`` output path is not checked by a run yet
    * - R13
      - medium
      - The SRAMs have 1,612 input pins with 50 ps of hold, about 8,000 hold buffers that the pin channels
@@ -129,7 +129,7 @@ First review
        after clock tree synthesis with a lead of about 50 ps.
      - top layout with all 14 SRAMs, counting hold buffers after repair, and hold on SRAM pins at the fast
        corner
-     - planned
+     - the top's clock tree and routing runs are under way; no sign-off figure yet
    * - R14
      - medium
      - Port registers of ``core_clk`` on the north and south edges differ by about 100 ps of route from the
@@ -137,7 +137,7 @@ First review
        30 ps rule.
      - The port registers of each clock are balanced as one group at both levels.
      - port skew figures of the sign-off timing run at both levels, and the project's skew script
-     - planned
+     - not run yet: the top has no sign-off timing run
 
 Second review
 -------------
@@ -162,7 +162,7 @@ Second review
        waits for every estimate accepted before it. The interface states that an element may follow as
        soon as its estimate is accepted.
      - bench run ``pingpong`` with that sequence
-     - planned
+     - passes in the bench group of the sign-off run at commit 7601f9d
    * - D2
      - high
      - LTE rank 2 with two codewords carries an MCS per codeword, so 64QAM on layer 1 with 16QAM on layer 2
@@ -173,7 +173,7 @@ Second review
        constellation, the operands take per-layer constants, and Qm1 + Qm2 LLRs are packed and descrambled.
      - bench runs ``mixed`` and ``lte2cw`` with unequal modulations, and the model self-test at every
        modulation pair
-     - planned
+     - passes in the bench group of the sign-off run at commit 7601f9d (``mixed``, ``lte2cw``) and in the model self-test at every modulation pair
    * - D3
      - high
      - Both reset synchronizer flip-flops have an asynchronous clear, so the internal reset can fall at any
@@ -184,7 +184,7 @@ Second review
        reset, so that it both asserts and ends on a clock edge.
      - bench runs ``reg_reset`` and ``both_resets`` at every offset; the reset structure is checked by the
        crossing check of the sign-off run
-     - fixed in the RTL; runs planned
+     - the RTL has the fix; ``reg_reset`` and ``both_resets`` pass in the bench group of the sign-off run at commit 7601f9d
    * - D4
      - high
      - A port flag cleared asynchronously by the reset pin makes ``elem_ready``, ``chan_ready``,
@@ -194,4 +194,4 @@ Second review
        they have closed. Transfers accepted before then are discarded, and the no-handshake monitor starts
        at the fifth edge after the pin falls.
      - bench runs ``core_reset``, ``reg_reset`` and ``both_resets``
-     - planned
+     - passes in the bench group of the sign-off run at commit 7601f9d (``core_reset``, ``reg_reset``, ``both_resets``)

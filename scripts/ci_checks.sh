@@ -26,8 +26,8 @@ step() {
 }
 
 step model python3 model/test_model.py
-step function-tile signoff run signoff/catshark_tile.toml --only lock,design,bench${CI_MUTANTS:+,mutants} --out build/signoff/ci_function_tile
-step function-top signoff run signoff/catshark.toml --only lock,design,bench${CI_MUTANTS:+,mutants} --out build/signoff/ci_function_top
+step function-tile signoff run signoff/catshark_tile.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function_tile
+step function-top signoff run signoff/catshark.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function_top
 
 step tile-flow make tile-route tile-gds
 step tile-early make tile-early
