@@ -10,7 +10,7 @@ the south edge, and the register chain crosses from the west edge to the east ed
 middle channel.
 
 The layout scripts find every object by query and take all sizes from the masters' LEF, so the figures
-below follow from the tile and SRAM sizes. They are those of run 4 in the record Top placement, with the
+below follow from the tile and SRAM sizes. They are those of run 5 in the record Top placement, with the
 tile at two slices (``SLICES = 2``).
 
 Tile
@@ -158,8 +158,9 @@ low half of the 256-bit word in the even instance). The low halves of pairs 0 to
 channel and the high halves the east pin channel, and pair 4 stands in the slot next to the logic column,
 its low half in the north row and its high half in the south row, both with their pins facing the column.
 Each bit of the channel read mux therefore gathers its five sources from one channel and the column, and
-each bit of write data goes to one side of the spine only. The rows abut, so each pin channel runs the
-168 um of both rows.
+each bit of write data goes to one side of the spine only. The two rows stand two M4 pitches
+(0.096 um) apart, since the lowest pin of a north SRAM breaks the M4 spacing rule against the
+obstruction of an abutted SRAM below it. Each pin channel runs the 168.096 um of both rows.
 
 .. list-table::
    :header-rows: 1
@@ -173,27 +174,27 @@ each bit of write data goes to one side of the spine only. The rows abut, so eac
      - low
      - MY
      - 190.404
-     - 175.728, 91.728
+     - 175.728, 91.632
    * - 2 (north), 6 (south)
      - low
      - R0
      - 217.124
-     - 175.728, 91.728
+     - 175.728, 91.632
    * - 8 (north), 9 (south)
      - low, high
      - MY
      - 233.844
-     - 175.728, 91.728
+     - 175.728, 91.632
    * - 1 (north), 5 (south)
      - high
      - MY
      - 307.270
-     - 175.728, 91.728
+     - 175.728, 91.632
    * - 3 (north), 7 (south)
      - high
      - R0
      - 333.990
-     - 175.728, 91.728
+     - 175.728, 91.632
    * - ``lo_0``, ``hi_0``
      - bank 0
      - MY, R0
@@ -207,7 +208,7 @@ each bit of write data goes to one side of the spine only. The rows abut, so eac
 
 The reorder row is centred under the spine. The two SRAMs of a bank (bits 63:0 and 95:64 of the entry)
 face each other across a 10 um pin channel, and the banks stand back to back. Between the reorder row
-(up to y = 52.800 um) and the channel SRAMs (from y = 91.728 um) a band of 38.9 um crosses the whole spine
+(up to y = 52.800 um) and the channel SRAMs (from y = 91.632 um) a band of 38.8 um crosses the whole spine
 for the issue and collect logic. A strip of 10.8 um above the SRAMs holds the registers of the north
 ports.
 

@@ -270,3 +270,27 @@ Limits
   merges return data without the acknowledge is not caught.
 * The bench prints ``cycles_per_element`` and ``slices`` but does not hold them to the rate goal.
 * ``scan_out`` is not checked.
+
+Mutants
+-------
+
+The sign-off command's mutant check passes at both levels (runs of its mutants group at commit 7601f9d). At
+the top, four of the drawn mutants survive, within the bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run catches it
+   * - the slice clock gate's enable of one tile stuck at 1
+     - the gate only saves power; the slices' valid bits keep the results right
+   * - the minimum unit's clock gate enable of one tile stuck at 1
+     - the same, for the minimum unit
+   * - the round-robin comparison in collect with one constant bit inverted
+     - the choice of the next tile changes, but results are taken in any order and leave in element order
+   * - the reorder buffer's pending-write slot condition stuck at 1
+     - it changes which of the two write-queue entries takes a write; no run brings a second pending write
+       in the same cycle as a bank conflict
+
+None of them has a better test yet. The last one needs a directed run with a bank conflict on a full write
+queue, which the stimulus cannot force from the ports without knowing the tiles' finishing order.

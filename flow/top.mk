@@ -4,7 +4,7 @@ TOP_MACRO_LEFS = $(SRAM_LEFS) $(TILE)/catshark_tile.lef
 TOP_MACRO_LIBS_SS = $(SRAM_LIBS) $(TILE)/catshark_tile_slow.lib
 TOP_MACRO_LIBS_FF = $(SRAM_LIBS) $(TILE)/catshark_tile_fast.lib
 
-.PHONY: top-pins top-picture
+.PHONY: top-pins top-picture top-tile-views top-cts top-route top-gds top-views
 
 # floorplan: outline, macros, pins, taps, grid and scan flops
 top-floorplan: $(TOP)/floorplan.def
@@ -38,4 +38,63 @@ $(TOP)/placed.png: $(TOP)/placed.def flow/top_picture.tcl
 	openroad -no_splash -exit flow/top_picture.tcl > $(TOP)/picture.log 2>&1
 
 $(TOP)/placed_small.png: $(TOP)/placed.png
+	convert $< -resize 1000x -colors 64 PNG8:$@
+
+# views of the routed tile, written by the tile's own view script into the top's folder; the clock tree
+# and everything after it time the tiles by these
+TOP_TILE_VIEWS := $(TOP)/tile_views
+TOP_ROUTED_LIBS_SS = $(SRAM_LIBS) $(TOP_TILE_VIEWS)/catshark_tile_slow.lib
+TOP_ROUTED_LIBS_FF = $(SRAM_LIBS) $(TOP_TILE_VIEWS)/catshark_tile_fast.lib
+top-tile-views: $(foreach corner,slow typical fast,$(TOP_TILE_VIEWS)/catshark_tile_$(corner).lib)
+
+$(TOP_TILE_VIEWS)/catshark_tile_%.lib: $(TILE)/final.def flow/tile_views.tcl
+	mkdir -p $(TOP_TILE_VIEWS)
+	ln -sf $(abspath $(TILE)/final.odb) $(TOP_TILE_VIEWS)/final.odb
+	CORNERS=$* STAGE=final RESULTS=$(TOP_TILE_VIEWS) SDC=constraints/catshark_tile_func.sdc \
+	$(PNR) flow/tile_views.tcl > $(TOP_TILE_VIEWS)/views_$*.log 2>&1
+
+TOP_STAGE_ENV = RESULTS=$(TOP) SDC=$(TOP_SDC) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+  MACRO_LIBS_SS="$(TOP_ROUTED_LIBS_SS)" MACRO_LIBS_FF="$(TOP_ROUTED_LIBS_FF)"
+
+# clock tree, hold and setup repair
+top-cts: $(TOP)/cts.def
+
+$(TOP)/cts.def: $(TOP)/placed.def $(TOP_TILE_VIEWS)/catshark_tile_slow.lib $(TOP_TILE_VIEWS)/catshark_tile_fast.lib \
+  flow/top_cts.tcl flow/top_clock.tcl
+	$(TOP_STAGE_ENV) $(PNR) flow/top_cts.tcl > $(TOP)/cts.log 2>&1
+
+# global and detailed routing, fill
+top-route: $(TOP)/final.def
+
+$(TOP)/final.def: $(TOP)/cts.def flow/top_route.tcl flow/top_clock.tcl
+	$(TOP_STAGE_ENV) $(PNR) flow/top_route.tcl > $(TOP)/route.log 2>&1
+
+# GDS: the routed DEF merged with the cells' and the tile's layouts, and the SRAMs' where the platform has them
+top-gds: $(TOP)/final.gds
+
+$(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(TOP)
+	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(CELL_LEFS) $(TOP_MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)#' $< > $@
+
+# the platform ships no layout for its fakerams, whose cells then stay empty
+TOP_GDS_INPUTS = $(CELL_GDS) $(wildcard $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)) $(TILE)/final.gds
+
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(TILE)/final.gds flow/top_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=catshark -rd in_def=$(TOP)/final.def \
+	  -rd in_files="$(TOP_GDS_INPUTS)" -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ \
+	  -r flow/top_gds.py > $(TOP)/gds.log 2>&1
+
+# timing views of the routed top, one session a corner
+top-views: $(TOP)/catshark_slow.lib $(TOP)/catshark_typical.lib $(TOP)/catshark_fast.lib
+
+$(TOP)/catshark_%.lib: $(TOP)/final.def flow/top_views.tcl
+	CORNERS=$* $(TOP_STAGE_ENV) MACRO_LIBS_TT="$(SRAM_LIBS) $(TOP_TILE_VIEWS)/catshark_tile_typical.lib" \
+	$(PNR) flow/top_views.tcl > $(TOP)/views_$*.log 2>&1
+
+# picture of the routed top for the run records
+$(TOP)/route.png: $(TOP)/final.def flow/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=2400 MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	openroad -no_splash -exit flow/top_picture.tcl > $(TOP)/route_picture.log 2>&1
+
+$(TOP)/route_small.png: $(TOP)/route.png
 	convert $< -resize 1000x -colors 64 PNG8:$@

@@ -49,8 +49,11 @@ set spine_middle [expr {($spine_west + $spine_east) / 2}]
 # sources from one channel and the column, and each write data bit goes to one side only
 set site 0.054
 set pin_step 0.048
+# the rows stand two M4 pitches apart: abutted, the lowest pin of each north SRAM (rd_out[0]) lay
+# against the obstruction of the SRAM below, which the router reports as a spacing violation
+set row_gap [expr {2 * $pin_step}]
 set north_row [snap_down [expr {$die_height - $edge_y - $ram_height}] $pin_step]
-set south_row [expr {$north_row - $ram_height}]
+set south_row [expr {$north_row - $ram_height - $row_gap}]
 set slot_a [snap [expr {$spine_west + $channel}] $site]
 set slot_b [expr {$slot_a + $ram_width + $channel}]
 set slot_e [expr {$slot_b + $ram_width}]

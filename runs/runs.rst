@@ -177,6 +177,108 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - 
      - 18,403 cells (tile), 64,499 (top)
      - tile-equivalence
+   * - top placement, run 5 (SRAM rows apart)
+     - top
+     - placement and trial route
+     - +18.6 ps (route +4.7 ps)
+     - 0 (route 0)
+     - -8.4 ps (ideal clocks)
+     - none
+     - 
+     - 100,448 um2 (70%), SLVT 0.3%
+     - top-placement
+   * - top clock tree, run 1 (SRAMs on tree nets)
+     - top
+     - clock tree
+     - -60.9 ps
+     - -2,333 ps
+     - -0.1 ps
+     - 
+     - 
+     - SLVT 20.9%
+     - top-clock-tree
+   * - top clock tree, run 2 (a buffer for each SRAM)
+     - top
+     - clock tree
+     - -55.2 ps
+     - -6,561 ps
+     - +1.9 ps
+     - 
+     - 
+     - 101,292 um2 (71%), SLVT 0.2%
+     - top-clock-tree
+   * - top clock tree, run 3 (speed over area)
+     - top
+     - clock tree
+     - -41.5 ps
+     - -1,710 ps
+     - +4.9 ps
+     - 
+     - 
+     - 101,329 um2 (71%), SLVT 0.2%
+     - top-clock-tree
+   * - top clock tree, run 4 (scan outputs on M6, M7)
+     - top
+     - clock tree
+     - -20.8 ps
+     - -64 ps
+     - +5.0 ps
+     - 
+     - 
+     - 101,527 um2 (71%), SLVT 0.2%
+     - top-clock-tree
+   * - top routing, run 1
+     - top
+     - detailed route
+     - +2.9 ps (global route)
+     - 0 (global route)
+     - +6.6 ps (global route)
+     - none
+     - 5
+     - 102,215 um2 (72%), SLVT 0.2%
+     - top-route
+   * - top clock tree, run 5
+     - top
+     - clock tree
+     - -29.4 ps
+     - -1,166 ps
+     - +1.7 ps
+     - 
+     - 
+     - 101,159 um2 (71%), SLVT 0.3%
+     - top-clock-tree
+   * - top routing, run 2
+     - top
+     - detailed route, GDS
+     - +2.9 ps (extracted)
+     - 0
+     - +2.1 ps (extracted; sign-off -3.4 ps)
+     - none
+     - 0
+     - 101,906 um2 (71%), SLVT 0.3%
+     - top-route
+   * - timing checks, first run
+     - tile and flat top
+     - tile and top routed, extracted by sign-off
+     - tile +14.8 ps; flat top +13.5 ps
+     - 0
+     - tile +7.7 ps; flat top -8.4 ps (SS), -8.1 ps (FF)
+     - 
+     - 
+     - tile views beyond 10 ps of the netlist: 466 arcs (SS), 366 (TT), 106 (FF)
+     - timing-checks
+   * - top routing, run 3 (hold margin 12 ps)
+     - top
+     - detailed route, GDS, sign-off timing and layout
+     - +0.3 ps (extracted; sign-off +13.4 ps)
+     - 0
+     - +3.1 ps (extracted; sign-off -0.5 ps)
+     - none
+     - 0
+     - 101,998 um2 (71%), SLVT 0.3%
+     - top-route
 
 The top's placement runs use the working tree on top of commit 41e4886.
 The equivalence runs use the working tree on top of commit 1289afa.
+The top's fifth placement, clock tree and routing runs use the working tree on top of commit db910a0.
+The timing checks use the working tree on top of commit 1289afa.

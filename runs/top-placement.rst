@@ -104,6 +104,22 @@ block), and its placement differs from run 3 by that and by the draw of the plac
      - -8.3 ps
      - 1,336 mm
      - 30,047
+   * - 5
+     - +18.6 ps
+     - +4.7 ps
+     - 0
+     - -8.4 ps
+     - 1,326 mm
+     - 27,923
+
+Run 5: a gap between the SRAM rows
+----------------------------------
+
+Detailed routing of run 4 left five M4 spacing violations where the two rows of channel SRAMs abutted
+(record Top routing). Run 5 places the rows 0.096 um apart and is otherwise run 4 again: +18.6 ps on
+placement, +4.7 ps on the trial route, no TNS on either, -8.4 ps of hold on ideal clocks, 1,326 mm of
+wire, 27,923 repair buffers and 0.3% SLVT. The trial route ended with no overflow, its tightest gcell
+at 117% and 0.3% of the die above 100%. The picture above shows run 5.
 
 Run 4 has no failing end on either reading. Its worst paths are a multiplier stage of the front end
 (``u_order_b.u_m3.b_q[10]`` to ``u_m3.high[24]``, +17.5 ps on placement, +11.8 ps on the trial route) and,
@@ -136,6 +152,7 @@ first registers of the north ports (the skid buffers of ``chan_store`` and ``ele
 with no minimum delay), and 5 are SRAM write data pins. The tile's views come from its clock-tree stage
 and include its insertion delay of 157 to 197 ps in every arc, which the top's ideal clock does not
 offset. Paths from the tiles' outputs are therefore read pessimistically and paths into their inputs
-optimistically, until the top's tree is built to lead the tiles by that delay. Nothing was routed in
-detail, the power grid was not analysed for drop, and the sign-off command's early check was not run on
-this placement. All runs used the working tree on top of commit 41e4886.
+optimistically, until the top's tree is built to lead the tiles by that delay. The clock tree and routing
+of run 5 are recorded in Top clock tree and Top routing. The power grid was not analysed for drop,
+and the sign-off command's early check was not run on these placements. Runs 1 to 4 used the working
+tree on top of commit 41e4886, run 5 that on top of commit db910a0.

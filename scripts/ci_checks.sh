@@ -37,7 +37,7 @@ step tile-results python3 scripts/check_flow.py catshark_tile build/catshark_til
 step tile-scan make scan-shift-tile
 step tile-xcheck make xcheck-tile
 
-step top-flow make top-place
+step top-flow make top-route top-gds
 step top-early make top-early
 step top-floorplan make -f scripts/checks.mk check-floorplan-top
 step top-vt make -f scripts/checks.mk check-vt-top

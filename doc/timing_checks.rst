@@ -1,0 +1,269 @@
+Timing checks across the hierarchy
+==================================
+
+Catshark-MLD is hardened as one macro ``catshark`` that holds 16 instances of the hardened tile
+``catshark_tile`` (``u_tile_0`` to ``u_tile_15``), the top's own logic and 14 SRAMs. The sign-off command
+times each level on its own and the top through the tile's Liberty views, so it judges neither the paths
+inside the tiles at the top, nor the clock tree from the block's pins down to the tiles' flip-flops, nor
+whether the views agree with the tile's layout. Three scripts in OpenSTA (``sta``) check these. Each writes
+a figure file, which a judge reads line by line. A missing file, a run that stops, an empty section, a
+required figure that is absent or a line that cannot be parsed fails the check, as does any figure beyond
+its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make rule
+     - script
+     - what it holds
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - setup and hold of the flat top, modes ``func`` and ``shift``, corners SS and FF
+   * - ``flat-timing-tile``
+     - ``scripts/flat_timing.tcl``
+     - the same on the tile alone
+   * - ``clock-check-top``
+     - ``scripts/clock_tree_check.tcl``
+     - insertion delay and skew of the flat top, SS, TT and FF
+   * - ``clock-check-tile``
+     - ``scripts/clock_tree_check.tcl``
+     - insertion delay and skew of the tile alone, SS, TT and FF
+   * - ``model-check-tile``
+     - ``scripts/model_check.tcl``, ``scripts/model_compare.py``
+     - the tile's Liberty views against its extracted netlist, SS, TT and FF
+   * - ``model-check-top``
+     - ``scripts/model_check.tcl``, ``scripts/model_compare.py``
+     - the block's Liberty views against the flat extracted netlist, SS, TT and FF
+   * - ``model-check-method``
+     - ``scripts/model_check_views.tcl``
+     - the model check's measurement in the views' own session
+   * - ``timing-bad-inputs``
+     - ``scripts/make_timing_bad_inputs.py``
+     - each check fails on an edited input
+
+The rules live in ``scripts/timing.mk``, which the Makefile includes. Every run uses four threads and
+writes to ``build/timing/``.
+
+Inputs
+------
+
+Each level is read as sign-off extracted it: its netlist ``OUT/layout/final.v`` and its parasitics
+``OUT/parasitics/CORNER.spef`` under ``build/signoff/NAME/``. At the top the tile's netlist is linked under
+each instance, and the tile's SPEF is read once for every instance with ``read_spef -path``. ASAP7 has one
+set of extraction rules, so the three SPEF files of a level hold the same parasitics. The make variables
+``TILE_NETLIST``, ``TILE_SPEF``, ``TOP_NETLIST`` and ``TOP_SPEF`` name them (``CORNER`` in a path stands for
+SS, TT or FF), and ``TILE_VIEWS`` and ``TOP_VIEWS`` the views under test (``VIEW`` stands for slow, typical or
+fast).
+
+The cells are read from the LVT and SLVT libraries of the corner. The sequential libraries are read from
+run-time copies under ``build/timing/liberty/`` with the ``when`` condition of the clock gates' arcs taken
+out, because the timer otherwise passes no rising edge through a gate whose enable is held at 1, and
+leaves its flip-flops untimed. The SRAMs have a typical view only, which the SDC derates by 10% either way.
+Each mode's committed SDC is read after ``clock_tree_built`` is set, so the port budgets count from the mean
+clock arrival as in sign-off, and every clock is propagated.
+
+Before the top has been extracted, ``make timing-top-estimate`` writes the netlist and the estimated
+parasitics of the top's latest layout (``TOP_ESTIMATE_DEF``, the DEF after the clock tree by default) to
+``build/timing/top_estimate/``, with the flow's wire settings. The top's rules then take
+``TOP_NETLIST=build/timing/top_estimate/catshark.v TOP_SPEF=build/timing/top_estimate/catshark.spef``.
+
+Flat timing
+-----------
+
+The check holds, in each mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+   * - worst setup slack, ``setup_wns``
+     - at least 0
+   * - worst hold slack, ``hold_wns``
+     - at least 0
+   * - endpoints with negative setup or hold slack
+     - none
+   * - drivers with loads but no parasitics
+     - none
+
+The worst setup and hold slack is also given for each level, the top's own endpoints and those inside
+each tile, an endpoint counting to the tile whose instance name begins its own. Drivers without a load
+(the spare outputs of adders, unread inputs) need no parasitics and are not counted.
+
+Insertion delay and skew
+------------------------
+
+The clock check reads, in functional mode, the late arrival of the rising edge at the clock pin of every
+flip-flop. SRAMs and clock gates are not flip-flops and are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - counted
+     - limit
+   * - insertion delay of the block
+     - from the block's clock pin to the latest flip-flop, each clock
+     - 640 ps
+   * - insertion delay of a tile
+     - from the tile's clock pin to its latest flip-flop
+     - 380 ps
+   * - skew
+     - latest less earliest arrival over every flip-flop of the flat design, each clock
+     - 120 ps
+
+The block's limit is that of the integration notes (Catshark-MLD integration notes, section "Clocks and
+resets"). Arrivals include the SDC's 5% late derate. At the top, a tile's insertion is counted from the
+first cell behind its clock pin, because the timer has no arrival at a hierarchical pin. This leaves out
+the wire from the pin to that cell. On the tile alone it is counted from the pin itself, and there the
+SDC's port driver (``BUFx2_ASAP7_75t_L``) is in front of the pin, which adds its own delay. The run gives
+both as ``entry``, the time from the pin to the first cell (7.5 ps at SS).
+
+Liberty views against the netlist
+---------------------------------
+
+The model check times the extracted netlist at one operating point, a transition of 20 ps at every input
+(the clock too) and 2.88 fF at every output, both grid points of the views' tables, and reads each view's
+tables at the same point. For every arc in the view, and every path in the netlist, the two must agree
+within 10 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - view
+     - netlist
+   * - setup, each input, rise and fall
+     - ``setup_rising``
+     - worst setup check from the input arriving at the clock's edge
+   * - hold, each input, rise and fall
+     - ``hold_rising``
+     - worst hold check from the input arriving at the clock's edge
+   * - latest clock to output, each output
+     - ``rising_edge``, group without ``sdf_cond``
+     - latest arrival at the output after the clock's edge
+   * - earliest clock to output, each output
+     - ``rising_edge``, group with ``sdf_cond``
+     - earliest arrival at the output
+   * - clock latency, rise and fall
+     - ``max_clock_tree_path`` and ``min_clock_tree_path``
+     - latest and earliest arrival at the flip-flops
+
+A path without an arc, or an arc without a path, is a miss. Pulse width and minimum period are not
+compared. The SDC is read as the views were written: without the port driver, with the scan pins false
+rather than held, and without clock uncertainty. The views carry the SDC's derates in their setup and hold
+arcs but leave them out of clock to output and of the clock tree arcs, which the top derates again, so the
+check times the check arcs with the derates and the rest without.
+
+``model-check-method`` runs the same measurement in the views' own session (the database of the stage the
+views were written from, the place-and-route tool's wire estimate, the view's constraints), where it must
+give the views' own tables back. It does so within 0.1 ps for setup, hold and clock latency and within
+2.5 ps for clock to output, which bounds the error of the method itself. Only one operating point is
+compared, so the tables' slopes are not checked.
+
+Bad inputs
+----------
+
+``make timing-bad-inputs`` writes edited copies of the tile's inputs to ``build/timing/bad/`` with
+``scripts/make_timing_bad_inputs.py`` and expects each check to fail on the named item. The unedited view
+must first pass against the method's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - edit
+     - expected failure
+   * - ``model_arc``
+     - slow view, setup arc of ``op_data[7]`` (rise) 20 ps later
+     - exactly that arc, and no other
+   * - ``clock_leaf``
+     - tile SPEF, sixty times the capacitance of ``clknet_leaf_0_core_clk``
+     - ``skew/core_clk``
+   * - ``flat_slow_net``
+     - tile SPEF, forty times the capacitance of the net into the worst setup endpoint
+     - ``setup_wns``
+   * - ``flat_missing_spef``
+     - a SPEF path that does not exist
+     - cannot read
+   * - ``judge_unparsed``
+     - a figure file with a line of free text
+     - unparsed line
+   * - ``judge_no_end``
+     - a figure file without its end line
+     - no end line
+
+Limits
+------
+
+The flat run reads the port budgets as sign-off does, from the mean clock arrival over every flip-flop
+of the design. At the top that mean takes in the tiles' flip-flops, which sign-off's top run, timing the
+tiles by their views, leaves out, so a port path can read up to about 10 ps apart from sign-off's. Paths
+between registers are not affected. The model check has only been run where the views hold setup, hold,
+clock to output and clock tree arcs; a view with other arcs (recovery, removal, combinational) stops it
+with a message that the type is not compared.
+
+Figures of the last run
+-----------------------
+
+The figures below are from the run record "Timing checks, first run": the tile as routed and extracted
+by sign-off, with the views of ``make tile-views`` written from the clock-tree stage, and the routed top as
+extracted by sign-off, flat with the 16 tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - tile alone, insertion delay (limit 380 ps)
+     - 185.9 ps
+     - 137.0 ps
+     - 109.4 ps
+   * - tile alone, skew (limit 120 ps)
+     - 7.4 ps
+     - 5.8 ps
+     - 5.8 ps
+   * - tile alone, setup / hold WNS, ``func``
+     - +14.8 / +24.6 ps
+     -
+     - +144.3 / +7.7 ps
+   * - tile views against the netlist, worst setup / hold
+     - -36.9 / +35.2 ps
+     - -25.8 / +24.6 ps
+     - -20.0 / +19.1 ps
+   * - tile views against the netlist, worst clock to output / clock latency
+     - +25.7 / +9.1 ps
+     - +18.7 / +6.4 ps
+     - +14.5 / +5.3 ps
+   * - tile model check
+     - fails, 466 arcs
+     - fails, 366 arcs
+     - fails, 106 arcs
+   * - top, ``core_clk`` insertion delay (limit 640 ps) / skew (limit 120 ps)
+     - 589.5 / 44.8 ps
+     - 442.1 / 32.3 ps
+     - 358.5 / 26.2 ps
+   * - top, ``reg_clk`` insertion delay / skew
+     - 324.1 / 8.5 ps
+     - 245.4 / 7.4 ps
+     - 201.0 / 7.7 ps
+   * - top, insertion inside a tile, worst of 16 (limit 380 ps)
+     - 178.3 ps
+     - 131.5 ps
+     - 105.1 ps
+   * - flat top, setup WNS, ``func`` / ``shift``
+     - +13.5 / +3,066.7 ps
+     -
+     - +173.1 / +3,418.9 ps
+   * - flat top, hold WNS, ``func`` / ``shift``
+     - -8.4 / -8.4 ps
+     -
+     - -8.1 / -8.1 ps
+
+A positive difference is a view value above the netlist's. The tile's views miss because they are
+written from the wire estimate of an earlier stage, not from the extracted parasitics. The flat top's hold
+miss at SS is a port path, from ``scan_in[1]`` to ``u_back_end.u_reorder_buffer.llr_data[31]``, which
+sign-off's top run passes by 0.2 ps with its own reference register (see Limits). The four endpoints that
+miss at FF have not been traced.

@@ -1,0 +1,228 @@
+Top routing
+===========
+
+The top was routed from its clock-tree database (``make top-route``): global routing on M2 to M7,
+setup and hold repair on the global routes (SLVT again only for failing paths), a second global route,
+detailed routing, then fill in both Vt flavours. Detailed routing starts only if setup on the global
+routes is no worse than -25 ps and global routing left no overflow. The routed timing is read on
+wires extracted with the platform's RC rules, at SS for setup and FF for hold. The GDS is merged in
+KLayout from the routed DEF, the cells' layouts and the tile's GDS (``make top-gds``).
+
+.. image:: top-route.png
+   :alt: routed top: the two wings of tiles, the spine with its SRAM rows and the logic column,
+         covered by the top's wiring up to M7
+
+Run 1: spacing at the SRAM rows
+-------------------------------
+
+The first route (on placement run 4 and clock-tree run 4) met timing on the global routes and left
+five violations after detailed routing:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 5.
+   violation type: Metal Spacing
+           srcs: net:_015184_ inst:u_feed.u_chan_store.u_chan_ram_4.u_ram
+           bbox = (207.1000, 175.7280) - (207.1240, 175.7760) on Layer M4
+
+All five lie where the two rows of channel SRAMs abutted. Net ``_015184_`` is ``rd_out[0]`` of
+``u_chan_ram_0``, the lowest pin of the north SRAM, which sat 0.024 um from the obstruction of
+``u_chan_ram_4`` below it; the same held for the other four columns. No wire can mend this, so the
+floorplan now leaves two M4 pitches (0.096 um) between the rows (Catshark-MLD floorplan, section
+SRAMs), and the top was placed again (placement run 5 in the record Top placement).
+
+Run 2: the fifth placement
+--------------------------
+
+The second route met setup and hold on the global routes and left no violation:
+
+::
+
+   [INFO GRT-9011] Tightest area (307.8, 179.0) (310.1, 181.3) um: 119% of what detailed routing can fill; 0.4% of the die is above 100%.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1179534 um.
+   worst slack max 2.9
+   worst slack min 2.1
+
+In its first pass the stage's final reports read the global-route estimates again, because
+``extract_parasitics`` keeps the extraction from the timer unless it is given ``-for_timing``. The
+reports are now written from the extraction, and the figures below are those.
+
+Run 3: hold margin
+------------------
+
+The sign-off command's timing on run 2 met setup at every corner (+13.5 ps) and missed hold on one
+end, by 3.4 ps at TT and 2.1 ps at FF:
+
+::
+
+   fail hold/func/FF: -0.002135 ns (at least 0), scan_in[1] to u_back_end.u_reorder_buffer.llr_data[31]$_DFF_P_/SI
+
+The register stands behind the reorder buffer's clock gate and is clocked later than the reference
+register of the port budget. Hold had lost 5 ps from the global routes to the flow's extraction and
+another 4 ps to sign-off's, so hold on the global routes is now repaired to a margin of 12 ps, not
+5 ps. Run 3 is run 2 with that margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 1, global route
+     - run 2, global route
+     - run 2, routed
+     - run 3, global route
+     - run 3, routed
+   * - WNS, SS
+     - +2.9 ps
+     - +3.9 ps
+     - +2.9 ps
+     - +5.8 ps
+     - +0.3 ps
+   * - TNS
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - worst hold, FF
+     - +6.6 ps
+     - +7.2 ps
+     - +2.1 ps
+     - +7.4 ps
+     - +3.1 ps
+   * - overflow
+     - none
+     - none
+     -
+     - none
+     -
+   * - router violations
+     -
+     -
+     - 0 (run 1: 5)
+     -
+     - 0
+   * - hold buffers added in the stage
+     - 5,026
+     - 5,575
+     -
+     - 6,536
+     -
+   * - cell area (with the macros)
+     - 102,215 um2 (72%)
+     - 101,906 um2 (71%)
+     -
+     - 101,998 um2 (71%)
+     -
+   * - SLVT share
+     - 0.2%
+     - 0.3%
+     -
+     - 0.3%
+     -
+
+Routed figures are on the flow's extraction. The repair reached +7.4 ps of hold on the global
+routes, not the 12 ps asked, and the routed design kept +3.1 ps.
+
+Clock latency after routing
+---------------------------
+
+Midway latencies at SS on the extracted wires of run 3 (``route_groups.txt``), against the tree of
+clock-tree run 5 on estimated wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - after the clock tree
+     - routed
+   * - spine flip-flops (14,721)
+     - 598 to 615 ps
+     - 513 to 541 ps
+   * - registers of the core ports (999)
+     - 602 to 613 ps
+     - 527 to 541 ps
+   * - registers of the chain ports (167)
+     - 340 to 343 ps
+     - 287 to 292 ps
+   * - tile clock pins
+     - 429 to 440 ps
+     - 347 to 365 ps
+   * - SRAM clock pins
+     - 541 to 580 ps
+     - 462 to 482 ps
+
+The routed tree is 77 ps faster than the estimate on M5, and it stayed balanced. The registers of the
+core ports lie within 14 ps of each other and within 13 ps of the flip-flops' mean (528 ps), those
+of the chain ports within 5 ps. With the views' clock tree latency of 164 to 196 ps (slow, midway)
+the tiles' flip-flops arrive between 511 and 561 ps, so all flip-flops of the flat design lie within
+about 50 ps. The latest late arrival at any flip-flop, derates and the tiles' own trees included, is
+580 ps (``report_clock_latency -include_internal_latency``). The SRAM clock pins lead the flip-flops'
+mean by 46 to 66 ps. At FF the spine's flip-flops spread over 17 ps.
+
+Sign-off on run 3
+-----------------
+
+The sign-off command's timing and layout checks (``signoff run signoff/catshark.toml --only
+timing,layout``) were run on run 3, with the tile timed by its clock-tree views as the sign-off file
+names them. Every check passed its own items except one hold end:
+
+::
+
+   OPEN  slack        37 of 39 items passed, 500 s
+           fail hold/func/FF: -0.00048 ns (at least 0), scan_in[3] to u_front_end.u_order_a.q_imag[4]$_DFFE_PP_/SI
+   figures: ... setup_slack_ns=0.013408 hold_slack_ns=-0.00048 ...
+   SIGNOFF FAIL catshark (not signed off): 4 passed; failed: macros, grid, routing, antenna, power, ir,
+     corners, parasitics, clocks, electrical; open: slack
+
+The ten failed checks fail only because signoff/pending still listed them as failing; their rows are
+removed. The same end in the shift mode misses by the same 0.5 ps. On run 2 the command had missed
+hold by 3.4 ps on ``scan_in[1]``, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run 2
+     - run 3
+   * - setup slack
+     - +13.5 ps
+     - +13.4 ps
+   * - hold slack
+     - -3.4 ps (TT), -2.1 ps (FF)
+     - -0.5 ps (FF)
+   * - clock latency
+     - 538 ps
+     - 538 ps
+   * - clock skew
+     - 24.3 ps
+     - 24.5 ps
+   * - port register skew
+     - 11.3 ps
+     - 12.0 ps
+   * - clock slew
+     - 23.6 ps
+     - 23.4 ps
+   * - static drop (limit 2%)
+     - 1.36%
+     - 1.36%
+   * - power
+     - 127.8 mW
+     - 127.8 mW
+   * - router violations
+     - 0
+     - 0
+
+Both remaining misses are scan inputs (minimum input delay 0, read against the mean) into the first
+flip-flop of a chain behind a clock gate. The next run needs more hold on the ``scan_in`` paths than
+the flow's extraction shows, for example a delay cell behind each ``scan_in`` port buffer; it was not
+made in this series.
+
+Not covered
+-----------
+
+The flow's figures are its own extraction on one set of RC rules, without coupling. The sign-off
+command's deck checks (drc, lvs) and its function, equivalence and structure checks were not run on
+the routed top, and sign-off timed the tiles by their clock-tree views, not by the routed views that
+the flow used. The SRAMs have no layout in the platform,
+so their cells stay empty in the GDS. All runs used the working tree on top of commit db910a0.

@@ -1,0 +1,111 @@
+source scripts/timing_design.tcl
+
+# operating point
+# every port sees the same transition, and the Liberty tables are read at the same point
+set slew [timing_env TIMING_SLEW]
+set load [timing_env TIMING_LOAD]
+set_input_transition $slew [all_inputs]
+set_load $load [all_outputs]
+
+# the views carry neither uncertainty nor the port budgets, so both are taken off here
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+set inputs {}
+set outputs {}
+foreach port [get_ports *] {
+  if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    lappend inputs $port
+  } elseif {[get_property $port direction] eq "output"} {
+    lappend outputs $port
+  }
+}
+unset_input_delay $inputs
+unset_output_delay $outputs
+
+proc clock_port {clock} {
+  get_full_name [lindex [get_property $clock sources] 0]
+}
+
+proc path_value {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [lindex $ends 0]
+}
+
+set channel [open_figures]
+write_line $channel point slew $slew
+write_line $channel point load $load
+
+# setup and hold of each input: the worst check that an arrival at the clock's edge meets
+foreach clock [all_clocks] {
+  set source [clock_port $clock]
+  set period [get_property $clock period]
+  set_input_delay 0 -clock $clock $inputs
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set end [path_value -${edge}_from $port -to $clock -path_delay max]
+      if {$end ne ""} {
+        set margin [expr {$period - [get_property $end slack]}]
+        write_line $channel setup $name $source $edge [format %.2f $margin]
+      }
+      set end [path_value -${edge}_from $port -to $clock -path_delay min]
+      if {$end ne ""} {
+        write_line $channel hold $name $source $edge [format %.2f [expr {-[get_property $end slack]}]]
+      }
+    }
+  }
+  unset_input_delay $inputs
+}
+
+# the views hold setup and hold with the SDC's derates, but clock to output and the clock tree without
+# them, since the top derates those arcs again
+unset_timing_derate
+
+# clock to output, latest and earliest
+foreach clock [all_clocks] {
+  set source [clock_port $clock]
+  set_output_delay 0 -clock $clock $outputs
+  foreach port $outputs {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach {kind side} {output_max max output_min min} {
+        set end [path_value -from $clock -${edge}_to $port -path_delay $side]
+        if {$end ne ""} {
+          write_line $channel $kind $name $source $edge [format %.2f [sta::time_sta_ui [$end data_arrival_time]]]
+        }
+      }
+    }
+  }
+  unset_output_delay $outputs
+}
+
+# clock latency to the flip-flops, latest and earliest
+foreach clock [all_clocks] {
+  set source [clock_port $clock]
+  set registers [flip_flop_clock_pins $clock]
+  if {![llength $registers]} {
+    timing_fail "clock $source reaches no flip-flop"
+    continue
+  }
+  set edge_time [dict create rise 0.0 fall [sta::time_sta_ui [lindex [$clock waveform] 1]]]
+  foreach edge {rise fall} {
+    set late {}
+    set early {}
+    foreach pin $registers {
+      lappend late [expr {[get_property $pin arrival_max_$edge] - [dict get $edge_time $edge]}]
+      lappend early [expr {[get_property $pin arrival_min_$edge] - [dict get $edge_time $edge]}]
+    }
+    write_line $channel latency_max $source $source $edge [format %.2f [tcl::mathfunc::max {*}$late]]
+    write_line $channel latency_min $source $source $edge [format %.2f [tcl::mathfunc::min {*}$early]]
+  }
+}
+write_line $channel end
+close_figures $channel
+puts "model figures in $figures_file"
+exit $timing_failures

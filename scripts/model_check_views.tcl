@@ -1,0 +1,15 @@
+source flow/platform.tcl
+
+# the view's own session: the database, the view's constraints and estimated wires
+read_db $::env(TIMING_ODB)
+set ::flow_scan_free 1
+set ::flow_views 1
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set ::timing_loaded 1
+source scripts/model_check.tcl
