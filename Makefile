@@ -140,6 +140,19 @@ test:
 
 .PHONY: test tools-check
 
+# every level from a clean checkout to GDS, then the sign-off command and the project's own checks
+signoff: tile-route tile-gds tile-views top-route top-gds
+	signoff run signoff/catshark_tile.toml
+	signoff run signoff/catshark.toml
+	$(MAKE) -k own-checks
+
+own-checks:
+	$(MAKE) -f scripts/checks.mk check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-chain-pins
+	$(MAKE) scan-shift-tile scan-shift-top xcheck-tile xcheck-top
+	$(MAKE) flat-timing clock-check-tile clock-check-top model-check-tile model-check-top
+
+.PHONY: signoff own-checks
+
 clean:
 	rm -rf $(TILE) $(TILE_K4) $(TOP)
 include flow/top.mk

@@ -129,7 +129,7 @@ First review
        after clock tree synthesis with a lead of about 50 ps.
      - top layout with all 14 SRAMs, counting hold buffers after repair, and hold on SRAM pins at the fast
        corner
-     - the top's clock tree and routing runs are under way; no sign-off figure yet
+     - top routed with 6,536 hold buffers in the route stage and the SRAM clock pins 46 to 66 ps ahead of the flip-flops; sign-off hold at FF meets on all but one end, a scan input 0.48 ps short (run records top-route and top-clock-tree)
    * - R14
      - medium
      - Port registers of ``core_clk`` on the north and south edges differ by about 100 ps of route from the
@@ -137,7 +137,7 @@ First review
        30 ps rule.
      - The port registers of each clock are balanced as one group at both levels.
      - port skew figures of the sign-off timing run at both levels, and the project's skew script
-     - not run yet: the top has no sign-off timing run
+     - port registers of core_clk lie within 12.0 ps of their mean in the sign-off timing run of the routed top (limit 33.9 ps); the tile's port registers pass in its whole sign-off run
 
 Second review
 -------------
