@@ -9,7 +9,8 @@ TOP_MACRO_LIBS_FF = $(SRAM_LIBS) $(TILE)/catshark_tile_fast.lib
 # floorplan: outline, macros, pins, taps, grid and scan flops
 top-floorplan: $(TOP)/floorplan.def
 
-$(TOP)/floorplan.def: $(TOP)/synth.v $(TILE)/catshark_tile.lef flow/top_floorplan.tcl flow/top_macros.tcl \
+$(TOP)/floorplan.def: $(TOP)/synth.v $(TILE)/catshark_tile.lef $(TILE)/catshark_tile_slow.lib $(TILE)/catshark_tile_fast.lib \
+  flow/top_floorplan.tcl flow/top_macros.tcl \
   flow/top_pins.tcl flow/top_grid.tcl flow/platform.tcl flow/scan.tcl
 	RESULTS=$(TOP) NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	MACRO_LIBS_SS="$(TOP_MACRO_LIBS_SS)" MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)" \
