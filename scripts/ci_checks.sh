@@ -29,7 +29,7 @@ step model python3 model/test_model.py
 step function-tile signoff run signoff/catshark_tile.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function_tile
 step function-top signoff run signoff/catshark.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function_top
 
-step tile-flow make tile-route tile-gds
+step tile-flow make tile-route tile-gds tile-views
 step tile-early make tile-early
 step tile-floorplan make -f scripts/checks.mk check-floorplan-tile
 step tile-vt make -f scripts/checks.mk check-vt-tile
