@@ -54,58 +54,40 @@ module fe_gram (
       even_b[r] = '0;
       odd_a[r] = '0;
       odd_right[r] = '0;
-      unique case (1'b1)
-        select[0]: begin
-          even_a[r] = layer_one_real[r];
-          even_b[r] = layer_one_real[r];
-          odd_a[r] = layer_one_imag[r];
-          odd_right[r] = layer_one_imag[r];
-        end
-        select[1]: begin
-          even_a[r] = layer_two_real[r];
-          even_b[r] = layer_two_real[r];
-          odd_a[r] = layer_two_imag[r];
-          odd_right[r] = layer_two_imag[r];
-        end
-        select[2]: begin
-          even_a[r] = layer_one_real[r];
-          even_b[r] = layer_two_real[r];
-          odd_a[r] = layer_one_imag[r];
-          odd_right[r] = layer_two_imag[r];
-        end
-        select[3]: begin
-          even_a[r] = layer_one_real[r];
-          even_b[r] = layer_two_imag[r];
-          odd_a[r] = layer_one_imag[r];
-          odd_right[r] = layer_two_real[r];
-        end
-        select[4]: begin
-          even_a[r] = layer_one_real[r];
-          even_b[r] = sample_real[r];
-          odd_a[r] = layer_one_imag[r];
-          odd_right[r] = sample_imag[r];
-        end
-        select[5]: begin
-          even_a[r] = layer_one_real[r];
-          even_b[r] = sample_imag[r];
-          odd_a[r] = layer_one_imag[r];
-          odd_right[r] = sample_real[r];
-        end
-        select[6]: begin
-          even_a[r] = layer_two_real[r];
-          even_b[r] = sample_real[r];
-          odd_a[r] = layer_two_imag[r];
-          odd_right[r] = sample_imag[r];
-        end
-        select[7]: begin
-          even_a[r] = layer_two_real[r];
-          even_b[r] = sample_imag[r];
-          odd_a[r] = layer_two_imag[r];
-          odd_right[r] = sample_real[r];
-        end
-        default: begin
-        end
-      endcase
+      // one-hot select: each operand is ANDed with its bit and the terms ORed, which
+      // is defined for every pattern, the unknown state before reset included
+      even_a[r] = even_a[r] | ({$bits(even_a[r]){select[0]}} & layer_one_real[r]);
+      even_b[r] = even_b[r] | ({$bits(even_b[r]){select[0]}} & layer_one_real[r]);
+      odd_a[r] = odd_a[r] | ({$bits(odd_a[r]){select[0]}} & layer_one_imag[r]);
+      odd_right[r] = odd_right[r] | ({$bits(odd_right[r]){select[0]}} & layer_one_imag[r]);
+      even_a[r] = even_a[r] | ({$bits(even_a[r]){select[1]}} & layer_two_real[r]);
+      even_b[r] = even_b[r] | ({$bits(even_b[r]){select[1]}} & layer_two_real[r]);
+      odd_a[r] = odd_a[r] | ({$bits(odd_a[r]){select[1]}} & layer_two_imag[r]);
+      odd_right[r] = odd_right[r] | ({$bits(odd_right[r]){select[1]}} & layer_two_imag[r]);
+      even_a[r] = even_a[r] | ({$bits(even_a[r]){select[2]}} & layer_one_real[r]);
+      even_b[r] = even_b[r] | ({$bits(even_b[r]){select[2]}} & layer_two_real[r]);
+      odd_a[r] = odd_a[r] | ({$bits(odd_a[r]){select[2]}} & layer_one_imag[r]);
+      odd_right[r] = odd_right[r] | ({$bits(odd_right[r]){select[2]}} & layer_two_imag[r]);
+      even_a[r] = even_a[r] | ({$bits(even_a[r]){select[3]}} & layer_one_real[r]);
+      even_b[r] = even_b[r] | ({$bits(even_b[r]){select[3]}} & layer_two_imag[r]);
+      odd_a[r] = odd_a[r] | ({$bits(odd_a[r]){select[3]}} & layer_one_imag[r]);
+      odd_right[r] = odd_right[r] | ({$bits(odd_right[r]){select[3]}} & layer_two_real[r]);
+      even_a[r] = even_a[r] | ({$bits(even_a[r]){select[4]}} & layer_one_real[r]);
+      even_b[r] = even_b[r] | ({$bits(even_b[r]){select[4]}} & sample_real[r]);
+      odd_a[r] = odd_a[r] | ({$bits(odd_a[r]){select[4]}} & layer_one_imag[r]);
+      odd_right[r] = odd_right[r] | ({$bits(odd_right[r]){select[4]}} & sample_imag[r]);
+      even_a[r] = even_a[r] | ({$bits(even_a[r]){select[5]}} & layer_one_real[r]);
+      even_b[r] = even_b[r] | ({$bits(even_b[r]){select[5]}} & sample_imag[r]);
+      odd_a[r] = odd_a[r] | ({$bits(odd_a[r]){select[5]}} & layer_one_imag[r]);
+      odd_right[r] = odd_right[r] | ({$bits(odd_right[r]){select[5]}} & sample_real[r]);
+      even_a[r] = even_a[r] | ({$bits(even_a[r]){select[6]}} & layer_two_real[r]);
+      even_b[r] = even_b[r] | ({$bits(even_b[r]){select[6]}} & sample_real[r]);
+      odd_a[r] = odd_a[r] | ({$bits(odd_a[r]){select[6]}} & layer_two_imag[r]);
+      odd_right[r] = odd_right[r] | ({$bits(odd_right[r]){select[6]}} & sample_imag[r]);
+      even_a[r] = even_a[r] | ({$bits(even_a[r]){select[7]}} & layer_two_real[r]);
+      even_b[r] = even_b[r] | ({$bits(even_b[r]){select[7]}} & sample_imag[r]);
+      odd_a[r] = odd_a[r] | ({$bits(odd_a[r]){select[7]}} & layer_two_imag[r]);
+      odd_right[r] = odd_right[r] | ({$bits(odd_right[r]){select[7]}} & sample_real[r]);
     end
 
     // the odd product is subtracted in the imaginary sums

@@ -133,42 +133,24 @@ module fe_order #(
   always_comb begin
     m1_a = '0;
     m1_b = '0;
-    unique case (1'b1)
-      phase[M1_FIRST]: begin
-        m1_a = 20'(cross_real_early);
-        m1_b = cross_real_early;
-      end
-      phase[M1_FIRST+1]: begin
-        m1_a = 20'(cross_imag_early);
-        m1_b = cross_imag_early;
-      end
-      phase[M1_FIRST+2]: begin
-        m1_a = 20'(cross_real_early);
-        m1_b = $signed({2'b00, recip_g});
-      end
-      phase[M1_FIRST+3]: begin
-        m1_a = 20'(cross_imag_early);
-        m1_b = $signed({2'b00, recip_g_q});
-      end
-      phase[M1_FIRST+4]: begin
-        m1_a = sliced_real;
-        m1_b = $signed({2'b00, recip_g_q});
-      end
-      phase[M1_FIRST+5]: begin
-        m1_a = sliced_imag;
-        m1_b = $signed({2'b00, recip_g_q});
-      end
-      phase[M1_FIRST+6]: begin
-        m1_a = $signed({3'b000, square_sum[16:0]});
-        m1_b = $signed({2'b00, recip_g_q});
-      end
-      phase[M1_FIRST+7]: begin
-        m1_a = $signed({3'b000, square_sum[33:17]});
-        m1_b = $signed({2'b00, recip_g_q});
-      end
-      default: begin
-      end
-    endcase
+    // one-hot select: each operand is ANDed with its bit and the terms ORed, which
+    // is defined for every pattern, the unknown state before reset included
+    m1_a = m1_a | ({$bits(m1_a){phase[M1_FIRST]}} & 20'(cross_real_early));
+    m1_b = m1_b | ({$bits(m1_b){phase[M1_FIRST]}} & cross_real_early);
+    m1_a = m1_a | ({$bits(m1_a){phase[M1_FIRST+1]}} & 20'(cross_imag_early));
+    m1_b = m1_b | ({$bits(m1_b){phase[M1_FIRST+1]}} & cross_imag_early);
+    m1_a = m1_a | ({$bits(m1_a){phase[M1_FIRST+2]}} & 20'(cross_real_early));
+    m1_b = m1_b | ({$bits(m1_b){phase[M1_FIRST+2]}} & $signed({2'b00, recip_g}));
+    m1_a = m1_a | ({$bits(m1_a){phase[M1_FIRST+3]}} & 20'(cross_imag_early));
+    m1_b = m1_b | ({$bits(m1_b){phase[M1_FIRST+3]}} & $signed({2'b00, recip_g_q}));
+    m1_a = m1_a | ({$bits(m1_a){phase[M1_FIRST+4]}} & sliced_real);
+    m1_b = m1_b | ({$bits(m1_b){phase[M1_FIRST+4]}} & $signed({2'b00, recip_g_q}));
+    m1_a = m1_a | ({$bits(m1_a){phase[M1_FIRST+5]}} & sliced_imag);
+    m1_b = m1_b | ({$bits(m1_b){phase[M1_FIRST+5]}} & $signed({2'b00, recip_g_q}));
+    m1_a = m1_a | ({$bits(m1_a){phase[M1_FIRST+6]}} & $signed({3'b000, square_sum[16:0]}));
+    m1_b = m1_b | ({$bits(m1_b){phase[M1_FIRST+6]}} & $signed({2'b00, recip_g_q}));
+    m1_a = m1_a | ({$bits(m1_a){phase[M1_FIRST+7]}} & $signed({3'b000, square_sum[33:17]}));
+    m1_b = m1_b | ({$bits(m1_b){phase[M1_FIRST+7]}} & $signed({2'b00, recip_g_q}));
   end
 
   fe_multiplier #(
@@ -279,42 +261,24 @@ module fe_order #(
   always_comb begin
     m2_a = '0;
     m2_b = '0;
-    unique case (1'b1)
-      phase[M2_FIRST]: begin
-        m2_a = c0_real;
-        m2_b = cross_real_late;
-      end
-      phase[M2_FIRST+1]: begin
-        m2_a = c0_imag;
-        m2_b = cross_imag_late;
-      end
-      phase[M2_FIRST+2]: begin
-        m2_a = c0_imag;
-        m2_b = cross_real_late;
-      end
-      phase[M2_FIRST+3]: begin
-        m2_a = c0_real;
-        m2_b = cross_imag_late;
-      end
-      phase[M2_FIRST+4]: begin
-        m2_a = q0_real;
-        m2_b = $signed({2'b00, QR[{mod_sliced, mod_enumerated}]});
-      end
-      phase[M2_FIRST+5]: begin
-        m2_a = q0_imag;
-        m2_b = $signed({2'b00, QR[{mod_sliced, mod_enumerated}]});
-      end
-      phase[M2_FIRST+6]: begin
-        m2_a = c0_real;
-        m2_b = $signed({2'b00, SQ[mod_sliced]});
-      end
-      phase[M2_FIRST+7]: begin
-        m2_a = c0_imag;
-        m2_b = $signed({2'b00, SQ[mod_sliced]});
-      end
-      default: begin
-      end
-    endcase
+    // one-hot select: each operand is ANDed with its bit and the terms ORed, which
+    // is defined for every pattern, the unknown state before reset included
+    m2_a = m2_a | ({$bits(m2_a){phase[M2_FIRST]}} & c0_real);
+    m2_b = m2_b | ({$bits(m2_b){phase[M2_FIRST]}} & cross_real_late);
+    m2_a = m2_a | ({$bits(m2_a){phase[M2_FIRST+1]}} & c0_imag);
+    m2_b = m2_b | ({$bits(m2_b){phase[M2_FIRST+1]}} & cross_imag_late);
+    m2_a = m2_a | ({$bits(m2_a){phase[M2_FIRST+2]}} & c0_imag);
+    m2_b = m2_b | ({$bits(m2_b){phase[M2_FIRST+2]}} & cross_real_late);
+    m2_a = m2_a | ({$bits(m2_a){phase[M2_FIRST+3]}} & c0_real);
+    m2_b = m2_b | ({$bits(m2_b){phase[M2_FIRST+3]}} & cross_imag_late);
+    m2_a = m2_a | ({$bits(m2_a){phase[M2_FIRST+4]}} & q0_real);
+    m2_b = m2_b | ({$bits(m2_b){phase[M2_FIRST+4]}} & $signed({2'b00, QR[{mod_sliced, mod_enumerated}]}));
+    m2_a = m2_a | ({$bits(m2_a){phase[M2_FIRST+5]}} & q0_imag);
+    m2_b = m2_b | ({$bits(m2_b){phase[M2_FIRST+5]}} & $signed({2'b00, QR[{mod_sliced, mod_enumerated}]}));
+    m2_a = m2_a | ({$bits(m2_a){phase[M2_FIRST+6]}} & c0_real);
+    m2_b = m2_b | ({$bits(m2_b){phase[M2_FIRST+6]}} & $signed({2'b00, SQ[mod_sliced]}));
+    m2_a = m2_a | ({$bits(m2_a){phase[M2_FIRST+7]}} & c0_imag);
+    m2_b = m2_b | ({$bits(m2_b){phase[M2_FIRST+7]}} & $signed({2'b00, SQ[mod_sliced]}));
   end
 
   fe_multiplier #(
@@ -393,34 +357,20 @@ module fe_order #(
   always_comb begin
     m3_a = '0;
     m3_b = '0;
-    unique case (1'b1)
-      phase[M3_FIRST]: begin
-        m3_a = 24'(w_real);
-        m3_b = $signed({1'b0, recip_s});
-      end
-      phase[M3_FIRST+1]: begin
-        m3_a = 24'(w_imag);
-        m3_b = $signed({1'b0, recip_s_q});
-      end
-      phase[M3_FIRST+2]: begin
-        m3_a = $signed({1'b0, IN_HALF[mod_sliced_late]});
-        m3_b = $signed({1'b0, gain_sliced_late});
-      end
-      phase[M3_FIRST+3]: begin
-        m3_a = $signed({1'b0, IN_HALF[mod_enumerated_late]});
-        m3_b = $signed({1'b0, s_late});
-      end
-      phase[M3_FIRST+4]: begin
-        m3_a = e0_real;
-        m3_b = $signed({1'b0, SQ[mod_enumerated_late]});
-      end
-      phase[M3_FIRST+5]: begin
-        m3_a = e0_imag;
-        m3_b = $signed({1'b0, SQ[mod_enumerated_late]});
-      end
-      default: begin
-      end
-    endcase
+    // one-hot select: each operand is ANDed with its bit and the terms ORed, which
+    // is defined for every pattern, the unknown state before reset included
+    m3_a = m3_a | ({$bits(m3_a){phase[M3_FIRST]}} & 24'(w_real));
+    m3_b = m3_b | ({$bits(m3_b){phase[M3_FIRST]}} & $signed({1'b0, recip_s}));
+    m3_a = m3_a | ({$bits(m3_a){phase[M3_FIRST+1]}} & 24'(w_imag));
+    m3_b = m3_b | ({$bits(m3_b){phase[M3_FIRST+1]}} & $signed({1'b0, recip_s_q}));
+    m3_a = m3_a | ({$bits(m3_a){phase[M3_FIRST+2]}} & $signed({1'b0, IN_HALF[mod_sliced_late]}));
+    m3_b = m3_b | ({$bits(m3_b){phase[M3_FIRST+2]}} & $signed({1'b0, gain_sliced_late}));
+    m3_a = m3_a | ({$bits(m3_a){phase[M3_FIRST+3]}} & $signed({1'b0, IN_HALF[mod_enumerated_late]}));
+    m3_b = m3_b | ({$bits(m3_b){phase[M3_FIRST+3]}} & $signed({1'b0, s_late}));
+    m3_a = m3_a | ({$bits(m3_a){phase[M3_FIRST+4]}} & e0_real);
+    m3_b = m3_b | ({$bits(m3_b){phase[M3_FIRST+4]}} & $signed({1'b0, SQ[mod_enumerated_late]}));
+    m3_a = m3_a | ({$bits(m3_a){phase[M3_FIRST+5]}} & e0_imag);
+    m3_b = m3_b | ({$bits(m3_b){phase[M3_FIRST+5]}} & $signed({1'b0, SQ[mod_enumerated_late]}));
   end
 
   fe_multiplier #(

@@ -150,6 +150,7 @@ module reorder_buffer
   // output queue. Every word read goes through the queue, so that llr_ready
   // reaches only the pin register and the read side of the queue.
   logic [95:0] queue [QUEUE];
+  logic [95:0] queue_out;
   logic [1:0]  queue_read;
   logic [1:0]  queue_write;
   logic        load;
@@ -198,13 +199,26 @@ module reorder_buffer
 
   always_ff @(posedge core_clk) begin
     read_bank <= head[0];
-    if (reading) begin
-      queue[queue_write] <= read_data[read_bank];
+    // the pointers count 0 to QUEUE - 1 only; each entry is written and read by
+    // an explicit compare, so that no index falls outside the queue
+    for (int i = 0; i < QUEUE; i++) begin
+      if (reading && queue_write == 2'(i)) begin
+        queue[i] <= read_data[read_bank];
+      end
+    end
+  end
+
+  always_comb begin
+    queue_out = queue[QUEUE - 1];
+    for (int i = 0; i < QUEUE - 1; i++) begin
+      if (queue_read == 2'(i)) begin
+        queue_out = queue[i];
+      end
     end
   end
 
   always_ff @(posedge pin_clk) begin
-    llr_data <= queue[queue_read];
+    llr_data <= queue_out;
   end
 
   property no_write_overflow;
