@@ -14,10 +14,24 @@ if {$stage ne "placed"} {
 }
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
 # one corner a session, so that each view keeps its own clock-to-output
 set corner [lindex $corners 0]
+
+# wires: the sign-off extraction of this corner where it is given (VIEW_SPEF names it with CORNER for
+# SS, TT or FF), the router's wires extracted after routing, the placement's estimate before it
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  set spef_corner [dict get {slow SS typical TT fast FF} $corner]
+  set spef [string map [list CORNER $spef_corner] $::env(VIEW_SPEF)]
+  if {![file exists $spef]} {
+    error "no sign-off parasitics at $spef"
+  }
+  read_spef -corner $corner $spef
+} elseif {$stage eq "final"} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -corner $corner -library_name catshark_tile_$corner $results/catshark_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/catshark_tile.lef

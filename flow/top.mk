@@ -41,17 +41,25 @@ $(TOP)/placed.png: $(TOP)/placed.def flow/top_picture.tcl
 $(TOP)/placed_small.png: $(TOP)/placed.png
 	convert $< -resize 1000x -colors 64 PNG8:$@
 
-# views of the routed tile, written by the tile's own view script into the top's folder; the clock tree
-# and everything after it time the tiles by these
+# views of the routed tile, written by the tile's own view script into the top's folder from the
+# sign-off extraction of the routed tile; the clock tree and everything after it time the tiles by these.
+# Views from the router's own extraction came within 5.5 ps of the extracted netlist, from the sign-off
+# extraction within 0.05 ps (doc/timing_checks.rst, Model check)
 TOP_TILE_VIEWS := $(TOP)/tile_views
+TILE_SIGNOFF_RC := build/signoff/tile_parasitics
 TOP_ROUTED_LIBS_SS = $(SRAM_LIBS) $(TOP_TILE_VIEWS)/catshark_tile_slow.lib
 TOP_ROUTED_LIBS_FF = $(SRAM_LIBS) $(TOP_TILE_VIEWS)/catshark_tile_fast.lib
 top-tile-views: $(foreach corner,slow typical fast,$(TOP_TILE_VIEWS)/catshark_tile_$(corner).lib)
 
-$(TOP_TILE_VIEWS)/catshark_tile_%.lib: $(TILE)/final.def flow/tile_views.tcl
+$(TILE_SIGNOFF_RC)/parasitics/SS.spef: $(TILE)/final.def
+	signoff run signoff/catshark_tile.toml --only parasitics -j 4 --out $(TILE_SIGNOFF_RC)
+	test -s $(TILE_SIGNOFF_RC)/parasitics/TT.spef && test -s $(TILE_SIGNOFF_RC)/parasitics/FF.spef && test -s $@
+
+$(TOP_TILE_VIEWS)/catshark_tile_%.lib: $(TILE)/final.def $(TILE_SIGNOFF_RC)/parasitics/SS.spef flow/tile_views.tcl
 	mkdir -p $(TOP_TILE_VIEWS)
 	ln -sf $(abspath $(TILE)/final.odb) $(TOP_TILE_VIEWS)/final.odb
 	CORNERS=$* STAGE=final RESULTS=$(TOP_TILE_VIEWS) SDC=constraints/catshark_tile_func.sdc \
+	VIEW_SPEF=$(TILE_SIGNOFF_RC)/parasitics/CORNER.spef \
 	$(PNR) flow/tile_views.tcl > $(TOP_TILE_VIEWS)/views_$*.log 2>&1
 
 TOP_STAGE_ENV = RESULTS=$(TOP) SDC=$(TOP_SDC) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
