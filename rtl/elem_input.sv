@@ -215,18 +215,30 @@ module elem_input
   assign head_offset = {1'b0, head_region, 6'd0} + head_block;
 
   // the c_init words of the coming head are selected a cycle ahead, to keep the head index out of
-  // the jump matrices' path
+  // the jump matrices' path. The words of the port's region and of the queued entry's region are
+  // looked up side by side, and the port's valid only chooses between them at the end, so that it
+  // reaches the 62 flip-flops through one multiplexer
   logic         coming_index;
-  logic         coming_carrier;
-  logic         coming_slot;
+  logic         coming_bypass;
+  logic         queued_carrier;
+  logic         queued_slot;
+  logic [30:0]  port_cinit_0;
+  logic [30:0]  port_cinit_1;
+  logic [30:0]  queued_cinit_0;
+  logic [30:0]  queued_cinit_1;
 
   assign coming_index = skid_pop ? ~read_index : read_index;
-  assign coming_carrier = (taken && write_index == coming_index) ? elem_carrier : skid_carrier[coming_index];
-  assign coming_slot = (taken && write_index == coming_index) ? elem_slot : skid_slot[coming_index];
+  assign coming_bypass = taken && write_index == coming_index;
+  assign queued_carrier = skid_carrier[coming_index];
+  assign queued_slot = skid_slot[coming_index];
+  assign port_cinit_0 = cfg_cinit[31 * {elem_carrier, 1'b0, elem_slot} +: 31];
+  assign port_cinit_1 = cfg_cinit[31 * {elem_carrier, 1'b1, elem_slot} +: 31];
+  assign queued_cinit_0 = cfg_cinit[31 * {queued_carrier, 1'b0, queued_slot} +: 31];
+  assign queued_cinit_1 = cfg_cinit[31 * {queued_carrier, 1'b1, queued_slot} +: 31];
 
   always_ff @(posedge core_clk) begin
-    head_cinit_0 <= cfg_cinit[31 * {coming_carrier, 1'b0, coming_slot} +: 31];
-    head_cinit_1 <= cfg_cinit[31 * {coming_carrier, 1'b1, coming_slot} +: 31];
+    head_cinit_0 <= coming_bypass ? port_cinit_0 : queued_cinit_0;
+    head_cinit_1 <= coming_bypass ? port_cinit_1 : queued_cinit_1;
   end
 
   gold_jump u_jump_0 (
