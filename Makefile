@@ -131,7 +131,7 @@ $(TOP)/synth.v: $(TOP_RTL) constraints/catshark_func.sdc $(SYNTH_SCRIPT) $(TILE)
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(TOP)/synth.log 2>&1
 
-top-early: $(TOP)/placed.def $(TILE)/catshark_tile_typical.lib
+top-early: $(TOP)/placed.def $(TOP)/tile_views/catshark_tile_typical.lib
 	signoff run signoff/catshark.toml --early $(TOP)/placed.def
 
 # every check of a landing, as CI runs it

@@ -75,8 +75,20 @@ $(TOP)/cts.def: $(TOP)/placed.def $(TOP_TILE_VIEWS)/catshark_tile_slow.lib $(TOP
 # global and detailed routing, fill
 top-route: $(TOP)/final.def
 
-$(TOP)/final.def: $(TOP)/cts.def flow/top_route.tcl flow/top_clock.tcl
+$(TOP)/route.def: $(TOP)/cts.def flow/top_route.tcl flow/top_clock.tcl
 	$(TOP_STAGE_ENV) $(PNR) flow/top_route.tcl > $(TOP)/route.log 2>&1
+
+# the sign-off extraction of the routed top, for the ECO
+TOP_SIGNOFF_RC := build/signoff/top_route_parasitics
+$(TOP_SIGNOFF_RC)/parasitics/SS.spef: $(TOP)/route.def $(TOP_TILE_VIEWS)/catshark_tile_slow.lib
+	signoff run signoff/catshark.toml -D stage=route --only parasitics -j 8 --out $(TOP_SIGNOFF_RC)
+	test -s $(TOP_SIGNOFF_RC)/parasitics/FF.spef && test -s $@
+
+# ECO: hold repaired on the sign-off extraction, new cells placed, their nets routed again
+ECO_HOLD_MARGIN ?= 3.0
+$(TOP)/final.def: $(TOP)/route.def $(TOP_SIGNOFF_RC)/parasitics/SS.spef flow/top_eco.tcl
+	$(TOP_STAGE_ENV) ECO_SPEF=$(TOP_SIGNOFF_RC)/parasitics/CORNER.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(PNR) flow/top_eco.tcl > $(TOP)/eco.log 2>&1
 
 # GDS: the routed DEF merged with the cells' and the tile's layouts, and the SRAMs' where the platform has them
 top-gds: $(TOP)/final.gds

@@ -60,8 +60,8 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-write_db $results/final.odb
-write_def $results/final.def
+write_db $results/route.odb
+write_def $results/route.def
 
 # reports on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

@@ -21,9 +21,10 @@ TOP_SPEF ?= build/signoff/catshark/parasitics/CORNER.spef
 TOP_TILES := $(foreach index,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_tile_$(index))
 
 # Liberty views under test; VIEW stands for slow, typical or fast
-TILE_VIEWS ?= build/catshark_tile/catshark_tile_VIEW.lib
+TILE_VIEWS ?= build/catshark/tile_views/catshark_tile_VIEW.lib
 TOP_VIEWS ?= build/catshark/catshark_VIEW.lib
-TILE_VIEW_ODB ?= build/catshark_tile/$(TILE_VIEW_STAGE).odb
+TILE_VIEW_ODB ?= build/catshark_tile/final.odb
+TILE_VIEW_SPEF ?= build/signoff/tile_parasitics/parasitics/CORNER.spef
 
 # operating point of the model check: a transition at every port and a load at every output, both on
 # grid points of the views' tables
@@ -130,7 +131,7 @@ model-top-%: $(timing_seq_libs)
 model-check-method: $(foreach corner,$(MODEL_CORNERS),model-method-$(corner))
 
 model-method-%:
-	@$(call timing_run,CORNERS=$(call view_of,$*) TIMING_ODB=$(TILE_VIEW_ODB) \
+	@$(call timing_run,CORNERS=$(call view_of,$*) TIMING_ODB=$(TILE_VIEW_ODB) VIEW_SPEF=$(TILE_VIEW_SPEF) \
 	  TIMING_SDC=constraints/catshark_tile_func.sdc TIMING_SLEW=$(MODEL_SLEW) TIMING_LOAD=$(MODEL_LOAD) \
 	  TIMING_OUT=$(TIMING)/method/tile_$*.tsv $(PNR) scripts/model_check_views.tcl,$(TIMING)/method/tile_$*.log)
 	@$(PYTHON) scripts/model_compare.py --cell catshark_tile --corner method/$* --limit $(MODEL_LIMIT) \

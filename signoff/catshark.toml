@@ -1,9 +1,13 @@
 include = "signoff/catshark.limits.toml"
 design = "designs/catshark.json"
 
+# the layout judged: final (after the ECO) unless -D stage=route names the routed database before it
+[vars]
+stage = "final"
+
 [files]
 synth = "build/catshark/synth.v"
-def = "build/catshark/final.def"
+def = "build/catshark/$stage.def"
 gds = "build/catshark/final.gds"
 
 [[mode]]
@@ -45,12 +49,12 @@ model = ["macros/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
 
-# views of the tile with its clock tree until the tile is routed
+# views of the routed tile, each written in a session of its own from the tile's sign-off extraction
 [[macro]]
 name = "catshark_tile"
-lef = "build/catshark_tile/catshark_tile.lef"
+lef = "build/catshark/tile_views/catshark_tile.lef"
 gds = "build/catshark_tile/final.gds"
-lib = { slow = "build/catshark_tile/catshark_tile_slow.lib", typical = "build/catshark_tile/catshark_tile_typical.lib", fast = "build/catshark_tile/catshark_tile_fast.lib" }
+lib = { slow = "build/catshark/tile_views/catshark_tile_slow.lib", typical = "build/catshark/tile_views/catshark_tile_typical.lib", fast = "build/catshark/tile_views/catshark_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
