@@ -191,16 +191,27 @@ module collect
     end
   end
 
+`ifndef SYNTHESIS
+  // the checks start with the first reset, since the flip-flops may start in any state
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // beats of one element never interleave with another tile's
   property one_owner;
-    @(posedge core_clk) disable iff (rst) taken_any && open |-> taken_tile == owner;
+    @(posedge core_clk) disable iff (rst || !checks_armed) taken_any && open |-> taken_tile == owner;
   endproperty
 
   property one_grant;
-    @(posedge core_clk) disable iff (rst) $onehot0(res_ready);
+    @(posedge core_clk) disable iff (rst || !checks_armed) $onehot0(res_ready);
   endproperty
 
   assert property (one_owner);
   assert property (one_grant);
+`endif
 
 endmodule

@@ -163,21 +163,32 @@ module issue
     end
   end
 
+`ifndef SYNTHESIS
+  // the checks start with the first reset, since the flip-flops may start in any state
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the start window guarantees a free credit for every finished element
   property credit_at_done;
-    @(posedge core_clk) disable iff (rst) fe_done |-> next_found;
+    @(posedge core_clk) disable iff (rst || !checks_armed) fe_done |-> next_found;
   endproperty
 
   property done_apart;
-    @(posedge core_clk) disable iff (rst) fe_done |-> !send_a && !send_b;
+    @(posedge core_clk) disable iff (rst || !checks_armed) fe_done |-> !send_a && !send_b;
   endproperty
 
   property start_in_window;
-    @(posedge core_clk) disable iff (rst) fe_start |-> iss_can_start;
+    @(posedge core_clk) disable iff (rst || !checks_armed) fe_start |-> iss_can_start;
   endproperty
 
   assert property (credit_at_done);
   assert property (done_apart);
   assert property (start_in_window);
+`endif
 
 endmodule

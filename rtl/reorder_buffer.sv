@@ -221,15 +221,26 @@ module reorder_buffer
     llr_data <= queue_out;
   end
 
+`ifndef SYNTHESIS
+  // the checks start with the first reset, since the flip-flops may start in any state
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   property no_write_overflow;
-    @(posedge core_clk) disable iff (rst) word_valid |-> !pending[1] || write_go;
+    @(posedge core_clk) disable iff (rst || !checks_armed) word_valid |-> !pending[1] || write_go;
   endproperty
 
   property no_queue_overflow;
-    @(posedge core_clk) disable iff (rst) reading |-> stored != 2'(QUEUE);
+    @(posedge core_clk) disable iff (rst || !checks_armed) reading |-> stored != 2'(QUEUE);
   endproperty
 
   assert property (no_write_overflow);
   assert property (no_queue_overflow);
+`endif
 
 endmodule
