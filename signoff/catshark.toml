@@ -67,3 +67,22 @@ scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each taken into its domain by a reset synchronizer"
+
+# the register chain's transfers between reg_clk and core_clk: a four-phase request and acknowledge,
+# each taken into the other domain by a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.xfer_ack", "u_reg_chain.xfer_req"]
+reason = "four-phase handshake of the register chain's transfers; each level is held until the other side's answer comes back through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_chain.xfer_addr", "u_reg_chain.xfer_wdata", "u_reg_chain.xfer_write"]
+to = ["u_core_regs.addr", "u_core_regs.wdata", "u_core_regs.write"]
+reason = "address, data and direction are held from before the request rises until the acknowledge has come back, and the core side takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.xfer_rdata"]
+to = ["u_reg_chain.reply_rdata"]
+reason = "read data is held from before the acknowledge rises until the request falls, and the register side takes it only on the synchronized acknowledge"
