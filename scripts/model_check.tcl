@@ -41,48 +41,86 @@ set channel [open_figures]
 write_line $channel point slew $slew
 write_line $channel point load $load
 
-# setup and hold of each input: the worst check that an arrival at the clock's edge meets
+# setup and hold of each input: the worst check that an arrival at the clock's edge meets. With every
+# input at delay 0 against one clock, and paths into the other clocks false, the slack that the timer
+# keeps at each input pin is that of the worst path from it, so one update serves every port
+proc other_clocks {clock} {
+  set others {}
+  foreach other [all_clocks] {
+    if {[get_full_name $other] ne [get_full_name $clock]} {
+      lappend others $other
+    }
+  }
+  return $others
+}
+
+# a slack or arrival of a pin, or "" where no constrained path passes
+proc pin_value {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return ""
+  }
+  return $value
+}
+
 foreach clock [all_clocks] {
   set source [clock_port $clock]
   set period [get_property $clock period]
+  set others [other_clocks $clock]
+  if {[llength $others]} {
+    set_false_path -from $clock -to $others
+  }
   set_input_delay 0 -clock $clock $inputs
   foreach port $inputs {
     set name [get_full_name $port]
+    set pin [sta::get_port_pin $port]
     foreach edge {rise fall} {
-      set end [path_value -${edge}_from $port -to $clock -path_delay max]
-      if {$end ne ""} {
-        set margin [expr {$period - [get_property $end slack]}]
-        write_line $channel setup $name $source $edge [format %.2f $margin]
+      set slack [pin_value $pin slack_max_$edge]
+      if {$slack ne ""} {
+        write_line $channel setup $name $source $edge [format %.2f [expr {$period - $slack}]]
       }
-      set end [path_value -${edge}_from $port -to $clock -path_delay min]
-      if {$end ne ""} {
-        write_line $channel hold $name $source $edge [format %.2f [expr {-[get_property $end slack]}]]
+      set slack [pin_value $pin slack_min_$edge]
+      if {$slack ne ""} {
+        write_line $channel hold $name $source $edge [format %.2f [expr {-$slack}]]
       }
     }
   }
   unset_input_delay $inputs
+  if {[llength $others]} {
+    unset_path_exceptions -from $clock -to $others
+  }
+  progress "inputs against $source"
 }
 
 # the views hold setup and hold with the SDC's derates, but clock to output and the clock tree without
 # them, since the top derates those arcs again
 unset_timing_derate
 
-# clock to output, latest and earliest
+# clock to output, latest and earliest: one search for each clock, edge and side finds the worst path
+# to every output at once
 foreach clock [all_clocks] {
   set source [clock_port $clock]
   set_output_delay 0 -clock $clock $outputs
-  foreach port $outputs {
-    set name [get_full_name $port]
-    foreach edge {rise fall} {
-      foreach {kind side} {output_max max output_min min} {
-        set end [path_value -from $clock -${edge}_to $port -path_delay $side]
-        if {$end ne ""} {
-          write_line $channel $kind $name $source $edge [format %.2f [sta::time_sta_ui [$end data_arrival_time]]]
+  foreach edge {rise fall} {
+    foreach {kind side} {output_max max output_min min} {
+      set found {}
+      foreach end [find_timing_paths -from $clock -${edge}_to $outputs -path_delay $side \
+                     -group_path_count [expr {[llength $outputs] + 1}] -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set name [get_full_name [[$end path] pin]]
+        if {![dict exists $found $name]} {
+          dict set found $name [sta::time_sta_ui [$end data_arrival_time]]
+        }
+      }
+      foreach port $outputs {
+        set name [get_full_name $port]
+        if {[dict exists $found $name]} {
+          write_line $channel $kind $name $source $edge [format %.2f [dict get $found $name]]
         }
       }
     }
   }
   unset_output_delay $outputs
+  progress "outputs from $source"
 }
 
 # clock latency to the flip-flops, latest and earliest
