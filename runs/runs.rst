@@ -277,8 +277,19 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - 0
      - 101,998 um2 (71%), SLVT 0.3%
      - top-route
+   * - tile sign-off, third run (whole, recorded)
+     - tile
+     - routed, GDS, every sign-off check
+     - +14.8 ps
+     - 0
+     - +7.7 ps
+     - 
+     - 0 (deck)
+     - SIGNOFF PASS; 11.2 mW at TT on the top's workload
+     - tile-signoff
 
 The top's placement runs use the working tree on top of commit 41e4886.
 The equivalence runs use the working tree on top of commit 1289afa.
 The top's fifth placement, clock tree and routing runs use the working tree on top of commit db910a0.
 The timing checks use the working tree on top of commit 1289afa.
+The tile's third sign-off run uses the files of commit a4e6850.

@@ -46,4 +46,31 @@ The remaining rtl difference is in ``u_minimum``: synthesis joins the rows of ``
 ``minimum`` into wider rows (``leads[2][0]`` is written as ``leads[0][8]``), which the sign-off
 reader keeps apart, so 56 registers find no partner and their readers differ. Equivalence of the
 layout with the synthesized netlist passed. The tile has no testbench of its own, so the function
-checks, power and IR drop were not run. No ``--record`` run was made.
+checks, power and IR drop were not run in the first two runs, and neither was recorded.
+
+Third run: whole and recorded
+-----------------------------
+
+The third run (``signoff run signoff/catshark_tile.toml -j 8 --record``) was made on the same routed
+tile with the files of commit a4e6850, after the top's gate-level fixes (the
+front end's one-hot selects and the top's assertions armed by the first reset), with the tile's
+pending rows removed. Every check passed:
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 1187 s
+   PASS  power        3 of 3 items passed, 1035 s
+   PASS  ir           2 of 2 items passed, 1074 s
+   PASS  rtl          6 of 6 items passed, 1097 s
+           note: not a full proof: 320 of 8533 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 1028 s
+           note: the deck ran on 36 of the die's 54 windows; --seed draws others
+   figures: bench_slices=2 bench_cycles_per_element=16 synth_cells=18403 die_area_um2=4370.6
+            core_area_um2=4084.4 cell_area_um2=3061.8 wire_length_um=84505 power_mw=11.223
+            period_ns=0.67817 setup_slack_ns=0.014795 hold_slack_ns=0.007713 timed_endpoints=11432
+   SIGNOFF PASS catshark_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+            goals, faults, record
+
+The figures are in ``runs/signoff.csv``. Power (11.2 mW) is that of ``u_tile_0`` on the top's
+``workload`` run, at TT. The rtl check rests 320 of its 8,533 compare points on random runs rather than
+a proof, as its note says; equivalence of the routed netlist with the synthesized one is proved.
