@@ -167,6 +167,18 @@ interface (section "Ports"): ``req``, ``write``, ``addr[15:0]``, ``wdata[31:0]``
 the same depth into the die and exactly the same span along the edge, so that two abutted instances meet pin
 on pin. A pin that is missing, unplaced, off its edge or named ``chain_*`` without a partner fails.
 
+Flow results
+------------
+
+``check_flow.py LEVEL RESULTS`` holds a level's last flow stage to non-negative setup and hold slack and
+a router run without violations, unless ``signoff/pending`` lists the miss as ``flow/LEVEL/ITEM``
+(``setup``, ``hold`` or ``drc``). The last stage is the first whose report exists: the top's hold ECO
+(``eco_after.txt`` and ``eco_drc.rpt``), routing (``route_slack.txt`` and ``route_drc.rpt``), the clock
+tree (``cts_slack.txt``, setup and hold) and placement (``place_slack.txt``, setup only). A line that it
+cannot read fails. CI runs it on both levels after the flow; its bad inputs are in
+``tests/cases/flow_results/`` (``make -f scripts/checks.mk check-flow-bad-inputs``): negative setup after
+the clock tree, router markers after routing, an unparsed line, and a hold miss after the ECO.
+
 Left to the sign-off command
 ----------------------------
 

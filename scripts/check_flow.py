@@ -1,11 +1,20 @@
 #!/usr/bin/env python3
-"""Hold a level's last flow stage to non-negative slack and a clean router run, unless signoff/pending lists the miss."""
+"""Hold a level's last flow stage to non-negative slack and a clean router run, unless signoff/pending lists the miss.
+
+The last stage is the first of these whose slack report exists: the top's hold ECO (eco_after.txt, with
+eco_drc.rpt), routing (route_slack.txt, route_drc.rpt), the clock tree and placement."""
 
 import pathlib
 import re
 import sys
 
-STAGES = ("route", "cts", "place")
+# stage: slack report and router report
+STAGES = {
+    "eco": ("eco_after.txt", "eco_drc.rpt"),
+    "route": ("route_slack.txt", "route_drc.rpt"),
+    "cts": ("cts_slack.txt", None),
+    "place": ("place_slack.txt", None),
+}
 
 
 def pending_keys(path):
@@ -35,11 +44,12 @@ def main():
         return 2
     level, results = sys.argv[1], pathlib.Path(sys.argv[2])
     pending = pending_keys(pathlib.Path("signoff/pending"))
-    stage = next((name for name in STAGES if (results / f"{name}_slack.txt").exists()), None)
+    stage = next((name for name, (slack, _) in STAGES.items() if (results / slack).exists()), None)
     if stage is None:
         print(f"FAIL {level}: no slack report of any stage in {results}")
         return 1
-    figures = read_slack(results / f"{stage}_slack.txt")
+    slack_report, drc_report = STAGES[stage]
+    figures = read_slack(results / slack_report)
     misses = []
 
     setup = figures.get("worst slack max")
@@ -49,15 +59,15 @@ def main():
         misses.append(("setup", f"worst setup slack {setup} ps after {stage}"))
 
     # hold means something only once the clock tree is built
-    if stage in ("cts", "route"):
+    if stage in ("cts", "route", "eco"):
         hold = figures.get("worst slack min")
         if hold is None:
             misses.append(("hold", "no hold figure"))
         elif hold < 0:
             misses.append(("hold", f"worst hold slack {hold} ps after {stage}"))
 
-    if stage == "route":
-        drc = results / "route_drc.rpt"
+    if drc_report is not None:
+        drc = results / drc_report
         if not drc.exists():
             misses.append(("drc", "no router violation report"))
         else:
