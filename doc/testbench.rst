@@ -120,6 +120,15 @@ Monitors
      - no own acknowledge for a core register from the 5th ``reg_clk`` edge after ``core_rst_n`` fell behind the
        request, and none for a core-register request that entered 5 or more edges into a core reset
 
+The RTL holds its own assertions besides: one tile's beats do not interleave with another's and at most
+one tile is granted (collect), credits and starts keep to the issue window (issue), and the reorder buffer's
+write and output queues never overflow (reorder buffer), with the operand and result checks of the tile.
+The top's assertions are live only from the first clock edge at which their domain's reset is seen, since
+in gate-level runs from random starts the reset synchronizer's last stage may read low before the reset has
+reached it; this arming is simulation-only code that synthesis leaves out. The tile's assertions are not
+armed so, because every gate-level run replaces the tile by its netlist; no RTL run has shown the
+failure.
+
 The chain master times a request out after 16 + 4h ``reg_clk`` cycles for hop count h. ``ID`` and ``DROPPED``
 must answer exactly 3 cycles after the request entered. A write must return zero data. ``DROPPED`` is compared
 with the bench's own count of timed-out hop-0 core-register requests since the last register reset.
