@@ -123,11 +123,11 @@ Monitors
 The RTL holds its own assertions besides: one tile's beats do not interleave with another's and at most
 one tile is granted (collect), credits and starts keep to the issue window (issue), and the reorder buffer's
 write and output queues never overflow (reorder buffer), with the operand and result checks of the tile.
-The top's assertions are live only from the first clock edge at which their domain's reset is seen, since
-in gate-level runs from random starts the reset synchronizer's last stage may read low before the reset has
-reached it; this arming is simulation-only code that synthesis leaves out. The tile's assertions are not
-armed so, because every gate-level run replaces the tile by its netlist; no RTL run has shown the
-failure.
+Each assertion is live only from the first clock edge at which its domain's reset is seen, since in
+gate-level runs from random starts the reset synchronizer's last stage may read low before the reset has
+reached it (the tile's gate-level runs keep the top as RTL, and the top's keep the tiles as RTL); this
+arming is simulation-only code that synthesis leaves out, and both levels' netlists are byte-identical
+with and without it.
 
 The chain master times a request out after 16 + 4h ``reg_clk`` cycles for hop count h. ``ID`` and ``DROPPED``
 must answer exactly 3 cycles after the request entered. A write must return zero data. ``DROPPED`` is compared

@@ -132,11 +132,22 @@ module tile_operands (
                            cancel_beat[63:0], slice_beat[127:0], weight_beat[129:32]};
   /* verilator lint_on UNUSEDSIGNAL */
 
+`ifndef SYNTHESIS
+  // the checks start with the first reset, since the flip-flops may start in any state
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the issue credits keep a third element out while both entries are held
   property no_overwrite;
-    @(posedge clk) disable iff (rst) in_valid && !fill_second |-> !full[fill_entry];
+    @(posedge clk) disable iff (rst || !checks_armed) in_valid && !fill_second |-> !full[fill_entry];
   endproperty
 
   assert property (no_overwrite);
+`endif
 
 endmodule

@@ -118,11 +118,22 @@ module tile_result (
 
   assign res_data = {res_last, out_data};
 
+`ifndef SYNTHESIS
+  // the checks start with the first reset, since the flip-flops may start in any state
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the start rule in the enumerator keeps the next element off the minima until they are taken
   property no_lost_minima;
-    @(posedge clk) disable iff (rst) group_valid && group_first && done |-> capture;
+    @(posedge clk) disable iff (rst || !checks_armed) group_valid && group_first && done |-> capture;
   endproperty
 
   assert property (no_lost_minima);
+`endif
 
 endmodule
