@@ -57,10 +57,14 @@ gds = "build/catshark_tile/final.gds"
 lib = { slow = "build/catshark/tile_views/catshark_tile_slow.lib", typical = "build/catshark/tile_views/catshark_tile_typical.lib", fast = "build/catshark/tile_views/catshark_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flip-flops take their scan twins and the chains are stitched by location in layout, the tiles' chains joined into chains 0 to 7; the RTL ties the scan outputs low"
+reason = "flip-flops take their scan twins and the chains are stitched by location in layout, the tiles' chains joined into chains 0 to 7; the RTL ties the scan outputs low and the tiles' scan inputs to 0, and layout drives those from the chains. A tile's scan inputs are unread in its RTL, and its routed netlist is equal to that RTL with scan_en at 0 (the tile's equiv and rtl checks), so holding them at 0 here changes nothing in functional mode"
+
+[[retimed]]
+registers = ["u_back_end.u_issue.held*", "u_back_end.u_issue.next_tile*"]
+reason = "synthesis names the bits of the credit counters held[bit][tile] (held[0][15] is tile 15's bit 0), which the RTL reader names held[tile][bit], so they and the tile pointer that reads them find no partner; make equiv-top proves the synthesized top equal to the RTL with registers free"
 
 [[crossing]]
 scheme = "reset"
