@@ -19,7 +19,11 @@ if {![info exists ::flow_scan_free]} {
 
 # port drive and load
 set_load 5.0 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# timing views are written without the driver, which the integrating design's own path to the pin
+# already holds
+if {![info exists ::flow_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -3,6 +3,7 @@ set results $::env(RESULTS)
 
 read_db $results/final.odb
 set ::flow_scan_free 1
+set ::flow_views 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
