@@ -218,6 +218,80 @@ flip-flop of a chain behind a clock gate. The next run needs more hold on the ``
 the flow's extraction shows, for example a delay cell behind each ``scan_in`` port buffer; it was not
 made in this series.
 
+Run 4: the last RTL changes and the ECO stage
+---------------------------------------------
+
+Run 4 is the whole top flow again (``make top-route top-gds``), from synthesis of the RTL with the front
+end's AND-OR operand selects, the reorder buffer's explicit queue compares and the element input's
+side-by-side c_init lookup, and with the tiles timed by views written from the tile's sign-off extraction.
+A first pass without the element input's change missed setup by 39.4 ps on the global routes, from
+``elem_valid`` to ``u_feed.u_elem_input.head_cinit_0[*]`` (logic 118 ps, buffers 132 ps), and stopped
+before detailed routing; the change brought that path within the clock.
+
+Routing now writes ``route.odb``. The sign-off command extracts it (``signoff run signoff/catshark.toml
+-D stage=route --only parasitics``), and the ECO stage (``flow/top_eco.tcl``) reads that extraction at SS
+and FF, repairs hold to a 3 ps margin, places only the new and resized cells with the rest locked,
+destroys the wires of every net whose cells were added, resized or moved, routes those nets again, fills
+and writes ``final.odb``.
+
+::
+
+   [INFO RSZ-0033] No hold violations found.
+   [INFO RSZ-9495] 349 endpoints meet hold too narrowly for coupling and variation. They are padded ...
+   [INFO RSZ-0032] Inserted 238 hold buffers.
+   ECO: 238 cells added, 594 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placement
+     - clock tree
+     - global route
+     - routed (flow's extraction)
+     - ECO, before (sign-off extraction)
+     - ECO, after (flow's extraction)
+   * - WNS, SS
+     - +12.1 ps
+     - -32.9 ps
+     - +0.1 ps
+     - +2.9 ps
+     - +9.08 ps
+     - +3.72 ps
+   * - worst hold
+     - -8.4 ps (no tree)
+     - +2.5 ps
+     - +8.4 ps
+     - +6.6 ps
+     - +7.19 ps
+     - +10.39 ps
+   * - router violations
+     -
+     -
+     -
+     - 0
+     -
+     - 0
+   * - hold buffers added
+     -
+     - 6,526
+     - 7,665
+     -
+     -
+     - 238
+   * - cell area (with the macros)
+     -
+     -
+     -
+     - 102,386 um2 (72%)
+     -
+     - 102,406 um2 (72%)
+
+The clock-tree stage's figure is before the routing stage's repair on global routes. Global routing
+left no overflow (tightest area 116% of what detailed routing can fill, 0.4% of the die above 100%).
+SLVT takes 0.3% of the cells.
+
 Not covered
 -----------
 
