@@ -80,7 +80,8 @@ $(TOP)/route.def: $(TOP)/cts.def flow/top_route.tcl flow/top_clock.tcl
 
 # the sign-off extraction of the routed top, for the ECO
 TOP_SIGNOFF_RC := build/signoff/top_route_parasitics
-$(TOP_SIGNOFF_RC)/parasitics/SS.spef: $(TOP)/route.def $(TOP_TILE_VIEWS)/catshark_tile_slow.lib
+$(TOP_SIGNOFF_RC)/parasitics/SS.spef: $(TOP)/route.def \
+  $(foreach corner,slow typical fast,$(TOP_TILE_VIEWS)/catshark_tile_$(corner).lib)
 	signoff run signoff/catshark.toml -D stage=route --only parasitics -j 8 --out $(TOP_SIGNOFF_RC)
 	test -s $(TOP_SIGNOFF_RC)/parasitics/FF.spef && test -s $@
 
