@@ -62,7 +62,7 @@ First review
      - Every clock-gate enable is ORed with its domain's reset.
      - four-state simulation from X with no control output unknown after reset; gate-level runs from random
        starts; write, reset and read-back in ``core_reset``
-     - ``xcheck-top`` and ``xcheck-tile`` pass on RTL and netlists; ``core_reset`` in the bench group of the sign-off run at commit 7601f9d; gate-level runs from random starts not run yet
+     - ``xcheck-top`` and ``xcheck-tile`` pass on RTL and netlists; ``core_reset`` in the bench group of the sign-off run at commit 7601f9d; gate-level runs from random starts pass at both levels (24 of 24 runs each, the tile's whole sign-off run on the files of commit 3deb3e3 and the top's gatesim group on commit 78b7f40)
    * - R6
      - high
      - With the reset pipelined to the far flip-flops, the port handshakes stay active for a few edges after

@@ -368,3 +368,26 @@ every pipelined destination. Every clock-gate enable is ORed with its domain's r
 
 Clock gates with the test enable on ``scan_en`` sit on the slices and minimum unit of each tile, on the front
 end, on the LLR unit and on the register banks that are written rarely.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 78b7f40. The runs that the first full pass called for were made on it: both
+levels laid out to GDS, the tile's whole sign-off run (PASS), the top's whole sign-off run, gate-level runs
+from random starts at both levels, equivalence of both levels' netlists with the RTL, and coverage and
+mutants at both levels. The last changes before the freeze each had a reason from a run:
+
+* the front end selects its multipliers' operands by AND-OR of the one-hot phase, where a unique case had
+  asserted on the unknown phase before reset in gate-level runs;
+* the reorder buffer writes and reads its three-entry queue by explicit compares, where a two-bit pointer
+  had indexed past the queue (a synthesis warning, and unknown values that equivalence had to leave open);
+* the element input looks up the port's and the queued entry's c_init words side by side, where the top's
+  global routes had missed setup by 39.4 ps from ``elem_valid``;
+* the RTL's assertions are armed by the first reset, where they had fired from random starts in gate-level
+  runs (simulation-only code; both netlists are byte-identical with it).
+
+Any later RTL change needs a reason from a report, a review finding or a failing test, and is listed here.
+
+The block's outline is derived from the tiles at 68% starting utilization, the channels and the spine, at
+2:1 (Catshark-MLD floorplan, section "Outline of the block"): 541.08 x 270.54 um, a die area of
+146,384 um2.

@@ -283,7 +283,7 @@ Limits
 Mutants
 -------
 
-The sign-off command's mutant check passes at both levels (runs of its mutants group at commit 7601f9d). At
+The sign-off command's mutant check passes at both levels (runs of its mutants group at commit 7601f9d, and the whole runs of both levels on the files of commit 3deb3e3). At
 the top, four of the drawn mutants survive, within the bars:
 
 .. list-table::

@@ -155,9 +155,21 @@ rather than held, and without clock uncertainty. The views carry the SDC's derat
 arcs but leave them out of clock to output and of the clock tree arcs, which the top derates again, so the
 check times the check arcs with the derates and the rest without.
 
-``model-check-method`` runs the same measurement in the views' own session (the database of the stage the
-views were written from, the place-and-route tool's wire estimate, the view's constraints), where it must
-give the views' own tables back. It does so within 0.1 ps for setup, hold and clock latency and within
+The inputs' figures come from the slack that the timer keeps at each input pin, with every input at
+delay 0 against one clock and the paths into the other clocks false, so one timing update per clock serves
+every port; the outputs' figures come from one path search per clock, edge and side over all outputs. On
+the tile at SS this gives the per-port path searches' figures to 0.01 ps.
+
+The tile's views are written from the routed tile's sign-off extraction (``VIEW_SPEF``, the files that
+``signoff run signoff/catshark_tile.toml --only parasitics`` writes to ``build/signoff/tile_parasitics``),
+each in a session of its own; views from the router's own extraction came within 5.5 ps of the extracted
+netlist, and views from the wire estimate of the clock-tree stage missed by up to 36.9 ps.
+
+``model-check-method`` runs the same measurement in the views' own session (the routed tile's database,
+the view's wires, the view's constraints), where it must give the views' own tables back. On the views from the sign-off
+extraction it does so within 0.07 ps for setup, hold and clock latency and within 2.42 ps for clock to
+output at SS, TT and FF, which bounds the error of the method itself (run record "Timing checks, second
+run"). It does so within 0.1 ps for setup, hold and clock latency and within
 2.5 ps for clock to output, which bounds the error of the method itself. Only one operating point is
 compared, so the tables' slopes are not checked.
 

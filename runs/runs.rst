@@ -287,9 +287,51 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - 0 (deck)
      - SIGNOFF PASS; 11.2 mW at TT on the top's workload
      - tile-signoff
+   * - top routing, run 4, and hold ECO
+     - top
+     - detailed route, ECO, GDS
+     - +2.9 ps routed, +3.7 ps after the ECO (extracted)
+     - 0
+     - +6.6 ps routed, +10.4 ps after the ECO (extracted; sign-off extraction +7.2 ps before it)
+     - none
+     - 0
+     - 102,406 um2 (72%), SLVT 0.3%; 238 hold buffers in the ECO
+     - top-route
+   * - top sign-off, first whole run
+     - top
+     - routed, patched, GDS, every sign-off check
+     - +13.6 ps
+     - 0
+     - +10.1 ps (FF)
+     - 
+     - 0 (deck, 308 of 1,540 windows)
+     - SIGNOFF FAIL: gatesim (tile assertions from random starts), equiv and rtl (tiles' scan inputs, credit counter names), levels (tile RTL changed)
+     - top-signoff
+   * - top sign-off, second whole run
+     - top
+     - routed, patched, GDS, every sign-off check
+     - +13.6 ps
+     - 0
+     - +10.1 ps (FF)
+     - 
+     - 0 (deck, 308 of 1,540 windows)
+     - SIGNOFF PASS, 29 checks; 307.3 mW at TT
+     - top-signoff
+   * - timing checks, second run
+     - tile and flat top
+     - tile and top routed, extracted by sign-off
+     - flat top +13.6 ps
+     - 0
+     - flat top +7.7 ps (FF)
+     - 
+     - 
+     - tile views within 5.6 ps of the netlist at SS, TT and FF
+     - timing-checks-2
 
 The top's placement runs use the working tree on top of commit 41e4886.
 The equivalence runs use the working tree on top of commit 1289afa.
 The top's fifth placement, clock tree and routing runs use the working tree on top of commit db910a0.
 The timing checks use the working tree on top of commit 1289afa.
 The tile's third sign-off run uses the files of commit a4e6850.
+The top's fourth routing run and its ECO use the working tree of commit 9414db4 with the flow of commit 2897e1e.
+The top's whole sign-off runs use the files of commits 189ebad (first) and 3deb3e3 (second).

@@ -1,0 +1,100 @@
+Top sign-off runs on the routed top
+===================================
+
+The routed top after its hold ECO (route run 4, record Top routing) was run through the whole sign-off
+configuration twice, with ``--record``. The tile is timed by its views written from its own sign-off
+extraction, and counted in power with its own run's 11.22 mW.
+
+First run
+---------
+
+The first run (``signoff run signoff/catshark.toml -j 8 --record``, files of commit 189ebad) passed 25
+checks and failed four:
+
+::
+
+   FAIL  gatesim      0 of 24 items passed
+           fail synth/test=workload,seed=1: fails from seed1, seed2, seed3: %Error: tile_result.sv:126:
+             Assertion failed in catshark_tb.dut.u_u_tile_10.u_result
+   FAIL  equiv        5 of 6 items passed
+           fail macros: 32 of 3834 macro inputs differ from the synthesised netlist: u_tile_9/scan_in[0], ...
+   FAIL  rtl          4 of 6 items passed
+           fail registers: 6 of 14998 registers' next states differ from the RTL: u_back_end.u_issue.held[0], ...
+   FAIL  levels       0 of 1 items passed
+           fail catshark_tile: build/signoff/catshark_tile/report.json says PASS, but changed since:
+             rtl/tile_operands.sv, rtl/tile_result.sv
+
+* gatesim: the top's gate-level runs keep the tiles as RTL, and the tiles' assertions fired before the
+  reset had reached them. They are now armed by the first reset, as the top's are (simulation-only code;
+  both netlists byte-identical). The top's gatesim group then passed 24 of 24 on its own
+  (``--only gatesim``).
+* equiv and rtl, macro inputs: the RTL ties each tile's scan inputs to 0 and layout drives them from the
+  chains. The tiles leave them unread with ``scan_en`` at 0, which the tile's own equiv and rtl checks
+  prove, so ``[[inserted]]`` holds them at 0 in the functional comparison.
+* rtl, registers: synthesis names the credit counters' bits ``held[bit][tile]``, the RTL reader
+  ``held[tile][bit]``; they are listed under ``[[retimed]]``, and ``make equiv-top`` proves the synthesized
+  top equal to the RTL with registers free. equiv then passed 6 of 6 and rtl 7 of 7 on their own.
+* levels: the tile's whole run was repeated on the changed tile RTL (record Tile sign-off run, third run
+  and its repetition on commit 3deb3e3), and said PASS.
+
+Second run
+----------
+
+The second run (files of commit 3deb3e3) passed every check:
+
+::
+
+   PASS  slack        39 of 39 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  equiv        6 of 6 items passed
+           note: compared only with scan_en = 0, scan_mode = 0, u_tile_*/scan_in* = 0
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 803 of 49026 compare points rest on 20000 random cycles
+   PASS  mutants      2 of 2 items passed, 4347 s
+   PASS  drc          3 of 3 items passed, 5224 s
+           note: the deck ran on 308 of the die's 1540 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   figures: bench_slices=2 bench_cycles_per_element=16 synth_cells=64427 die_area_um2=1.4638e+05
+            core_area_um2=1.429e+05 cell_area_um2=15815 wire_length_um=1.1924e+06 power_mw=307.32
+            period_ns=0.67817 setup_slack_ns=0.013607 hold_slack_ns=0.010051 timed_endpoints=67958
+            exceptions=14 excepted_endpoints=304 max_delays_ns=5.6782 cycles_per_element_times_slices=32
+   SIGNOFF PASS catshark: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure (report.json)
+     - value
+   * - setup slack, SS
+     - +13.6 ps
+   * - hold slack, FF
+     - +10.1 ps (SS +28.7 ps, TT +16.8 ps)
+   * - clock latency / skew over the top's flip-flops / port registers' skew
+     - 479.3 / 24.3 / 5.2 ps
+   * - clock slew
+     - 25.2 ps
+   * - static drop
+     - 1.36% (9.5 mV)
+   * - power, TT workload
+     - 307.3 mW, of which 272.0 mW in macros (the 16 tiles at 11.22 mW each and the SRAMs)
+   * - coverage, lines / branches
+     - 99.1% / 98.4%
+   * - mutants killed, all / control
+     - 90% / 95%
+   * - cells over both levels
+     - 358,544
+   * - router violations / deck violations
+     - 0 / 0
+
+Four mutants survive: ``slice_busy`` and the enumerator's ``rst`` stuck at 1 in a tile's clock-gate
+enables (the gates then stay open, which changes power, not function), the reorder buffer's pending-slot
+condition stuck at 1, and a constant bit in the collect unit's round-robin compare. They are listed in the
+testbench document (section Mutants) as misses of the bench.
+
+Not covered
+-----------
+
+The deck checks ran on a sample of windows, as their note says. The SRAMs have no layout in the platform,
+so their cells are black boxes taken as their LEF pins in LVS and DRC, and their power and timing rest on
+typical views. Timing of the top reads the tiles through their views; flat timing across the hierarchy is
+the project's own check (record Timing checks, second run).
