@@ -73,3 +73,9 @@ output_ns = [0.0, 1.420]
 figure = "cycles_per_element_times_slices"
 value = "bench_cycles_per_element * bench_slices"
 max = 32.0
+
+# outline at RTL freeze: four rows of tiles at 68%, channels of about 10 um, the spine, at 2:1
+# (541.08 x 270.54 um from the 80.136 x 54.540 um tile; 540.0 x 270.0 um from an 81.0 x 54.0 um tile)
+[[goal]]
+figure = "die_area_um2"
+max = 146400.0

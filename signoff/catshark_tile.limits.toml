@@ -27,3 +27,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.15]
+
+# outline at RTL freeze: the scan netlist's 2,775.6 um2 of cells at 68% on a 1.5:1 outline with a
+# four-row margin is 81.0 x 54.0 um (4,374 um2); the bound leaves half a percent for the row and site grid
+[[goal]]
+figure = "die_area_um2"
+max = 4400.0
