@@ -15,13 +15,16 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # outline
-# the core holds the scan netlist at 68% and is 1.5 times as wide as tall; its height is at least
-# what the west edge's bus pins need at one pin per four M4 tracks
+# the die is 1.5 times as wide as tall and its core, four rows in from each edge, holds the scan
+# netlist at about 68%; the height is a whole number of 1.08 um steps, so that it lies on the rows
+# (0.27 um) and 1.5 times it on the sites (0.054 um); it is at least what the west edge's bus pins
+# need at one pin per four M4 tracks
 set utilization 0.68
 set aspect 1.5
 set margin 1.08
 set row 0.27
 set site 0.054
+set step 1.08
 set bus_pitch [expr {4 * 0.048}]
 set bus_pins op_valid
 for {set i 0} {$i < [llength [get_ports {op_data[*]}]]} {incr i} {
@@ -37,15 +40,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
+# (aspect h - 2 margin) (h - 2 margin) = core area, solved for the die height h
 set core_area [expr {$cell_area / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set least_height [expr {([llength $bus_pins] + 4) * $bus_pitch - 2 * $margin}]
-set core_height [expr {max($core_height, $least_height)}]
-set core_height [expr {ceil($core_height / $row) * $row}]
-set core_width [expr {ceil($core_area / $core_height / $site) * $site}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" $cell_area $core_width $core_height $die_width $die_height]
+set b [expr {2 * $margin * ($aspect + 1)}]
+set c [expr {4 * $margin * $margin - $core_area}]
+set die_height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+set least_height [expr {([llength $bus_pins] + 4) * $bus_pitch}]
+set die_height [expr {max($die_height, $least_height)}]
+set die_height [expr {round($die_height / $step) * $step}]
+set die_width [expr {$aspect * $die_height}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+puts [format "cell area %.1f um2, core %.3f x %.3f um (%.1f%%), die %.3f x %.3f um" $cell_area $core_width $core_height \
+  [expr {100 * $cell_area / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -150,12 +150,19 @@ proc check_supply {block layer} {
   }
 }
 
-proc check_outline {block aspect} {
+# the die is held to its aspect within one site (0.054 um) of width, on a height of whole rows
+# (0.27 um) where rows are asked for: a tile of 80.136 x 54.540 um (1.469:1) is 1.674 um short of
+# 1.5:1 and fails
+proc check_outline {block aspect whole_rows} {
   set die [$block getDieArea]
   set ratio [expr {double([$die dx]) / [$die dy]}]
-  set error [expr {abs($ratio / $aspect - 1.0)}]
-  set text [format "die %s x %s um, aspect %.3f, %.1f%% from %.1f:1 (limit 3%%)" [microns [$die dx]] [microns [$die dy]] $ratio [expr {100 * $error}] $aspect]
-  if {$error > 0.03} {
+  set site [expr {round(0.054 * $::dbu)}]
+  set row [expr {round(0.27 * $::dbu)}]
+  set gap [expr {[$die dx] - $aspect * [$die dy]}]
+  set rows [expr {double([$die dy]) / $row}]
+  set text [format "die %s x %s um, aspect %.4f:1, width %.3f um from %.1f times the height (limit one site, %s um), height %.2f rows" \
+    [microns [$die dx]] [microns [$die dy]] $ratio [expr {$gap / $::dbu}] $aspect [microns $site] $rows]
+  if {abs($gap) > $site || ($whole_rows && abs($rows - round($rows)) > 1e-6)} {
     fail outline $text
   } else {
     pass outline $text
@@ -413,7 +420,7 @@ proc cell_area {block} {
 proc check_tile {block} {
   set die [$block getDieArea]
   set box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-  check_outline $block 1.5
+  check_outline $block 1.5 1
 
   # starting utilization
   set core [$block getCoreArea]
@@ -556,7 +563,7 @@ proc check_wing {name tiles} {
 proc check_top {block} {
   set die [$block getDieArea]
   set box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-  check_outline $block 2.0
+  check_outline $block 2.0 0
 
   # tiles
   set west {}

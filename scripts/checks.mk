@@ -44,7 +44,7 @@ check-chain-pins:
 CASES := tests/cases/checks
 BAD_TILE := $(CHECK_OUT)/tile
 TOP_LEFS := $(CHECK_LEFS) $(CHECK_SRAM_LEFS) $(CASES)/catshark_tile_stub.lef
-BAD_CASES := tile_outline:tile:outline tile_utilization_floorplan:floorplan:utilization tile_bus_east:tile:bus_side \
+BAD_CASES := tile_outline:tile:outline tile_outline_147:tile:outline tile_utilization_floorplan:floorplan:utilization tile_bus_east:tile:bus_side \
   tile_bus_order:tile:bus_order tile_bus_pitch:tile:bus_pitch tile_clock_west:tile:pin_side \
   tile_supply_m4:tile:supply_pins tile_chain_cut:tile:scan_chains $(BAD_TILE)/tile_slvt.def:vt:vt \
   top_channel_wide:top:channel top_tile_facing:top:tile_orient top_tile_grid:top:tile_grid \

@@ -254,6 +254,8 @@ def tile_cases(placed_path, floorplan_path, folder):
         "tile_supply_m4": edit(placed, "- VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER\n      + PORT\n        + LAYER M5",
                                "- VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER\n      + PORT\n        + LAYER M4"),
         "tile_outline": edit(placed, die.group(0), f"DIEAREA ( 0 0 ) ( {width + width // 10} {height} ) ;"),
+        # the outline of the tile before it was derived at 1.5:1 (80.136 x 54.540 um, 1.469:1)
+        "tile_outline_147": edit(placed, die.group(0), "DIEAREA ( 0 0 ) ( 80136 54540 ) ;"),
         "tile_utilization_floorplan": edit(floorplan, "\nTRACKS ", "\n" + extra_row + "TRACKS "),
         "tile_chain_cut": edit(placed, f"( {flop} SI )", ""),
         "tile_slvt": slvt,
