@@ -8,13 +8,13 @@ set_clock_uncertainty -setup 122.07 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks reg_clk]
 
 # functional mode
-# scan shift is off and the reset bypass closed in functional operation; layout leaves both pins free
-# (flow_scan_free) so that the shift paths get hold repair, and times neither pin itself, since both
-# are static in every mode that is signed off
+# scan shift is off and the reset bypass closed in functional operation. Layout and the timing views
+# (flow_scan_free) leave both pins free, so that the shift paths get hold repair; the reset bypass
+# is static in every mode and is not timed, while scan enable is timed below with shift mode's budget
 if {![info exists ::flow_scan_free]} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } else {
-  set_false_path -from [get_ports {scan_en scan_mode}]
+  set_false_path -from [get_ports scan_mode]
 }
 
 # port drive and load
@@ -63,7 +63,7 @@ set_output_delay {*}$reg_outside -max 1420.0 $chain_outputs
 set_output_delay {*}$reg_outside -min 0.0 $chain_outputs
 
 # scan, on the clock of each chain
-set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_inputs [get_ports {scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 305.0 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
@@ -88,3 +88,15 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # assertion within one core period of the pin and the release is taken on a clock edge
 set_max_delay 678.17 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# scan enable, in layout and the timing views only
+# it changes only while the chains shift, 1000 ps after an edge of either shift clock (5000 ps,
+# 150 ps of setup uncertainty); shift mode signs these paths off at that period, and here the bound
+# keeps the same setup budget against the functional clocks, while hold is checked as in shift mode
+if {[info exists ::flow_scan_free]} {
+  set_input_delay {*}$core_outside -max 1000.0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+  set_input_delay {*}$reg_outside -max 1000.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports scan_en]
+  set_max_delay [expr {5000.0 - 150.0}] -from [get_ports scan_en]
+}

@@ -8,8 +8,10 @@ set_clock_uncertainty -setup 150.0 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks reg_clk]
 
 # shift mode
-# scan enable and the reset bypass are held high while the chains shift
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# the reset bypass is held high while the chains shift and capture; scan enable is timed from its
+# port on both shift clocks, so that both the shift and the capture cycle that follows it are timed
+# at the shift rate
+set_case_analysis 1 [get_ports scan_mode]
 
 # port drive and load
 set_load 5.0 [all_outputs]
@@ -41,6 +43,10 @@ set_input_delay {*}$reg_outside -max 1000.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$reg_outside -max 1000.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[8]}]
+set_input_delay {*}$core_outside -max 1000.0 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$reg_outside -max 1000.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports scan_en]
 
 # functional ports
 set core_inputs [get_ports {chan_valid chan_data[*] chan_carrier chan_slot chan_block[*] elem_valid elem_data[*] elem_carrier elem_slot elem_block[*] elem_mod[*] elem_first llr_ready}]

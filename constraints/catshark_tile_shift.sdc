@@ -4,8 +4,9 @@ set_clock_uncertainty -setup 150.0 [get_clocks core_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks core_clk]
 
 # shift mode
-# scan enable and the reset bypass are held high while the chains shift
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# the reset bypass is held high while the chains shift and capture; scan enable is timed from its
+# port, so that both the shift and the capture cycle that follows it are timed at the shift rate
+set_case_analysis 1 [get_ports scan_mode]
 
 # port drive and load
 set_load 5.0 [all_outputs]
@@ -21,8 +22,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # scan
-set_input_delay {*}$outside -max 1000.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 1000.0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 1000.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 

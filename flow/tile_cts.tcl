@@ -24,7 +24,8 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_vt_swap
 unset_dont_use {*_ASAP7_75t_SL}
 repair_timing -setup -repair_tns 100 -few_cells
-repair_timing -hold -hold_margin 5
+# with 5 ps here the tile's ends gave the flat netlist its worst hold (7.7 ps at FF), so the tile keeps 10 ps
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 
