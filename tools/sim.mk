@@ -12,7 +12,7 @@ SIM_TOP_LOG ?= build/catshark/place.log
 SIM_MACROS = macros/fakeram_256x128.sv macros/fakeram_256x64.sv macros/fakeram7_256x32.sv
 SIM_ICG := tb/cells/ICGx1_ASAP7_75t_L.sv
 
-.PHONY: scan-shift-tile scan-shift-top xcheck-top xcheck-tile sim-bad-inputs
+.PHONY: scan-shift-tile scan-shift-top xcheck-top xcheck-tile sim-bad-inputs pair-bench pair-bench-bad
 
 # netlists and cell models
 $(SIM_OUT)/catshark_tile_final.v: $(SIM_TILE_DEF) scripts/write_netlist.tcl
@@ -108,3 +108,30 @@ sim-bad-inputs: $(SIM_OUT)/catshark_tile_final.v $(SIM_OUT)/catshark_placed.v $(
 	($(call xcheck,$$bad/xcheck,top,$(patsubst rtl/%,$$bad/rtl/%,rtl/catshark_pkg.sv $(TOP_RTL)) $(SIM_MACROS) $(SIM_ICG))) > /dev/null; \
 	judge $$? top_llr_valid_no_reset "FAIL llr_valid:" $$bad/xcheck/sim.log; \
 	echo "sim-bad-inputs: $$missed missed"; [ $$missed -eq 0 ]
+
+# two abutted instances on the register chain, RTL
+PAIR_OUT ?= build/pair
+PAIR_BENCH := tb/catshark_bench_pkg.sv tb/chain_monitor.sv tb/reset_monitor.sv tb/catshark_pair_tb.sv
+PAIR_FAULTS := return_crossed hop_swap
+
+# $(1) folder, $(2) plusargs; leaves the verdict line in $(1)/verdict
+pair_run = mkdir -p $(1); rm -f $(1)/sim.log $(1)/verdict; \
+  $(SIM) $(SIM_FLAGS) --top catshark_pair_tb $(SIM_TOP_RTL) $(PAIR_BENCH) $(2) > $(1)/sim.log 2>&1; \
+  echo $$? > $(1)/status; \
+  grep -E '^(PAIR (PASS|FAIL)$$)' $(1)/sim.log > $(1)/verdict
+
+pair-bench:
+	@$(call pair_run,$(PAIR_OUT)/run,+seed=1); \
+	grep -E '^(pair|LATENCY|SEAM|BENCH FAIL|PAIR)' $(PAIR_OUT)/run/sim.log; \
+	[ "$$(cat $(PAIR_OUT)/run/status)" = 0 ] && [ "$$(cat $(PAIR_OUT)/run/verdict)" = "PAIR PASS" ]
+
+# each fault must end in PAIR FAIL; one that passes, or a run with no verdict, is listed as missed
+pair-bench-bad:
+	@missed=0; \
+	for fault in $(PAIR_FAULTS); do \
+	  ($(call pair_run,$(PAIR_OUT)/$$fault,+seed=1 +fault=$$fault)); \
+	  if [ "$$(cat $(PAIR_OUT)/$$fault/verdict)" = "PAIR FAIL" ]; then \
+	    echo "caught $$fault: $$(grep -m1 '^BENCH FAIL' $(PAIR_OUT)/$$fault/sim.log)"; \
+	  else echo "MISSED $$fault: verdict '$$(cat $(PAIR_OUT)/$$fault/verdict)'"; missed=$$((missed + 1)); fi; \
+	done; \
+	echo "pair-bench-bad: $$missed missed"; [ $$missed -eq 0 ]
