@@ -27,6 +27,8 @@ Structure
      - forwarding, return path and acknowledges of the register chain
    * - ``tb/chain_neighbour.sv``
      - three modelled instances east of the design
+   * - ``tb/catshark_pair_tb.sv``
+     - two abutted instances on the register chain (see `Row of two instances`_)
 
 The package must be compiled before the other bench files, which the alphabetical order of ``tb/*.sv`` gives.
 ``core_clk`` runs at the period given by ``+period_ns`` (0.67817 ns by default) and ``reg_clk`` at 4.06902 ns,
@@ -279,6 +281,168 @@ Limits
   merges return data without the acknowledge is not caught.
 * The bench prints ``cycles_per_element`` and ``slices`` but does not hold them to the rate goal.
 * ``scan_out`` is not checked.
+
+Row of two instances
+--------------------
+
+The testbench ``catshark_pair_tb`` places two ``catshark`` instances, ``u_west`` and ``u_east``, in a row as
+the integration notes give it (Integration notes, section "Row assembly"). The west instance's
+``chain_out_*`` drive the east instance's ``chain_in_*``, and the east instance's ``chain_ret_out_*`` drive the
+west instance's ``chain_ret_in_*``. The east instance's ``chain_ret_in_*`` are tied low and its ``chain_out_*``
+are left open and only watched. Both instances run on the clocks of ``catshark_tb`` and have reset pins of
+their own. Their core ports are idle with ``llr_ready`` high, and ``llr_valid`` must stay low. Each instance
+has its own chain monitor and chain reset monitor (see Monitors). The run reads no case file and is started
+with ``make pair-bench``, which writes to ``build/pair`` (``PAIR_OUT``).
+
+The master sends one request at a time into the west instance's ``chain_in_*``, with random fields while
+``chain_in_req`` is low and a time-out of 16 + 4h cycles. It drives and samples on falling edges of
+``reg_clk``, because simulators order the processes of a rising edge differently, and it follows each request
+at the west pins, at the seam between the instances and at the east end of the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - requests
+     - expected outcome
+   * - reset values
+     - ``ID``, ``DROPPED``, the 17 read-write core registers, ``CHAN_DISCARD`` and ``ELEM_ZERO`` of each
+       instance
+     - ``ID`` reads 0x4353_0001 plus ``SLICES`` of the RTL package in bits 11:8, everything else zero
+   * - read and write
+     - a random value written to every ``CONTROL``, ``CINIT`` and ``SCALE`` of the west instance and then of
+       the east instance, all read back afterwards; writes of all ones to ``ID``, ``DROPPED``,
+       ``CHAN_DISCARD`` and the unmapped addresses 0x002 and 0x132 of each instance, then read back
+     - the written values within each register's bits; read-only registers unchanged, unmapped addresses zero
+   * - beyond the row
+     - a read of ``ID`` and a write of ``CONTROL`` at hop counts 2, 3 and 15
+     - the request leaves the east end 4 cycles after it entered, its hop count two lower, and no
+       acknowledge comes back; ``ID``, ``DROPPED`` and five core registers of each instance unchanged
+   * - resets
+     - six resets, each of one instance (below)
+     - see the table of resets
+
+Each reset takes the ``core_rst_n``, the ``reg_rst_n`` or both pins of one instance. The pins fall 1 ns after
+a read of an east core register has entered the west pins. That read must be answered when the west core
+alone is reset, because it only passes through the west instance's chain. In the other resets it may be
+answered, with the right data, or dropped, and a drop under an east core reset is counted in the east
+instance's ``DROPPED``. Five edges after that read has ended, the master sends reads of ``ID`` and
+``CONTROL`` and a write of a ``CINIT`` to the reset instance, then reads of ``ID`` and a ``SCALE`` and a write
+of a ``CINIT`` to the other instance. The pins rise after these requests. The first request after the reset,
+a read of the reset instance's ``CONTROL`` after a core reset and of its ``DROPPED`` after a register reset,
+enters the west pins on the 14th ``reg_clk`` edge after the pins rise. Then ``ID``, ``DROPPED``, ``CONTROL``,
+``CINIT`` 0x110 and 0x117 and ``SCALE`` 0x120 and 0x127 of both instances are read, as is the ``CINIT`` of the
+other instance that was written during the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - requests to the reset instance
+     - requests to the other instance
+     - after the reset
+   * - ``core_rst_n``
+     - own registers answer; core registers are dropped and counted in ``DROPPED``, which reads the count
+       during the reset
+     - answered, whether they pass through the reset instance or not
+     - the reset instance's core registers read zero and ``DROPPED`` holds the count; the other instance is
+       unchanged
+   * - ``reg_rst_n``
+     - dropped
+     - west reset: dropped, not forwarded, and the write is lost; east reset: answered
+     - the reset instance's ``DROPPED`` reads zero and its core registers keep their values; the other
+       instance is unchanged
+   * - both
+     - dropped
+     - as for ``reg_rst_n``
+     - the reset instance's core registers and ``DROPPED`` read zero; the other instance is unchanged
+
+Every request outside the reads in flight is held to the following:
+
+* read data as expected, and zero data for a write;
+* the acknowledge of an own register exactly 3 + 4h cycles after the request entered the west pins, and that of
+  a core register exactly 7 + 4h cycles, at the clock periods of ``catshark_tb``;
+* the request at the seam exactly 2 cycles after it entered and at the east end 2 cycles later, its hop count
+  one lower at each and its other fields equal, but none at the seam while the west instance is in register
+  reset and none at the east end while either instance is;
+* an acknowledge from the east instance at the seam exactly 2 cycles before it reaches the west pins, and none
+  at the seam for a request to the west instance;
+* at most one acknowledge per request, and none at the west pins between requests.
+
+The pin-to-pin figures below come from ``make pair-bench`` (seed 1) on the RTL of commit 78b7f40, which is
+unchanged at commit 187e3b4. The run made 310 requests, of which 33 timed out as expected, and six resets in
+3,530 ``reg_clk`` cycles, and every figure was the same on every request of its kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - requests
+     - measured, ``reg_clk`` cycles
+     - interface
+   * - hop 0, own register, west pins to west pins
+     - 26
+     - 3
+     - 3
+   * - hop 0, core register
+     - 111
+     - 7
+     - 7
+   * - hop 1, own register
+     - 24
+     - 7
+     - 3 + 4
+   * - hop 1, core register
+     - 108
+     - 11
+     - 7 + 4
+   * - request, west pins to the seam, and seam to the east end
+     - all forwarded
+     - 2 and 2
+     - 2 each
+   * - acknowledge, seam to west pins
+     - all from the east instance
+     - 2
+     - 2
+   * - east instance, its west pins to its acknowledge, own and core register
+     - 24 and 108
+     - 3 and 7
+     - 3 and 7
+
+A hop therefore adds 4 cycles to the round trip, 2 on the way east and 2 on the way back. A request leaves
+an instance's east pins 2 cycles after it entered its west pins, within the three cycles that the
+requirements allow.
+
+``make pair-bench-bad`` repeats the run with each of two faults, and passes only when both end in ``PAIR FAIL``.
+With ``+fault=return_crossed`` the master takes the east instance's ``chain_ret_out_*`` and the west
+instance's ``chain_ret_in_*`` are tied low. With ``+fault=hop_swap`` the bench takes the east instance to be
+hop 0 and the west instance hop 1. Both are caught on the first requests of the run:
+
+.. code-block:: text
+
+   caught return_crossed: BENCH FAIL 195.483 ns: reset value: west read 0000 not acknowledged
+   caught hop_swap: BENCH FAIL 158.853 ns: reset value: west read 1000: acknowledge at the seam after 5 cycles, expected none
+
+A failure prints a ``BENCH FAIL`` line as in ``catshark_tb``. The run ends with the single line ``PAIR PASS`` or
+``PAIR FAIL``, also when the package stops it after 25 failures or when its 40 us watchdog fires, and
+``make pair-bench`` passes only when the simulator exits with 0 and that line is ``PAIR PASS``.
+
+The run has these limits:
+
+* The interface does not state in one sentence what becomes of a request whose hop count lies beyond the row.
+  The bench expects what its forwarding and claiming rules give with the last instance's ``chain_ret_in_*``
+  tied low.
+* The port flag's gating of ``chain_out_req`` and ``chain_ret_out_ack`` is not exercised. A copy of
+  ``reg_chain`` without either gate passes this run, and the ``reg_reset``, ``both_resets`` and ``chain`` runs
+  of ``catshark_tb`` too, because the registers in front of the gates are held in reset and no acknowledge
+  from the east reaches the west instance between the end of its reset and the opening of its port.
+* The read in flight is taken at one offset from the reset. A copy of ``reg_chain`` whose register side still
+  takes the core's acknowledge after the core reset has reached it passes this run. The ``core_reset`` run of
+  ``catshark_tb``, which sweeps the offsets, fails on it.
+* The messages of the chain monitors do not name the instance. The bench's own messages do.
+* The run covers the RTL alone, at the nominal clock periods and with the core ports idle. The seed changes
+  only the written values and the idle ``chain_in_*`` fields. The run is not part of ``make test`` or of the
+  sign-off command's bench runs.
 
 Mutants
 -------

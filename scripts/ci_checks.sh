@@ -45,6 +45,8 @@ step top-chain-pins make -f scripts/checks.mk check-chain-pins
 step top-results python3 scripts/check_flow.py catshark build/catshark
 step top-scan make scan-shift-top
 step top-xcheck make xcheck-top
+step pair-bench make pair-bench
+step pair-bench-bad make pair-bench-bad
 step own-bad-inputs make -f scripts/checks.mk check-flow-bad-inputs
 
 step equiv-tile make equiv-tile
