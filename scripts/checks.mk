@@ -95,3 +95,40 @@ check-flow-bad-inputs:
 	    echo "check_flow.py passed a bad input: $$case"; exit 1; \
 	  else echo "refused as expected: $$case"; fi; \
 	done
+
+# abutment of two blocks, from the block's GDS and abstract LEF
+ABUTMENT_GDS ?= build/catshark/final.gds
+ABUTMENT_LEF ?= build/catshark/catshark.lef
+ABUTMENT_CASES := tests/cases/abutment
+ABUTMENT_OUT := $(CHECK_OUT)/abutment
+check_abutment = $(PYTHON) scripts/check_abutment.py --tech-lef $(firstword $(CHECK_LEFS)) \
+  --tech-lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(1) $(2)
+
+.PHONY: check-abutment check-abutment-bad-inputs
+
+check-abutment:
+	@$(call check_abutment,$(ABUTMENT_GDS),$(ABUTMENT_LEF))
+
+# each case is name:item and counts as caught only when the check fails on that item; the good block runs
+# first and must pass, and a case without files must fail on its inputs
+ABUTMENT_BAD := pin_shift:chain_pins seam_fill:seam_keepout pin_missing:chain_pins pin_inset:pin_outline \
+  pin_label:pin_gds pin_shape:pin_gds pin_metal:pin_metal supply_edge:supply_pins outline:outline \
+  pair_spacing:pair lef_unparsed:inputs absent:inputs
+
+check-abutment-bad-inputs:
+	@mkdir -p $(ABUTMENT_OUT)
+	@bash -c 'missed=0; \
+	  if $(call check_abutment,$(ABUTMENT_CASES)/good.gds,$(ABUTMENT_CASES)/good.lef) > $(ABUTMENT_OUT)/good.log 2>&1; \
+	  then echo "clean  good"; else echo "FAILED good, see $(ABUTMENT_OUT)/good.log"; missed=$$((missed + 1)); fi; \
+	  for case in $(ABUTMENT_BAD); do \
+	    IFS=: read name item <<< "$$case"; \
+	    log=$(ABUTMENT_OUT)/$$name.log; \
+	    if $(call check_abutment,$(ABUTMENT_CASES)/$$name.gds,$(ABUTMENT_CASES)/$$name.lef) > $$log 2>&1; then \
+	      echo "MISSED $$name: the check passed"; missed=$$((missed + 1)); \
+	    elif line=$$(grep -m1 "^FAIL $$item:" $$log); then \
+	      echo "caught $$name: $$line"; \
+	    else \
+	      echo "MISSED $$name: failed, but not on $$item"; grep -m3 "^FAIL" $$log; missed=$$((missed + 1)); \
+	    fi; \
+	  done; \
+	  echo "check-abutment-bad-inputs: $$missed missed"; [ $$missed -eq 0 ]'

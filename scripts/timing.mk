@@ -175,3 +175,46 @@ timing-bad-inputs: $(timing_seq_libs)
 	  expect judge_unparsed "unparsed line" $(PYTHON) scripts/timing_judge.py --name unparsed $(TIMING_BAD)/unparsed.tsv; \
 	  expect judge_no_end "no end line" $(PYTHON) scripts/timing_judge.py --name no_end $(TIMING_BAD)/no_end.tsv; \
 	  echo "timing-bad-inputs: $$missed missed"; [ $$missed -eq 0 ]'
+
+# register chain across the seam of two abutted blocks: setup on the slow view, hold on the fast view
+HOP_VIEWS ?= $(TOP_VIEWS)
+HOP_SLOW ?= $(call at_view,$(HOP_VIEWS),SS)
+HOP_FAST ?= $(call at_view,$(HOP_VIEWS),FF)
+HOP_OUT ?= $(TIMING)/hop
+HOP_FIGURES := setup/west_to_east setup/east_to_west hold/west_to_east hold/east_to_west
+
+.PHONY: chain-hop chain-hop-bad-inputs
+
+chain-hop:
+	@$(call timing_run,HOP_SLOW=$(HOP_SLOW) HOP_FAST=$(HOP_FAST) HOP_SDC=constraints/catshark_func.sdc \
+	  TIMING_OUT=$(HOP_OUT)/chain_hop.tsv $(TIMING_STA) scripts/chain_hop.tcl,$(HOP_OUT)/chain_hop.log)
+	@$(PYTHON) scripts/timing_judge.py --name chain_hop $(HOP_OUT)/chain_hop.tsv --require $(HOP_FIGURES)
+
+# the stand-in views must pass; a clock to output raised by more than a reg_clk period, a hold arc raised
+# past the fast view's clock to output, an input without its setup arc and a missing view must fail on the
+# named item
+HOP_CASES := tests/cases/abutment
+HOP_BAD := $(TIMING)/hop_bad
+chain-hop-bad-inputs:
+	@mkdir -p $(HOP_BAD)
+	@$(PYTHON) scripts/make_abutment_cases.py edited-view $(HOP_CASES)/catshark_slow.lib $(HOP_BAD)/catshark_slow_late.lib \
+	  --pin 'chain_out_wdata[7]' --pin 'chain_ret_out_rdata[3]' --timing-type rising_edge --shift 5000
+	@$(PYTHON) scripts/make_abutment_cases.py edited-view $(HOP_CASES)/catshark_fast.lib $(HOP_BAD)/catshark_fast_hold.lib \
+	  --pin 'chain_in_addr[2]' --timing-type hold_rising --shift 500
+	@$(PYTHON) scripts/make_abutment_cases.py edited-view $(HOP_CASES)/catshark_slow.lib $(HOP_BAD)/catshark_slow_unchecked.lib \
+	  --pin 'chain_ret_in_rdata[9]' --timing-type setup_rising --drop
+	@bash -c 'missed=0; \
+	  expect() { name=$$1; item=$$2; shift 2; log=$(HOP_BAD)/$$name.log; \
+	    if $(MAKE) --no-print-directory chain-hop HOP_OUT=$(HOP_BAD)/$$name "$$@" > $$log 2>&1; then \
+	      if [ "$$item" = pass ]; then echo "clean  $$name"; else echo "MISSED $$name: the check passed"; missed=$$((missed + 1)); fi; \
+	    elif [ "$$item" = pass ]; then echo "FAILED $$name, see $$log"; missed=$$((missed + 1)); \
+	    elif line=$$(grep -m1 -E "(FAIL|Error).*$$item" $$log); then echo "caught $$name: $$line"; \
+	    else echo "MISSED $$name: failed, but not on $$item"; grep -m3 "FAIL" $$log; missed=$$((missed + 1)); fi; }; \
+	  expect stand_in pass HOP_SLOW=$(HOP_CASES)/catshark_slow.lib HOP_FAST=$(HOP_CASES)/catshark_fast.lib; \
+	  expect late_output setup/west_to_east HOP_SLOW=$(HOP_BAD)/catshark_slow_late.lib HOP_FAST=$(HOP_CASES)/catshark_fast.lib; \
+	  expect late_return setup/east_to_west HOP_SLOW=$(HOP_BAD)/catshark_slow_late.lib HOP_FAST=$(HOP_CASES)/catshark_fast.lib; \
+	  expect hold_arc hold/west_to_east HOP_SLOW=$(HOP_CASES)/catshark_slow.lib HOP_FAST=$(HOP_BAD)/catshark_fast_hold.lib; \
+	  expect unchecked_input "setup east_to_west: 1 of 33 pins without a check" HOP_SLOW=$(HOP_BAD)/catshark_slow_unchecked.lib \
+	    HOP_FAST=$(HOP_CASES)/catshark_fast.lib; \
+	  expect missing_view "cannot read" HOP_SLOW=$(HOP_BAD)/absent.lib HOP_FAST=$(HOP_CASES)/catshark_fast.lib; \
+	  echo "chain-hop-bad-inputs: $$missed missed"; [ $$missed -eq 0 ]'
