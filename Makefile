@@ -140,10 +140,12 @@ test:
 
 .PHONY: test tools-check
 
-# every level from a clean checkout to GDS, then the sign-off command and the project's own checks
+# every level from a clean checkout to GDS, then the sign-off command, the hand-off set and the project's own
+# checks
 signoff: tile-route tile-gds tile-views top-route top-gds
 	signoff run signoff/catshark_tile.toml
 	signoff run signoff/catshark.toml
+	$(MAKE) handoff
 	$(MAKE) -k own-checks
 
 own-checks:
@@ -158,3 +160,4 @@ clean:
 include flow/top.mk
 include scripts/timing.mk
 include tools/equiv.mk
+include flow/handoff.mk

@@ -41,6 +41,64 @@ Instance h of the row (counting from 0 at the west end) answers requests whose a
 in bits 15:12. The master's time-out follows the interface document (Catshark-MLD interface, section
 "Register chain").
 
+Abutment
+--------
+
+Two instances abut with nothing drawn between them. The block's GDS (``build/catshark/final.gds``) and
+abstract LEF (``build/catshark/catshark.lef``) must follow the rules below, which
+``make -f scripts/checks.mk check-abutment`` checks on the block alone and on a pair and a row of four
+instances built from it in R0 at a pitch of the die width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - ``outline``
+     - The LEF's size equals the outline shape (``DIEAREA``) of the GDS cell, with the origin at (0, 0).
+   * - ``chain_pins``
+     - Every ``chain_out_*`` pin meets the ``chain_in_*`` pin of the same name, and every ``chain_ret_in_*``
+       pin the ``chain_ret_out_*`` pin, on the same layer, at the same offset along the edge and of the same
+       width. No chain pin is without its partner.
+   * - ``pin_outline``
+     - Every chain pin reaches its edge in the LEF and stays inside the outline.
+   * - ``pin_gds``
+     - Every chain pin of the LEF stands in the GDS as an equal pin shape with a label of its name.
+   * - ``pin_metal``
+     - Every chain pin is drawn in metal over its whole shape, so that abutted pins are joined in the drawn
+       layer and not only in the pin layer.
+   * - ``supply_pins``
+     - No supply pin lies within the keepout of the west or east edge, or every supply pin that reaches one
+       edge meets one of the same net, layer and span at the other. The block's ``VDD`` and ``VSS`` pins are
+       the M7 straps of the core grid, which stay inside the core, so the block takes the first form.
+   * - ``seam_keepout``
+     - No shape of any drawn layer but the matched pins lies within half that layer's spacing of the west or
+       east edge, so that any two blocks that keep the rule abut without a spacing error.
+   * - ``pair``, ``row``
+     - Across each seam of the built pair and row, matched pins meet, and no other shapes of the two
+       neighbours touch or come closer than their layer's spacing.
+
+The spacing of a layer is the largest distance that any of its rules in the kit's technology LEF asks:
+plain and wide-metal spacing, end-of-line, end-to-end, parallel-edge and corner spacing, the reach of an
+end-of-line keepout, and the default spacing of a cut layer. This gives 0.031 um on M1 to M3 and 0.072 um
+on M4 to M7, so the keepout on M4 is 0.036 um. A layer that the technology LEF gives no spacing, such as
+the cells' front-end layers, is held to the largest spacing of the mapped metal and cut layers, 1.0 um.
+The outline layers (``DIEAREA``, ``BOUNDARY``) and the LEF's obstructions, which cover the whole outline,
+are not judged. Rules between layers (enclosures, via to metal) and the density and mask colour rules are
+not checked at the seam.
+
+``make chain-hop`` times the register chain across the seam on two instances of the block's Liberty views
+(``build/catshark/catshark_slow.lib`` and ``catshark_fast.lib``), with each ``chain_out_*`` pin of the
+west instance wired to the ``chain_in_*`` pin of the east instance and each ``chain_ret_out_*`` pin of the
+east instance to the ``chain_ret_in_*`` pin of the west instance. Setup is timed on the slow view and hold
+on the fast view, with the ``reg_clk`` period, uncertainty and cell derates of the functional constraints.
+No wire lies between the pins, and both clock pins see the same edge, because the instances are alike and
+the modem balances its spine on the latency that the views give, which their arcs already hold. Every
+slack must be zero or more.
+
+Neither check has run on the block yet. Their first results will come from the GDS, abstract LEF and
+views of the top's next layout (``make top-gds top-views``) and will be recorded with that layout's run.
+
 Clocks and resets
 -----------------
 
@@ -86,5 +144,70 @@ level and 1% inside each tile, at 2.5 mW per SRAM, out of the 3% of the requirem
 Hand-off views
 --------------
 
-The hand-off set is GDS, LEF, Liberty at the SS, TT and FF corners, the final netlist, SPEF, and the SDC of
-each mode. The README says which of them the current layout has reached.
+``make handoff`` builds the hand-off set from the final databases of both levels into ``build/handoff/`` (make
+variable ``HANDOFF``), and ``make signoff`` builds it after both sign-off runs. Each file of the set is a copy
+of a build file. The manifest ``manifest.tsv`` gives each file's size, SHA-256, source and generator, and
+``SHA256SUMS`` holds the same checksums in the form that ``sha256sum -c`` reads. The manifest is written only
+when every listed file is present, non-empty and equal to its source, and the folder holds no other file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - checked against
+   * - ``catshark.gds``
+     - the block's layout with the cells' and the tiles' layouts merged; the SRAM cells are empty, because
+       the platform has no layout for them
+     - the sign-off drc and lvs checks, which judge this file (the deck runs on a sample of windows)
+   * - ``catshark.lef``
+     - the abstract written with the slow view: signal pins, the ``VDD`` and ``VSS`` straps on M7 as supply
+       pins, and an obstruction over the whole die on each layer that the block uses
+     - the hand-off rule requires power and ground pins and an obstruction section; not yet checked
+       against the GDS
+   * - ``catshark_slow.lib``, ``catshark_typical.lib``, ``catshark_fast.lib``
+     - the block's timing views at SS, TT and FF, each written in a session of its own
+     - the flat extracted netlist, by ``make model-check-top``; open (failed at SS in the run record "Timing
+       checks, second run", TT and FF not run)
+   * - ``catshark.v``
+     - the block's netlist from its final database, with the tiles and SRAMs as cells and without taps,
+       fill and decaps
+     - links with ``catshark_tile.v`` and the cells' and SRAMs' Liberty in OpenSTA at SS, TT and FF (hand-off
+       rule); not yet checked against the RTL or the netlist that sign-off extracts
+   * - ``catshark_tile.v``
+     - the tile's netlist from its final database, written in the same way
+     - the RTL, by ``make equiv-tile``, which proves this file equal to it with ``scan_en`` held at 0 and
+       ``scan_out`` removed
+   * - ``catshark_slow.spef``, ``catshark_typical.spef``, ``catshark_fast.spef``
+     - the sign-off extraction of the block's final layout, with the tiles as cells
+     - the sign-off parasitics check of the same extraction run
+   * - ``catshark_tile_slow.spef``, ``catshark_tile_typical.spef``, ``catshark_tile_fast.spef``
+     - the sign-off extraction of the tile's final layout, which its views at the block are written from
+     - the tile's sign-off parasitics check of the same extraction run
+   * - ``catshark_func.sdc``, ``catshark_shift.sdc``
+     - the constraints of each mode as plain SDC
+     - read with the netlists in OpenSTA at SS, TT and FF without a warning (hand-off rule); not compared
+       with the constraints that sign-off reads
+   * - ``catshark_pin_order.rst``
+     - the pin order table of the final layout
+     - equal to the committed table (Catshark-MLD pin order), which is written from placement
+
+No hand-off set has been built yet, so none of the checks above has run on the files of a set. The SPEF of
+each level holds the same parasitics at every corner, because ASAP7 has one set of extraction rules. The
+block can be timed flat from the set with both netlists, the block's SPEF and the tile's SPEF read once for
+each tile instance (``read_spef -path``).
+
+The committed SDC files read the layout's mean clock arrival through a helper of the sign-off command, so
+they cannot be read without it. The hand-off SDC is written out by ``write_sdc`` (``flow/handoff_sdc.tcl``)
+in a session on the final database with the sign-off SPEF of all three corners, after the mode's committed
+SDC has been read as sign-off reads it. Each port budget then counts from the clock pin of one of the
+block's flip-flops (``-reference_pin``), chosen near the mean arrival at all three corners at once. Sign-off
+chooses that pin for each corner in a session of its own, so the two budgets can differ by the spread of the
+port registers' clock arrival (5.2 ps in the second run of the record "Top sign-off runs on the routed
+top"). ``write_sdc`` names the slow corner's library in every ``set_driving_cell``, and the name is removed
+so that the file also reads at TT and FF. The port drivers and loads are those of the port budgets above,
+and the clocks are propagated.
+
+The hand-off rule fails when the committed pin order table is not that of the final layout, in which case
+``make top-pins`` writes it again from the placed layout. ``make handoff-bad`` runs the manifest on a set of
+two small files and passes only if a missing, an empty, a changed and an unlisted file each make it fail.
