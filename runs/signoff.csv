@@ -17,15 +17,15 @@ catshark,timed_endpoints,67958
 catshark,wire_length_um,1.19236e+06
 catshark_tile,bench_cycles_per_element,16
 catshark_tile,bench_slices,2
-catshark_tile,cell_area_um2,3061.79
-catshark_tile,core_area_um2,4084.38
-catshark_tile,die_area_um2,4370.62
+catshark_tile,cell_area_um2,3002.98
+catshark_tile,core_area_um2,4087.07
+catshark_tile,die_area_um2,4374
 catshark_tile,excepted_endpoints,0
 catshark_tile,exceptions,2
-catshark_tile,hold_slack_ns,0.007713
+catshark_tile,hold_slack_ns,0.008984
 catshark_tile,period_ns,0.67817
-catshark_tile,power_mw,11.2226
-catshark_tile,setup_slack_ns,0.014795
+catshark_tile,power_mw,11.0009
+catshark_tile,setup_slack_ns,0.014228
 catshark_tile,synth_cells,18403
-catshark_tile,timed_endpoints,11432
-catshark_tile,wire_length_um,84504.7
+catshark_tile,timed_endpoints,14251
+catshark_tile,wire_length_um,83265

@@ -74,3 +74,51 @@ pending rows removed. Every check passed:
 The figures are in ``runs/signoff.csv``. Power (11.2 mW) is that of ``u_tile_0`` on the top's
 ``workload`` run, at TT. The rtl check rests 320 of its 8,533 compare points on random runs rather than
 a proof, as its note says; equivalence of the routed netlist with the synthesized one is proved.
+
+Fourth run: the 1.5:1 outline
+-----------------------------
+
+The tile was laid out again on its 81.000 x 54.000 um die with ``scan_en`` timed (record Tile routing, run
+on the 1.5:1 outline with scan enable timed), and the whole configuration was run on it with the new
+outline goal (``signoff run signoff/catshark_tile.toml -j 6 --record``, files of commit bd9cf7b). Shift mode
+now holds only ``scan_mode`` and times ``scan_en`` from its port. Every check passed, the goal included:
+
+::
+
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 941 s
+           note: the deck ran on 36 of the die's 54 windows; --seed draws others
+   PASS  rtl          6 of 6 items passed, 629 s
+           note: not a full proof: 320 of 8533 compare points rest on 20000 random cycles
+   figures: bench_slices=2 bench_cycles_per_element=16 synth_cells=18403 die_area_um2=4374 core_area_um2=4087.1
+            cell_area_um2=3003 wire_length_um=83265 power_mw=11.001 period_ns=0.67817 setup_slack_ns=0.014228
+            hold_slack_ns=0.008984 timed_endpoints=14251 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS catshark_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third run (80.136 x 54.540 um)
+     - fourth run (81.000 x 54.000 um)
+   * - die area
+     - 4,370.6 um2
+     - 4,374.0 um2 (goal at most 4,400)
+   * - setup slack, SS
+     - +14.8 ps
+     - +14.2 ps
+   * - hold slack, FF
+     - +7.7 ps
+     - +9.0 ps
+   * - timed endpoints
+     - 11,432
+     - 14,251
+   * - cell area
+     - 3,061.8 um2
+     - 3,003.0 um2
+   * - power, TT
+     - 11.22 mW
+     - 11.00 mW
+
+The timed endpoints grew by the scan enable pins of the flip-flops and clock gates, which shift mode now
+times. The figures are in ``runs/signoff.csv``.

@@ -48,6 +48,9 @@ step top-xcheck make xcheck-top
 step pair-bench make pair-bench
 step pair-bench-bad make pair-bench-bad
 step own-bad-inputs make -f scripts/checks.mk check-flow-bad-inputs
+step abutment-bad-inputs make -f scripts/checks.mk check-abutment-bad-inputs
+step chain-hop-bad-inputs make chain-hop-bad-inputs
+step handoff-bad-inputs make handoff-bad
 
 step equiv-tile make equiv-tile
 step equiv-top make equiv-top

@@ -105,6 +105,22 @@ foreach check {setup hold} {
   }
 }
 
+# scan enable in shift mode, timed from its port
+if {$mode eq "shift"} {
+  foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      timing_fail "no $check path from scan_en"
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    write_line $channel figure min scan_en_$check [format %.2f $slack] 0 [get_full_name [get_property $path endpoint]]
+  }
+  report_checks -from [get_ports scan_en] -path_delay max -digits 2
+  report_checks -from [get_ports scan_en] -path_delay min -digits 2
+}
+
 # worst paths for the record
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
