@@ -85,9 +85,14 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
 # asynchronous resets
 # both reset pins clear their synchronizers and port flags asynchronously; the bound keeps the
-# assertion within one core period of the pin and the release is taken on a clock edge
-set_max_delay 678.17 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+# assertion within one core period of the pin and the release is taken on a clock edge.
+# The timing views (flow_views) leave the bound and the hold exception out, so that their reset arcs
+# are the synchronizers' own recovery and removal checks, against which the integrating design times
+# the release from its reset tree
+if {![info exists ::flow_views]} {
+  set_max_delay 678.17 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+  set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+}
 
 # scan enable, in layout and the timing views only
 # it changes only while the chains shift, 1000 ps after an edge of either shift clock (5000 ps,

@@ -139,6 +139,12 @@ within 10 ps:
    * - hold, each input, rise and fall
      - ``hold_rising``
      - worst hold check from the input arriving at the clock's edge
+   * - recovery, each reset input
+     - ``setup_rising`` (or ``recovery_rising``)
+     - worst recovery check from the input, where that is its worst check
+   * - removal, each reset input
+     - ``hold_rising`` (or ``removal_rising``)
+     - worst removal check from the input, where that is its worst check
    * - latest clock to output, each output
      - ``rising_edge``, group without ``sdf_cond``
      - latest arrival at the output after the clock's edge
@@ -147,31 +153,65 @@ within 10 ps:
      - earliest arrival at the output
    * - clock latency, rise and fall
      - ``max_clock_tree_path`` and ``min_clock_tree_path``
-     - latest and earliest arrival at the flip-flops
+     - latest and earliest arrival at the flip-flops, those inside the tiles included
 
-A path without an arc, or an arc without a path, is a miss. Pulse width and minimum period are not
-compared. The SDC is read as the views were written: without the port driver, with the scan pins false
-rather than held, and without clock uncertainty. The views carry the SDC's derates in their setup and hold
-arcs but leave them out of clock to output and of the clock tree arcs, which the top derates again, so the
-check times the check arcs with the derates and the rest without.
+A path without an arc, or an arc without a path, is a miss, and so is a kind of figure that the level
+must have but that has no arc at all: setup, hold, clock to output and clock latency at both levels,
+and recovery and removal at the top. Pulse width and minimum period are not compared. The SDC is read as
+the views were written: without the port driver, with the scan pins false rather than held, without the
+bound and the hold exception on the reset pins, and without clock uncertainty. The views carry the SDC's
+derates in their setup and hold arcs but leave them out of clock to output and of the clock tree arcs,
+which the top derates again, so the check times the check arcs with the derates and the rest without.
 
 The inputs' figures come from the slack that the timer keeps at each input pin, with every input at
 delay 0 against one clock and the paths into the other clocks false, so one timing update per clock serves
 every port; the outputs' figures come from one path search per clock, edge and side over all outputs. On
 the tile at SS this gives the per-port path searches' figures to 0.01 ps.
 
+``write_timing_model`` takes an input's setup from its arrival, the clock latency and the flip-flop's own
+check, whatever ``set_max_delay`` bounds the path. The check therefore takes the bound off the inputs that
+``MODEL_BOUND_INPUTS`` names (``scan_en``, which both levels' SDCs bound with shift mode's budget), and
+fails if one of them is not an input or still carries a path delay end. An input left out of that list
+shows as a setup miss of several nanoseconds. The views hold ``scan_en`` at its functional setup, which
+is tighter than the shift budget.
+
+The reset pins ``core_rst_n`` and ``reg_rst_n`` reach only the asynchronous clears of the reset
+synchronizers. In layout and sign-off they are bound by ``set_max_delay -ignore_clock_latency`` with
+no hold check, which bounds the assertion. The views are written without both, so that the integrating
+design times the release from its own reset tree against the synchronizers' recovery and removal checks,
+which ``write_timing_model`` writes as setup and hold arcs. For every input that reaches an asynchronous
+clear or preset the check finds the worst path on each edge and side and names the figure recovery or
+removal where that path ends in such a check; it fails if that path's slack is not the pin's. The views'
+setup and hold arcs of those inputs are then compared as recovery and removal.
+
 The tile's views are written from the routed tile's sign-off extraction (``VIEW_SPEF``, the files that
 ``signoff run signoff/catshark_tile.toml --only parasitics`` writes to ``build/signoff/tile_parasitics``),
 each in a session of its own; views from the router's own extraction came within 5.5 ps of the extracted
-netlist, and views from the wire estimate of the clock-tree stage missed by up to 36.9 ps.
+netlist, and views from the wire estimate of the clock-tree stage missed by up to 36.9 ps. The top's
+views are written the same way from the sign-off extraction of the final top, after the ECO (the files
+that ``signoff run signoff/catshark.toml --only parasitics`` writes to
+``build/signoff/top_final_parasitics``); ``flow/top_views.tcl`` stops without it.
 
-``model-check-method`` runs the same measurement in the views' own session (the routed tile's database,
-the view's wires, the view's constraints), where it must give the views' own tables back. On the views from the sign-off
-extraction it does so within 0.07 ps for setup, hold and clock latency and within 2.42 ps for clock to
-output at SS, TT and FF, which bounds the error of the method itself (run record "Timing checks, second
-run"). It does so within 0.1 ps for setup, hold and clock latency and within
-2.5 ps for clock to output, which bounds the error of the method itself. Only one operating point is
-compared, so the tables' slopes are not checked.
+``write_timing_model`` counts every clocked pin of a macro in the clock tree arcs: a tile's clock pin
+with the clock tree arcs of the tile's own view added, so the tiles' flip-flops are included, and an
+SRAM's clock pin as it is. The SRAMs take their clock about 50 ps ahead of the flip-flops for hold at
+their inputs, and would set the earliest latency. The top's view session therefore stops the clock at
+the SRAMs' clock pins (``set_sense -type clock -stop_propagation``) before the views are written. No port
+path starts or ends at an SRAM, so this changes no other arc. The session writes the clock latency
+before and after the stop to ``views_latency_CORNER.txt`` beside the views.
+
+``model-check-method`` runs the same measurement in the tile views' own session (the routed tile's
+database, the view's wires, the view's constraints), where it must give the views' own tables back. On
+the views from the sign-off extraction it does so within 0.07 ps for setup, hold and clock latency and
+within 2.42 ps for clock to output at SS, TT and FF, which bounds the error of the method itself (run
+record "Timing checks, second run"). Only one operating point is compared, so the tables' slopes are not
+checked. The method has no run at the top, where the session times the tiles by their views and the
+measurement would see the tiles' clock pins, not their flip-flops.
+
+Where two inputs of a cell switch together, the views' session shortens the cell's early delay, which
+the flat timer does not. A view's hold requirement can therefore lie several ps above the netlist's,
+on the safe side for hold at the top. On the tile's hold arc from ``rst`` this was traced to one
+``AO32x1`` whose early delay the session takes 10.9 ps shorter.
 
 Bad inputs
 ----------
@@ -211,9 +251,8 @@ Limits
 The flat run reads the port budgets as sign-off does, from the mean clock arrival over every flip-flop
 of the design. At the top that mean takes in the tiles' flip-flops, which sign-off's top run, timing the
 tiles by their views, leaves out, so a port path can read up to about 10 ps apart from sign-off's. Paths
-between registers are not affected. The model check has only been run where the views hold setup, hold,
-clock to output and clock tree arcs; a view with other arcs (recovery, removal, combinational) stops it
-with a message that the type is not compared.
+between registers are not affected. The model check reads setup, hold, recovery, removal, clock to output and
+clock tree arcs; a view with a combinational arc stops it with a message that the type is not compared.
 
 Figures of the last run
 -----------------------

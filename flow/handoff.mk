@@ -7,13 +7,8 @@ spef_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
 handoff: $(HANDOFF)/manifest.tsv
 
-# the sign-off extraction of the final top; the run waits for every layout file and tile view that the
-# sign-off configuration names
-TOP_FINAL_RC := build/signoff/top_parasitics
-$(TOP_FINAL_RC)/parasitics/SS.spef: $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth.v $(TILE)/final.gds \
-  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_TILE_VIEWS)/catshark_tile_$(corner).lib)
-	signoff run signoff/catshark.toml --only parasitics -j 8 --out $(TOP_FINAL_RC)
-	test -s $(TOP_FINAL_RC)/parasitics/TT.spef && test -s $(TOP_FINAL_RC)/parasitics/FF.spef && test -s $@
+# the sign-off extraction of the final top, the one that the block's views are written from
+TOP_FINAL_RC := $(TOP_VIEW_RC)
 
 # the top's netlist from the final database, tiles and SRAMs as cells, without taps, fill and decaps
 $(TOP)/final.v: $(TOP)/final.def flow/tile_netlist.tcl

@@ -106,12 +106,21 @@ $(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(TILE)/final.gds flow/top
 	  -rd in_files="$(TOP_GDS_INPUTS)" -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ \
 	  -r flow/top_gds.py > $(TOP)/gds.log 2>&1
 
-# timing views of the routed top, one session a corner
+# the sign-off extraction of the final top, after the ECO, for its timing views; the run waits for every
+# layout file and tile view that the sign-off configuration names
+TOP_VIEW_RC := build/signoff/top_final_parasitics
+$(TOP_VIEW_RC)/parasitics/SS.spef: $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth.v $(TILE)/final.gds \
+  $(foreach corner,slow typical fast,$(TOP_TILE_VIEWS)/catshark_tile_$(corner).lib)
+	signoff run signoff/catshark.toml --only parasitics -j 4 --out $(TOP_VIEW_RC)
+	test -s $(TOP_VIEW_RC)/parasitics/TT.spef && test -s $(TOP_VIEW_RC)/parasitics/FF.spef && test -s $@
+
+# timing views of the routed top from its sign-off extraction, one session a corner
 top-views: $(TOP)/catshark_slow.lib $(TOP)/catshark_typical.lib $(TOP)/catshark_fast.lib
 
-$(TOP)/catshark_%.lib: $(TOP)/final.def flow/top_views.tcl
+$(TOP)/catshark_%.lib: $(TOP)/final.def $(TOP_VIEW_RC)/parasitics/SS.spef flow/top_views.tcl flow/top_clock.tcl \
+  $(TOP_SDC)
 	CORNERS=$* $(TOP_STAGE_ENV) MACRO_LIBS_TT="$(SRAM_LIBS) $(TOP_TILE_VIEWS)/catshark_tile_typical.lib" \
-	$(PNR) flow/top_views.tcl > $(TOP)/views_$*.log 2>&1
+	VIEW_SPEF=$(TOP_VIEW_RC)/parasitics/CORNER.spef $(PNR) flow/top_views.tcl > $(TOP)/views_$*.log 2>&1
 
 # picture of the routed top for the run records
 $(TOP)/route.png: $(TOP)/final.def flow/top_picture.tcl

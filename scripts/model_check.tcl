@@ -25,6 +25,33 @@ foreach port [get_ports *] {
 unset_input_delay $inputs
 unset_output_delay $outputs
 
+# inputs under a set_max_delay in the views' constraints (TIMING_BOUND_INPUTS). The views take their
+# setup from the arrival and the flip-flops' own checks whatever the bound, so the bound is taken off
+set bound_ports {}
+foreach name [expr {[info exists ::env(TIMING_BOUND_INPUTS)] ? $::env(TIMING_BOUND_INPUTS) : ""}] {
+  set port [get_ports -quiet $name]
+  if {$port eq "" || [get_property $port direction] ne "input"} {
+    timing_fail "no input $name to take the bound off"
+    continue
+  }
+  unset_path_exceptions -setup -from $port
+  lappend bound_ports $port
+}
+
+# inputs that reach an asynchronous clear or preset, whose worst check can be a recovery or removal
+# check; the views hold these as setup and hold arcs, and the figures name the kind
+set async_inputs {}
+set async_pins [all_registers -async_pins]
+if {[llength $async_pins]} {
+  set input_names [lmap port $inputs {get_full_name $port}]
+  foreach pin [get_fanin -to $async_pins -startpoints_only] {
+    set name [get_full_name $pin]
+    if {$name in $input_names} {
+      dict set async_inputs $name 1
+    }
+  }
+}
+
 proc clock_port {clock} {
   get_full_name [lindex [get_property $clock sources] 0]
 }
@@ -63,6 +90,41 @@ proc pin_value {pin property} {
   return $value
 }
 
+# the kind of an input's worst check on one edge and side: recovery or removal where the worst path
+# from the input ends at an asynchronous pin, else setup or hold. The path must give the pin's slack.
+proc check_kind {port edge side slack} {
+  set kind [dict get {max setup min hold} $side]
+  set name [get_full_name $port]
+  if {![dict exists $::async_inputs $name]} {
+    return $kind
+  }
+  set ends [find_timing_paths -${edge}_from $port -path_delay $side -sort_by_slack \
+              -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    timing_fail "$name $edge: the pin has a $side slack but no path"
+    return $kind
+  }
+  set end [lindex $ends 0]
+  set path_slack [sta::time_sta_ui [$end slack]]
+  if {abs($path_slack - $slack) > 0.01} {
+    timing_fail [format "%s %s: worst path slack %.2f ps, pin slack %.2f ps" $name $edge $path_slack $slack]
+  }
+  set role [$end check_role]
+  if {$role in {recovery removal}} {
+    return $role
+  }
+  return $kind
+}
+
+# a bound that is still on an input after it was taken off fails the run
+proc check_unbound {port} {
+  foreach end [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    if {[$end is_path_delay]} {
+      timing_fail "the set_max_delay from [get_full_name $port] could not be taken off"
+    }
+  }
+}
+
 foreach clock [all_clocks] {
   set source [clock_port $clock]
   set period [get_property $clock period]
@@ -71,21 +133,25 @@ foreach clock [all_clocks] {
     set_false_path -from $clock -to $others
   }
   set_input_delay 0 -clock $clock $inputs
+  foreach port $bound_ports {
+    check_unbound $port
+  }
   foreach port $inputs {
     set name [get_full_name $port]
     set pin [sta::get_port_pin $port]
     foreach edge {rise fall} {
       set slack [pin_value $pin slack_max_$edge]
       if {$slack ne ""} {
-        write_line $channel setup $name $source $edge [format %.2f [expr {$period - $slack}]]
+        write_line $channel [check_kind $port $edge max $slack] $name $source $edge \
+          [format %.2f [expr {$period - $slack}]]
       }
       set slack [pin_value $pin slack_min_$edge]
       if {$slack ne ""} {
-        write_line $channel hold $name $source $edge [format %.2f [expr {-$slack}]]
+        write_line $channel [check_kind $port $edge min $slack] $name $source $edge [format %.2f [expr {-$slack}]]
       }
     }
   }
-  unset_input_delay $inputs
+  unset_input_delay -clock $clock $inputs
   if {[llength $others]} {
     unset_path_exceptions -from $clock -to $others
   }
@@ -119,7 +185,7 @@ foreach clock [all_clocks] {
       }
     }
   }
-  unset_output_delay $outputs
+  unset_output_delay -clock $clock $outputs
   progress "outputs from $source"
 }
 

@@ -4,8 +4,11 @@ import sys
 
 from liberty_tables import Library
 
-KINDS = ("setup", "hold", "output_max", "output_min", "latency_max", "latency_min")
+KINDS = ("setup", "hold", "recovery", "removal", "output_max", "output_min", "latency_max", "latency_min")
+REQUIRED = ("setup", "hold", "output_max", "output_min", "latency_max", "latency_min")
 NOT_COMPARED = {"min_pulse_width", "minimum_period"}
+# the views' writer gives a recovery or removal check as a setup or hold arc
+ASYNC_KINDS = {"setup": "recovery", "hold": "removal"}
 
 
 def model_values(library, cell_name, slew, load):
@@ -20,7 +23,7 @@ def model_values(library, cell_name, slew, load):
             related = timing.attributes.get("related_pin", name)
             if kind in NOT_COMPARED:
                 continue
-            if kind in ("setup_rising", "hold_rising"):
+            if kind in ("setup_rising", "hold_rising", "recovery_rising", "removal_rising"):
                 item = kind.split("_")[0]
                 tables = {"rise": "rise_constraint", "fall": "fall_constraint"}
             elif kind == "rising_edge":
@@ -72,12 +75,22 @@ def netlist_values(path):
     return point, values
 
 
+def name_async_arcs(modelled, measured):
+    for key in list(modelled):
+        item, *rest = key
+        alias = (ASYNC_KINDS.get(item), *rest)
+        if alias in measured and key not in measured and alias not in modelled:
+            modelled[alias] = modelled.pop(key)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cell", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--limit", type=float, required=True, help="ps")
     parser.add_argument("--summary", help="tab-separated worst difference of each kind")
+    parser.add_argument("--require", nargs="+", choices=KINDS, default=REQUIRED,
+                        help="kinds that must have at least one compared arc")
     parser.add_argument("liberty")
     parser.add_argument("figures")
     options = parser.parse_args()
@@ -85,6 +98,7 @@ def main():
     try:
         point, measured = netlist_values(options.figures)
         modelled = model_values(Library(options.liberty), options.cell, point["slew"], point["load"])
+        name_async_arcs(modelled, measured)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL {options.corner}: cannot read: {error}")
         return 1
@@ -111,8 +125,9 @@ def main():
     lines = []
     for kind in KINDS:
         if kind not in worst:
-            print(f"FAIL {options.corner} {kind}: nothing compared")
-            failures += 1
+            if kind in options.require:
+                print(f"FAIL {options.corner} {kind}: nothing compared")
+                failures += 1
             continue
         difference, key, model, netlist = worst[kind]
         count = sum(1 for item in measured if item[0] == kind)

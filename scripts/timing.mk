@@ -31,6 +31,13 @@ TILE_VIEW_SPEF ?= build/signoff/tile_parasitics/parasitics/CORNER.spef
 MODEL_SLEW := 20
 MODEL_LOAD := 2.88
 
+# inputs that the views' constraints bound with set_max_delay (scan enable at shift mode's budget), whose
+# bound the check takes off, and the kinds of figure each level must have. The block's reset pins
+# are timed by the synchronizers' recovery and removal checks.
+MODEL_BOUND_INPUTS := scan_en
+TILE_MODEL_KINDS := setup hold output_max output_min latency_max latency_min
+TOP_MODEL_KINDS := $(TILE_MODEL_KINDS) recovery removal
+
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 CLOCK_CORNERS := SS TT FF
@@ -109,20 +116,22 @@ model-check-top: $(foreach corner,$(MODEL_CORNERS),model-top-$(corner))
 model-tile-%: $(timing_seq_libs)
 	@test -s $(call at_view,$(TILE_VIEWS),$*) || { echo "FAIL tile/$*: cannot read $(call at_view,$(TILE_VIEWS),$*)"; exit 1; }
 	@$(call timing_run,$(call tile_design,$*) TIMING_SDC=constraints/catshark_tile_func.sdc TIMING_VIEWS=1 \
-	  TIMING_SLEW=$(MODEL_SLEW) TIMING_LOAD=$(MODEL_LOAD) TIMING_OUT=$(TIMING)/model/tile_$*.tsv \
-	  $(TIMING_STA) scripts/model_check.tcl,$(TIMING)/model/tile_$*.log)
+	  TIMING_SLEW=$(MODEL_SLEW) TIMING_LOAD=$(MODEL_LOAD) TIMING_BOUND_INPUTS="$(MODEL_BOUND_INPUTS)" \
+	  TIMING_OUT=$(TIMING)/model/tile_$*.tsv $(TIMING_STA) scripts/model_check.tcl,$(TIMING)/model/tile_$*.log)
 	@$(PYTHON) scripts/model_compare.py --cell catshark_tile --corner tile/$* --limit $(MODEL_LIMIT) \
-	  --summary $(TIMING)/model/tile_$*_summary.tsv $(call at_view,$(TILE_VIEWS),$*) $(TIMING)/model/tile_$*.tsv \
+	  --require $(TILE_MODEL_KINDS) --summary $(TIMING)/model/tile_$*_summary.tsv \
+	  $(call at_view,$(TILE_VIEWS),$*) $(TIMING)/model/tile_$*.tsv \
 	  > $(TIMING)/model/tile_$*.txt; status=$$?; grep -v '^FAIL' $(TIMING)/model/tile_$*.txt; \
 	  grep -m 5 '^FAIL' $(TIMING)/model/tile_$*.txt; exit $$status
 
 model-top-%: $(timing_seq_libs)
 	@test -s $(call at_view,$(TOP_VIEWS),$*) || { echo "FAIL top/$*: cannot read $(call at_view,$(TOP_VIEWS),$*)"; exit 1; }
 	@$(call timing_run,$(call top_design,$*) TIMING_SDC=constraints/catshark_func.sdc TIMING_VIEWS=1 \
-	  TIMING_SLEW=$(MODEL_SLEW) TIMING_LOAD=$(MODEL_LOAD) TIMING_OUT=$(TIMING)/model/top_$*.tsv \
-	  $(TIMING_STA) scripts/model_check.tcl,$(TIMING)/model/top_$*.log)
+	  TIMING_SLEW=$(MODEL_SLEW) TIMING_LOAD=$(MODEL_LOAD) TIMING_BOUND_INPUTS="$(MODEL_BOUND_INPUTS)" \
+	  TIMING_OUT=$(TIMING)/model/top_$*.tsv $(TIMING_STA) scripts/model_check.tcl,$(TIMING)/model/top_$*.log)
 	@$(PYTHON) scripts/model_compare.py --cell catshark --corner top/$* --limit $(MODEL_LIMIT) \
-	  --summary $(TIMING)/model/top_$*_summary.tsv $(call at_view,$(TOP_VIEWS),$*) $(TIMING)/model/top_$*.tsv \
+	  --require $(TOP_MODEL_KINDS) --summary $(TIMING)/model/top_$*_summary.tsv \
+	  $(call at_view,$(TOP_VIEWS),$*) $(TIMING)/model/top_$*.tsv \
 	  > $(TIMING)/model/top_$*.txt; status=$$?; grep -v '^FAIL' $(TIMING)/model/top_$*.txt; \
 	  grep -m 5 '^FAIL' $(TIMING)/model/top_$*.txt; exit $$status
 
@@ -133,9 +142,10 @@ model-check-method: $(foreach corner,$(MODEL_CORNERS),model-method-$(corner))
 model-method-%:
 	@$(call timing_run,CORNERS=$(call view_of,$*) TIMING_ODB=$(TILE_VIEW_ODB) VIEW_SPEF=$(TILE_VIEW_SPEF) \
 	  TIMING_SDC=constraints/catshark_tile_func.sdc TIMING_SLEW=$(MODEL_SLEW) TIMING_LOAD=$(MODEL_LOAD) \
-	  TIMING_OUT=$(TIMING)/method/tile_$*.tsv $(PNR) scripts/model_check_views.tcl,$(TIMING)/method/tile_$*.log)
-	@$(PYTHON) scripts/model_compare.py --cell catshark_tile --corner method/$* --limit $(MODEL_LIMIT) \
-	  $(call at_view,$(TILE_VIEWS),$*) $(TIMING)/method/tile_$*.tsv
+	  TIMING_BOUND_INPUTS="$(MODEL_BOUND_INPUTS)" TIMING_OUT=$(TIMING)/method/tile_$*.tsv \
+	  $(PNR) scripts/model_check_views.tcl,$(TIMING)/method/tile_$*.log)
+	@$(PYTHON) scripts/model_compare.py --cell catshark_tile --corner method/$* --require $(TILE_MODEL_KINDS) \
+	  --limit $(MODEL_LIMIT) $(call at_view,$(TILE_VIEWS),$*) $(TIMING)/method/tile_$*.tsv
 
 # netlist and estimated parasitics of the top's latest layout, for runs before sign-off has extracted it
 TOP_ESTIMATE_DEF ?= build/catshark/cts.def
