@@ -357,7 +357,10 @@ Clocks and resets
 register chain and its own registers. The clocks are asynchronous. The only crossings are the four-phase
 handshake of the core registers (request and acknowledge through two-stage synchronizers, address and data
 held while the request is high), and the core reset taken into the ``reg_clk`` domain. In the ``shift`` mode
-both clocks run at 200 MHz with ``scan_en`` and ``scan_mode`` high; the ``func`` mode holds both low.
+both clocks run at 200 MHz with ``scan_mode`` high, and ``scan_en`` comes from the tester, high while the chains
+shift and low for the capture cycle that follows. It is timed from its port like the scan inputs, with
+1000 ps of the 5000 ps period outside, so its own network to every flip-flop and the capture cycle are timed
+at the shift rate. The ``func`` mode holds both pins low.
 
 Each reset is taken into its domain by two flip-flops with an asynchronous clear followed by two plain
 flip-flops, and only the last stage's output is used, as a synchronous reset, so the internal reset asserts
@@ -368,6 +371,100 @@ every pipelined destination. Every clock-gate enable is ORed with its domain's r
 
 Clock gates with the test enable on ``scan_en`` sit on the slices and minimum unit of each tile, on the front
 end, on the LLR unit and on the register banks that are written rarely.
+
+Size
+----
+
+The plan gave each tile 19,000 cells and the top's own logic 30,000, about 335,000 in all. The tile came to
+18,403 cells at synthesis, near its plan. The top's own logic comes to 66,203 standard cells at synthesis,
+more than twice its plan, and placement adds 31,378 repair cells to it (run record Top routing, run 5). The
+planned size of the top is corrected to about 66,000 cells at synthesis and 98,000 after placement, and the
+block to about 360,000 cells at synthesis (16 x 18,403 + 66,203 = 360,651). The plan had costed the front
+end's multipliers and the LLR unit at a fraction of what their widths need. Most of the gap lies there.
+
+The top's cells at synthesis, by unit, are given below. Synthesis names registers and clock gates after
+their unit and numbers the logic, so a numbered cell is counted with the unit of the registers that it
+drives, through any buffers. Cells that placement rewrote into other logic have no such path left and are
+counted apart. The counts come from ``scripts/top_size.py`` on the synthesized and placed netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - front end, Gram matrix (``u_front_end.u_gram``)
+     - 9,764
+   * - front end, first order (``u_front_end.u_order_a``)
+     - 9,324
+   * - front end, second order (``u_front_end.u_order_b``)
+     - 9,447
+   * - front end, control and operands (``u_front_end``)
+     - 3,600
+   * - LLR unit (``u_back_end.u_llr_unit``)
+     - 9,334
+   * - collect (``u_back_end.u_collect``)
+     - 7,004
+   * - reorder buffer (``u_back_end.u_reorder_buffer``)
+     - 5,138
+   * - channel store (``u_feed.u_chan_store``)
+     - 3,112
+   * - element input (``u_feed.u_elem_input``)
+     - 2,870
+   * - issue (``u_back_end.u_issue``)
+     - 1,969
+   * - core registers (``u_core_regs``)
+     - 1,113
+   * - register chain (``u_reg_chain``)
+     - 553
+   * - resets, synchronizers and port flags
+     - 84
+   * - logic into SRAM inputs, tile inputs and block ports
+     - 690
+   * - logic rewritten by placement
+     - 2,201
+   * - total
+     - 66,203
+
+Placement adds cells for three causes: the limits of slew, load and wire length (``load_slew`` and
+``max_length`` cells of the design repair), timing (``rebuffer`` cells and ``remap`` logic of the timing
+repair) and hold (``hold`` cells). They are counted below by the nets that they serve. A tree of repair cells
+belongs to the first class in the table that one of its pins reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net class
+     - cells
+     - cause
+   * - tile operand buses (``op_data``, ``op_valid``)
+     - 3,929
+     - 2,122 for timing, 1,801 for slew and length, 6 other buffers
+   * - tile result buses (``res_data``, ``res_valid``, ``res_ready``)
+     - 6,217
+     - 4,146 for timing, 2,071 for slew and length
+   * - tile scan, reset and clock pins
+     - 1,991
+     - 1,829 for timing, 162 for slew and length
+   * - SRAM pins
+     - 3,587
+     - 3,311 for timing, 261 for slew and length, 15 for hold
+   * - block ports
+     - 1,942
+     - 1,419 for timing, 509 for slew and length, 13 for hold, 1 scan output buffer
+   * - other logic
+     - 13,712
+     - 13,455 for timing, 246 for slew and length, 11 cloned registers
+   * - total
+     - 31,378
+     -
+
+The buses between the spine and the tiles are not repeated at planned points on planned layers. The design
+repair buffers them for slew and wire length, and the timing repair then splits and resizes those trees,
+on the layers that the router chooses. They take 10,146 cells after placement, a third of what placement
+adds. In the final layout, after the clock tree, routing and the hold ECO, they are 9,305 cells (3,684 on the
+operand buses and 5,621 on the result buses, 174 of them hold buffers), and they take 0.59 mW (0.45 mW on the
+operand buses) of the 35.5 mW of the top's own standard cells at TT on the ``workload`` run (instance table
+of the power check in the top's sign-off run on the 540 x 270 um outline).
 
 RTL freeze
 ----------

@@ -40,6 +40,12 @@ def lef_tokens(text):
 
 def read_tech_spacing(path):
     """The largest spacing that the technology LEF gives each layer, in um, or None."""
+    return {name: rules["largest"] for name, rules in read_tech_rules(path).items()}
+
+
+def read_tech_rules(path):
+    """Each layer's distances in um: the largest of all, the largest that applies between shapes of the
+    layer's minimum width, its minimum width, and the spacing table's distance for wider shapes."""
     text = pathlib.Path(path).read_text()
     layers = {}
     for match in re.finditer(r"^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
@@ -47,30 +53,36 @@ def read_tech_spacing(path):
         if not re.search(r"\bTYPE\s+(\w+)\s*;", body):
             raise InputError(f"{path}: layer {name} has no TYPE")
         plain = re.sub(r'"[^"]*"', "", body)
-        values = []
+        narrow = []
+        wide = []
+        width = None
         for statement in plain.split(";"):
             words = statement.split()
             if not words:
                 continue
-            if words[0] == "SPACING":
-                values.append(float(words[1]))
+            if words[0] == "WIDTH":
+                width = float(words[1])
+            elif words[0] == "SPACING":
+                narrow.append(float(words[1]))
             elif words[0] == "SPACINGTABLE":
                 if words[1] != "PARALLELRUNLENGTH":
                     raise InputError(f"{path}: layer {name}: unparsed spacing table {' '.join(words[:3])}")
                 rows = " ".join(words).split("WIDTH")[1:]
                 for row in rows:
-                    values.extend(float(value) for value in row.split()[1:])
+                    wide.extend(float(value) for value in row.split()[1:])
         for kind, rule in re.findall(r'PROPERTY\s+LEF58_(\w+)\s+"([^"]*)"', body):
             if kind in PROPERTY_DISTANCES:
                 for match in re.finditer(PROPERTY_DISTANCES[kind], rule):
-                    values.extend(float(value) for value in match.groups())
-        layers[name.upper()] = max(values) if values else None
+                    narrow.extend(float(value) for value in match.groups())
+        values = narrow + wide
+        layers[name.upper()] = {"largest": max(values) if values else None,
+                                "narrow": max(narrow) if narrow else None,
+                                "width": width, "wide": max(wide) if wide else None}
     if not layers:
         raise InputError(f"{path}: no LAYER in the technology LEF")
     return layers
 
 
-# layer map of the kit's KLayout technology
 def read_layer_map(path):
     """GDS layer and datatype of each name of the LEF/DEF reader's layer map."""
     root = ElementTree.parse(path).getroot()
@@ -250,8 +262,9 @@ def read_macro(path, name):
 class Block:
     """The block's GDS with the LEF's pins in database units."""
 
-    def __init__(self, layout, macro, layer_map, spacing):
+    def __init__(self, layout, macro, layer_map, spacing, rules=None):
         self.layout = layout
+        self.rules = rules or {}
         self.macro = macro
         self.dbu = layout.dbu
         self.cell = layout.cell(macro.name)
@@ -300,6 +313,10 @@ class Block:
             else:
                 key, spacing = f"{info.layer}/{info.datatype}", self.fallback
             entry = groups.setdefault(key, {"layers": [], "spacing": self.units(spacing)})
+            rule = self.rules.get(key, {})
+            if rule.get("narrow") is not None and rule.get("width") is not None:
+                entry["narrow"] = self.units(rule["narrow"])
+                entry["width"] = self.units(rule["width"])
             entry["layers"].append(index)
         return groups
 
@@ -611,6 +628,24 @@ def build(block, count, name):
     return cell
 
 
+def wide_parts(region, width):
+    """The parts of a region wider than the layer's minimum width."""
+    half = width // 2 + 1
+    return region.sized(-half).sized(half)
+
+
+def separation(group, first, second):
+    """Edge pairs of two regions closer than the kit allows. Shapes of the layer's minimum width keep the
+    largest of its plain, end-of-line, corner and keepout distances; any wider part keeps the spacing
+    table's distance too. Layers without both figures keep the largest distance of all."""
+    if "narrow" not in group:
+        return first.separation_check(second, group["spacing"])
+    close = first.separation_check(second, group["narrow"])
+    close += wide_parts(first, group["width"]).separation_check(second, group["spacing"])
+    close += first.separation_check(wide_parts(second, group["width"]), group["spacing"])
+    return close
+
+
 def check_seams(block, report, pairs, supplies, cell, name):
     """Shapes of neighbouring instances across each seam of a built row."""
     problems = []
@@ -643,16 +678,18 @@ def check_seams(block, report, pairs, supplies, cell, name):
             our_rest = ours - our_pins
             their_rest = theirs - their_pins
             touching = our_rest.interacting(theirs) + theirs.interacting(our_rest) + ours.interacting(their_rest)
-            close = our_rest.separation_check(theirs, spacing) + ours.separation_check(their_rest, spacing)
+            close = separation(groups[key], our_rest, theirs) + separation(groups[key], ours, their_rest)
             for polygon in our_pins.each():
                 others = their_pins - their_pins.interacting(db.Region(polygon))
-                close += db.Region(polygon).separation_check(others, spacing)
+                close += separation(groups[key], db.Region(polygon), others)
             if not touching.is_empty():
                 problems.append(f"seam at {block.um(seam)} um: {key} shapes of both instances touch within "
                                 f"{block.box_text(touching.bbox())}")
             if not close.is_empty():
+                allowed = (f"{block.um(groups[key]['narrow'])} um between minimum-width shapes, {block.um(spacing)} um "
+                           f"from wider ones" if "narrow" in groups[key] else f"{block.um(spacing)} um")
                 problems.append(f"seam at {block.um(seam)} um: {close.count()} {key} edge pairs of the two instances "
-                                f"closer than {block.um(spacing)} um, within {block.box_text(close.bbox())}")
+                                f"closer than the kit allows ({allowed}), within {block.box_text(close.bbox())}")
     report.item(name, problems, f"{len(instances)} instances in R0 with seams at x = {', '.join(seams)} um, "
                 f"{len(pairs)} chain pin pairs and {len(groups)} drawn layers across each seam")
 
@@ -673,12 +710,13 @@ def main():
         for path in (arguments.gds, arguments.lef, arguments.tech_lef, arguments.tech_lyt):
             if not pathlib.Path(path).is_file() or pathlib.Path(path).stat().st_size == 0:
                 raise InputError(f"cannot read {path}")
-        spacing = read_tech_spacing(arguments.tech_lef)
+        rules = read_tech_rules(arguments.tech_lef)
+        spacing = {name: rule["largest"] for name, rule in rules.items()}
         layer_map = read_layer_map(arguments.tech_lyt)
         macro = read_macro(arguments.lef, arguments.cell)
         layout = db.Layout()
         layout.read(arguments.gds)
-        block = Block(layout, macro, layer_map, spacing)
+        block = Block(layout, macro, layer_map, spacing, rules)
 
         check_outline(block, report)
         pairs = check_chain_pins(block, report)

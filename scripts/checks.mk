@@ -113,7 +113,7 @@ check-abutment:
 # first and must pass, and a case without files must fail on its inputs
 ABUTMENT_BAD := pin_shift:chain_pins seam_fill:seam_keepout pin_missing:chain_pins pin_inset:pin_outline \
   pin_label:pin_gds pin_shape:pin_gds pin_metal:pin_metal supply_edge:supply_pins outline:outline \
-  pair_spacing:pair lef_unparsed:inputs absent:inputs
+  pair_spacing:pair pair_narrow:pair lef_unparsed:inputs absent:inputs
 
 check-abutment-bad-inputs:
 	@mkdir -p $(ABUTMENT_OUT)

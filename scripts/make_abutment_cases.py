@@ -42,6 +42,8 @@ CASES = {
     "outline": "the GDS outline 0.054 um narrower than the LEF's",
     "pair_spacing": "a wide M4 shape 0.04 um from the east edge between two chain pins, outside the keepout but "
                     "too near the neighbour's pins",
+    "pair_narrow": "a minimum-width M4 wire one track above an east chain pin, ending 0.037 um from the east "
+                   "edge, outside the keepout but 0.044 um from the neighbour's pin corner (0.048 um allowed)",
     "lef_unparsed": "a PATH statement in a pin's port, which the check does not read",
 }
 
@@ -189,6 +191,10 @@ def block_gds(case, path):
         ys = sorted(y for name, edge, _, y in chain_pins(case) if edge == "east")
         middle = (ys[10] + ys[11]) / 2
         shapes("M4").insert(db.DBox(WIDTH - 0.5, middle - 0.05, WIDTH - 0.04, middle + 0.05))
+
+    if case == "pair_narrow":
+        ys = sorted(y for name, edge, _, y in chain_pins(case) if edge == "east")
+        shapes("M4").insert(db.DBox(WIDTH - 2.0, ys[10] + 0.036, WIDTH - 0.037, ys[10] + 0.060))
 
     options = db.SaveLayoutOptions()
     options.gds2_libname = "make_abutment_cases"
