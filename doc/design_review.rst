@@ -195,3 +195,63 @@ Second review
        at the fifth edge after the pin falls.
      - bench runs ``core_reset``, ``reg_reset`` and ``both_resets``
      - passes in the bench group of the sign-off run at commit 7601f9d (``core_reset``, ``reg_reset``, ``both_resets``)
+
+Review of the landed design
+---------------------------
+
+The design that had been signed off at both levels was read again against the requirements and its own
+records. The findings and their status follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - L1
+     - medium
+     - The tile was 80.136 x 54.540 um, 1.469:1 (its core 1.489:1), where the requirements ask for a 1.5:1
+       tile at 68% starting utilization, and the floorplan check allowed 3% of aspect error.
+     - The tile's die is derived at 1.5:1 on the row and site grids, 81.000 x 54.000 um with the four-row
+       margin (67.9% of the core), and the block's outline again from it: 540.000 x 270.000 um (145,800
+       um2), channels of 10.044 and 10.800 um. The floorplan check holds the die's width to one site of the
+       aspect times the height, on whole rows for the tile.
+     - floorplan check (``make -f scripts/checks.mk check-floorplan-tile check-floorplan-top``) and its
+       bad input ``tile_outline_147`` (the old 1.469:1 die); the outline goals of both levels' sign-off runs
+     - fixed: the check passes on both levels and fails on the 1.469:1 tile; goals pass in the tile's
+       fourth sign-off run (4,374 um2) and the top's third (145,800 um2)
+   * - L2
+     - high
+     - ``scan_en`` was held by case analysis in both modes at both levels and set false in layout, so its
+       network to every flip-flop and the capture cycle after a shift were never timed.
+     - Shift mode holds only ``scan_mode`` and times ``scan_en`` from its port on the shift clocks with
+       1000 ps outside. Layout and the views time it with the same budget under a ``set_max_delay`` of
+       4850 ps, so its tree is built and hold-repaired at both levels, and the tile's views carry its arcs.
+     - shift mode of both levels' sign-off runs; flat timing in shift mode at SS and FF, which quotes the
+       worst ``scan_en`` paths; the model check of both levels' views
+     - fixed: shift mode passes in both sign-off runs; flat, the worst ``scan_en`` setup is +1840.85 ps (SS)
+       and hold +24.00 ps (FF) at the top, and +3289.28 / +21.51 ps in the tile alone (record Timing
+       checks, third run)
+   * - L3
+     - low
+     - The top synthesized to far more than its planned 30,000 cells and placement added a quarter again,
+       and the specification gave no table of where the cells go.
+     - The specification's section "Size" corrects the planned size and gives the top's cells by unit
+       at synthesis and placement's repair cells by net class, with the spine-to-tile buses' cells and
+       power.
+     - ``scripts/top_size.py`` on the synthesized, placed and final netlists; the power check's instance
+       table
+     - fixed: 66,203 cells at synthesis, 31,378 added by placement, bus buffers 9,305 cells and 0.59 mW
+       in the final layout
+   * - L4
+     - medium
+     - After the ECO, hold was +10.1 ps at the top and +7.7 ps flat at FF, with the worst ends inside the
+       tiles.
+     - The tile's hold repair keeps 10 ps instead of 5 ps.
+     - hold at every corner in both sign-off runs and in flat timing
+     - held at or above 0 at every corner: tile +9.0 ps, top +8.5 ps (FF), flat +8.49 ps at FF on the
+       top's own logic and +8.98 ps inside the tiles

@@ -1,24 +1,26 @@
 Catshark-MLD floorplan
 ======================
 
-Catshark-MLD is one macro, ``catshark``, of 541.080 x 270.540 um. Sixteen copies of the hardened tile
-``catshark_tile`` stand in two wings of two columns by four rows, the west wing mirrored so that every tile's
-bus pins face the middle. Between the wings a spine holds the top's own logic and its 14 SRAMs: ten channel
-SRAMs in two rows from the north edge, the four reorder SRAMs in a row at the south edge, and a column of
-logic between the SRAM groups. Channel estimates and elements enter on the north edge, LLR words leave on
-the south edge, and the register chain crosses from the west edge to the east edge through the wings'
-middle channel.
+Catshark-MLD is one macro, ``catshark``, of 540.000 x 270.000 um (145,800 um2). Sixteen copies of the
+hardened tile ``catshark_tile`` stand in two wings of two columns by four rows, the west wing mirrored so
+that every tile's bus pins face the middle. Between the wings a spine holds the top's own logic and its 14
+SRAMs: ten channel SRAMs in two rows from the north edge, the four reorder SRAMs in a row at the south
+edge, and a column of logic between the SRAM groups. Channel estimates and elements enter on the north
+edge, LLR words leave on the south edge, and the register chain crosses from the west edge to the east edge
+through the wings' middle channel.
 
 The layout scripts find every object by query and take all sizes from the masters' LEF, so the figures
-below follow from the tile and SRAM sizes. They are those of run 5 in the record Top placement, with the
-tile at two slices (``SLICES = 2``).
+below follow from the tile and SRAM sizes. The block's figures are those of run 5 in the record Top
+routing, and the tile's those of the record Tile routing, section "Run on the 1.5:1 outline with scan
+enable timed", with the tile at two slices (``SLICES = 2``).
 
 Tile
 ----
 
-The tile's core holds its scan netlist at 68% utilization and is 1.5 times as wide as tall. Its height
-is rounded up to whole rows (0.27 um) and its width to whole sites (0.054 um), and a margin of 1.08 um
-(four rows) surrounds the core.
+The tile's die is 1.5 times as wide as tall, and its core, 1.08 um (four rows) in from every edge, holds
+the scan netlist at about 68% utilization. The die height is rounded to the nearest multiple of 1.08 um,
+so that the height lies on the rows (0.27 um) and the width, 1.5 times the height, on the sites
+(0.054 um). The height must also hold the bus pins of the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -32,15 +34,18 @@ is rounded up to whole rows (0.27 um) and its width to whole sites (0.054 um), a
    * - core area
      - 2,775.6 / 0.68
      - 4,081.8 um2
-   * - core height
-     - (4,081.8 / 1.5)^0.5 = 52.16 um, up to 194 rows
-     - 52.380 um
-   * - core width
-     - 4,081.8 / 52.380 = 77.93 um, up to 1,444 sites
-     - 77.976 um
-   * - die
-     - core and 2 x 1.08 um
-     - 80.136 x 54.540 um
+   * - die height
+     - (1.5 h - 2.16) (h - 2.16) = 4,081.8 gives h = 53.97 um, rounded to 50 steps of 1.08 um
+     - 54.000 um
+   * - die width
+     - 1.5 x 54.000
+     - 81.000 um
+   * - core
+     - die less 1.08 um on every side (192 rows of 1,460 sites)
+     - 78.840 x 51.840 um
+   * - utilization
+     - 2,775.6 / (78.840 x 51.840)
+     - 67.9%
    * - bus edge needed
      - (214 bus pins + 4) x 0.192 um
      - 41.9 um, under the height
@@ -62,11 +67,11 @@ Outline of the block
 The tiles stand on a grid of 0.108 um in x (two sites, three M3 tracks) and of 2.16 um in y (eight rows,
 45 M4 tracks), so that the tiles' and SRAMs' M4 pins and the east wing's M3 pins meet the top's tracks. A
 mirrored tile's south pins meet the M3 tracks (0.009 um + n x 0.036 um) only if its east edge lies
-0.018 um off the M3 pitch. The tile is 2,226 M3 pitches wide, so the west wing stands 0.018 um east of the
+0.018 um off the M3 pitch. The tile is 2,250 M3 pitches wide, so the west wing stands 0.018 um east of the
 grid. The channels between tiles are the nearest such steps to 10 um, and the outer tiles stand one
-channel from the die edge. Every tile therefore has the same channel on all sides, and the register
-chain's pins, the clock trunk along the south edge and the top's grid have room outside the wings. The
-die is twice as wide as it is tall.
+channel from the die edge, so that in each direction a tile has the same clearance to its neighbour as
+to the edge. The register chain's pins, the clock trunk along the south edge and the top's grid have
+room outside the wings. The die is twice as wide as it is tall.
 
 .. list-table::
    :header-rows: 1
@@ -75,41 +80,41 @@ die is twice as wide as it is tall.
      - derivation
      - value
    * - column pitch
-     - 80.136 + 10 on the 0.108 um grid
-     - 90.180 um (channel 10.044 um)
+     - 81.000 + 10 on the 0.108 um grid
+     - 91.044 um (channel 10.044 um)
    * - row pitch
-     - 54.540 + 10 on the 2.16 um grid
-     - 64.800 um (channel 10.260 um)
+     - 54.000 + 10 on the 2.16 um grid
+     - 64.800 um (channel 10.800 um)
    * - wing
-     - 90.180 + 80.136 by 3 x 64.800 + 54.540
-     - 170.316 x 248.940 um
+     - 91.044 + 81.000 by 3 x 64.800 + 54.000
+     - 172.044 x 248.400 um
    * - edge margin
      - 10 um on each grid
      - 10.044 um (x), 10.800 um (y)
    * - die height
-     - 248.940 + 2 x 10.800
-     - 270.540 um
+     - 248.400 + 2 x 10.800
+     - 270.000 um
    * - die width
-     - 2 x 270.540
-     - 541.080 um
+     - 2 x 270.000
+     - 540.000 um
    * - core
      - die less 2.16 um (eight rows) on every side
-     - 536.760 x 266.220 um
+     - 535.680 x 265.680 um
    * - spine
-     - 541.080 - 2 x (10.044 + 170.316)
-     - 180.360 um, placed from x = 180.378 to 360.720 um (180.342 um)
+     - 540.000 - 2 x (10.044 + 172.044)
+     - 175.824 um, placed from x = 182.106 to 357.912 um (175.806 um)
    * - SRAM rows
      - 5 x 16.720 um and four 10 um channels (two pin channels, one against each wing)
      - 123.600 um
    * - logic column
      - spine less SRAM rows
-     - 56.760 um, placed from x = 250.564 to 307.270 um (56.706 um)
+     - 52.224 um, placed from x = 252.292 to 304.462 um (52.170 um)
    * - free area of the spine
-     - 180.360 x 266.220 less 16,152 um2 of SRAMs
-     - 31,864 um2
+     - 175.824 x 265.680 less 16,152 um2 of SRAMs
+     - 30,561 um2
    * - spine utilization
-     - (10,826 um2 of scan netlist + 588 um2 of hold buffers) / 31,864 um2
-     - 35.8%
+     - (10,997 um2 of scan netlist + 588 um2 of hold buffers) / 30,561 um2
+     - 37.9%
 
 The hold buffers are counted as five BUFx2 cells (0.073 um2 each) for each of the 1,612 SRAM inputs. The
 script grows the die in steps of 2.16 um of height, at 2:1, until the logic column is at least 36 um wide
@@ -134,15 +139,15 @@ tiles stand in the column next to the spine, from south to north.
      - MY
    * - 0, 1, 2, 3
      - west, inner
-     - 100.242
+     - 101.106
      - MY
    * - 8, 9, 10, 11
      - east, inner
-     - 360.720
+     - 357.912
      - R0
    * - 12, 13, 14, 15
      - east, outer
-     - 450.900
+     - 448.956
      - R0
 
 Tile t stands at y = 10.800 + 64.800 x (t mod 4) um, so the rows start at 10.800, 75.600, 140.400 and
@@ -173,42 +178,42 @@ obstruction of an abutted SRAM below it. Each pin channel runs the 168.096 um of
    * - 0 (north), 4 (south)
      - low
      - MY
-     - 190.404
-     - 175.728, 91.632
+     - 192.132
+     - 175.200, 91.104
    * - 2 (north), 6 (south)
      - low
      - R0
-     - 217.124
-     - 175.728, 91.632
+     - 218.852
+     - 175.200, 91.104
    * - 8 (north), 9 (south)
      - low, high
      - MY
-     - 233.844
-     - 175.728, 91.632
+     - 235.572
+     - 175.200, 91.104
    * - 1 (north), 5 (south)
      - high
      - MY
-     - 307.270
-     - 175.728, 91.632
+     - 304.462
+     - 175.200, 91.104
    * - 3 (north), 7 (south)
      - high
      - R0
-     - 333.990
-     - 175.728, 91.632
+     - 331.182
+     - 175.200, 91.104
    * - ``lo_0``, ``hi_0``
      - bank 0
      - MY, R0
-     - 235.494, 262.214
+     - 234.954, 261.674
      - 10.800
    * - ``hi_1``, ``lo_1``
      - bank 1
      - MY, R0
-     - 270.574, 288.934
+     - 270.034, 288.394
      - 10.800
 
 The reorder row is centred under the spine. The two SRAMs of a bank (bits 63:0 and 95:64 of the entry)
 face each other across a 10 um pin channel, and the banks stand back to back. Between the reorder row
-(up to y = 52.800 um) and the channel SRAMs (from y = 91.632 um) a band of 38.8 um crosses the whole spine
+(up to y = 52.800 um) and the channel SRAMs (from y = 91.104 um) a band of 38.3 um crosses the whole spine
 for the issue and collect logic. A strip of 10.8 um above the SRAMs holds the registers of the north
 ports.
 
@@ -243,7 +248,7 @@ Pins
    * - west
      - ``chain_in_*`` (50 pins), then ``chain_ret_out_*`` (33 pins)
      - M4, 0.192 um
-     - centred on the middle channel of the wings (y = 135.27 um)
+     - centred on the middle channel of the wings (y = 135.00 um)
    * - east
      - ``chain_out_*``, then ``chain_ret_in_*``
      - M4, 0.192 um
@@ -298,7 +303,7 @@ Rows, taps and blockages
 ------------------------
 
 The rows are cut around every macro with a halo of 1.08 um, and every row piece carries end caps and
-taps (``TAPCELL_ASAP7_75t_L``) no more than 25 um apart, 14,724 end caps and 2,747 taps in all. Soft placement
+taps (``TAPCELL_ASAP7_75t_L``) no more than 25 um apart, 14,656 end caps and 2,415 taps in all. Soft placement
 blockages keep global placement out of the wings (channels and margins), out of the 10 um strips between
 the wings and the SRAM rows, and out of the four pin channels of SRAM pairs. Design and timing repair and
 legalization may still use them. The pin channels are left free for the hold buffers of the SRAM inputs,

@@ -485,6 +485,6 @@ mutants at both levels. The last changes before the freeze each had a reason fro
 
 Any later RTL change needs a reason from a report, a review finding or a failing test, and is listed here.
 
-The block's outline is derived from the tiles at 68% starting utilization, the channels and the spine, at
-2:1 (Catshark-MLD floorplan, section "Outline of the block"): 541.08 x 270.54 um, a die area of
-146,384 um2.
+The tile's die is 1.5:1 on the row and site grids, 81.000 x 54.000 um with the scan netlist at 67.9% of
+its core. The block's outline is derived at 2:1 from that tile, the channels and the spine (Catshark-MLD
+floorplan, section "Outline of the block"), and is 540.000 x 270.000 um, a die area of 145,800 um2.

@@ -1,20 +1,20 @@
 name,figure,value
 catshark,bench_cycles_per_element,16
 catshark,bench_slices,2
-catshark,cell_area_um2,15814.7
-catshark,core_area_um2,142896
+catshark,cell_area_um2,15732.9
+catshark,core_area_um2,142319
 catshark,cycles_per_element_times_slices,32
-catshark,die_area_um2,146384
-catshark,excepted_endpoints,304
+catshark,die_area_um2,145800
+catshark,excepted_endpoints,30400
 catshark,exceptions,14
-catshark,hold_slack_ns,0.010051
+catshark,hold_slack_ns,0.008485
 catshark,max_delays_ns,5.67817
 catshark,period_ns,0.67817
-catshark,power_mw,307.32
-catshark,setup_slack_ns,0.013607
-catshark,synth_cells,64427
-catshark,timed_endpoints,67958
-catshark,wire_length_um,1.19236e+06
+catshark,power_mw,303.918
+catshark,setup_slack_ns,0.014097
+catshark,synth_cells,66203
+catshark,timed_endpoints,83006
+catshark,wire_length_um,1.19093e+06
 catshark_tile,bench_cycles_per_element,16
 catshark_tile,bench_slices,2
 catshark_tile,cell_area_um2,3002.98

@@ -300,3 +300,78 @@ command's deck checks (drc, lvs) and its function, equivalence and structure che
 the routed top, and sign-off timed the tiles by their clock-tree views, not by the routed views that
 the flow used. The SRAMs have no layout in the platform,
 so their cells stay empty in the GDS. All runs used the working tree on top of commit db910a0.
+
+Run 5: the 1.5:1 tile, the block at 540 x 270 um, scan enable timed
+-------------------------------------------------------------------
+
+The block's outline was derived again from the 81.000 x 54.000 um tile (floorplan log):
+
+::
+
+   tile 81.000 x 54.000 um, channels 10.044 and 10.800 um, die 540.000 x 270.000 um
+   spine 175.824 um wide, logic column 52.224 um, logic 10997 um2 and hold buffers 588 um2 (1612 pins) in 30561 um2 free, 37.9%
+
+The die is 145,800 um2, under the 146,400 um2 goal. ``scan_en`` is now timed in layout with shift mode's
+budget under a bound (specification, section "Clocks and resets"), so the repair builds and hold-repairs
+its network to the tiles and the top's flip-flops. The tiles are those of the tile's run on the 1.5:1
+outline, timed by views written from its sign-off extraction. The whole flow took about 15 minutes on 4
+threads, the ECO's sign-off extraction of the routed database included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placed (trial global route)
+     - clock tree
+     - routed (global routes)
+     - ECO, before (sign-off extraction)
+     - ECO, after
+   * - WNS, SS
+     - +13.0 ps (-9.1 ps on one path)
+     - +1.0 ps
+     - +7.9 ps
+     - +14.81 ps
+     - +7.94 ps
+   * - worst hold, FF
+     -
+     - +5.0 ps
+     - +3.5 ps
+     - +4.77 ps
+     - +9.28 ps
+   * - hold buffers added
+     - 28
+     - 7,473
+     - 6,842
+     -
+     - 404
+   * - router violations
+     -
+     -
+     - 0
+     -
+     - 0
+   * - cell area (with the macros)
+     - 100,740 um2 (71%)
+     - 101,456 um2 (71%)
+     - 102,335 um2 (72%)
+     -
+     - 102,366 um2 (72%)
+   * - SLVT share
+     - 0.2%
+     - 0.5%
+     - 0.4%
+     -
+     - 0.4%
+
+The one path that missed on the trial global route after placement (``u_back_end.u_collect.valid_seen[3]``
+to ``beat_data[28]``, 160 um of wire with 11 buffers) was met by the repair after the clock tree. The ECO
+repaired hold on the sign-off extraction of the routed database, added 404 buffers and routed 917 nets again
+to 0 violations:
+
+::
+
+   [INFO RSZ-0032] Inserted 404 hold buffers.
+   ECO: 404 cells added, 917 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+
+Wire length is 1,190,381 um. The picture at the head of this record is this run's routed top.

@@ -98,3 +98,83 @@ The deck checks ran on a sample of windows, as their note says. The SRAMs have n
 so their cells are black boxes taken as their LEF pins in LVS and DRC, and their power and timing rest on
 typical views. Timing of the top reads the tiles through their views; flat timing across the hierarchy is
 the project's own check (record Timing checks, second run).
+
+Third run: the block at 540 x 270 um
+------------------------------------
+
+The block laid out on the 1.5:1 tile (route run 5, record Top routing) was run through the whole
+configuration with the outline goal (``signoff run signoff/catshark.toml -j 7 --record``, files of commit
+bd9cf7b with the views-only reset branch of the functional constraints that commit cf67ec7 holds). The tile
+is the one of its fourth run (record Tile sign-off run). Every check passed:
+
+::
+
+   PASS  slack        39 of 39 items passed, 795 s
+   PASS  gatesim      24 of 24 items passed, 1694 s
+   PASS  mutants      2 of 2 items passed, 2661 s
+   PASS  drc          3 of 3 items passed, 3074 s
+           note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+           goals die_area_um2 | 1.458e+05 (at most 1.464e+05)
+   figures: bench_slices=2 bench_cycles_per_element=16 synth_cells=66203 die_area_um2=1.458e+05
+            core_area_um2=1.4232e+05 cell_area_um2=15733 wire_length_um=1.1909e+06 power_mw=303.92
+            period_ns=0.67817 setup_slack_ns=0.014097 hold_slack_ns=0.008485 timed_endpoints=83006
+            exceptions=14 excepted_endpoints=30400 max_delays_ns=5.6782 cycles_per_element_times_slices=32
+   SIGNOFF PASS catshark: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure (report.json)
+     - second run (541.08 x 270.54 um)
+     - third run (540 x 270 um)
+   * - die area
+     - 146,384 um2
+     - 145,800 um2 (goal at most 146,400)
+   * - setup slack, SS
+     - +13.6 ps
+     - +14.1 ps
+   * - hold slack, FF (SS, TT)
+     - +10.1 ps (+28.7, +16.8)
+     - +8.5 ps (+27.3, +16.0)
+   * - shift mode, setup at SS / hold at FF
+     - ``scan_en`` held at 1
+     - +1946.0 / +8.5 ps, ``scan_en`` timed
+   * - clock latency / skew over the top's flip-flops
+     - 479.3 / 24.3 ps
+     - 518.9 / 68.4 ps
+   * - port registers' skew, func, core_clk at SS (limit 33.9 ps)
+     - 5.2 ps
+     - 17.9 ps
+   * - clock slew
+     - 25.2 ps
+     - 31.0 ps
+   * - static drop
+     - 1.36%
+     - 1.41% (9.9 mV on VSS)
+   * - power, TT workload
+     - 307.3 mW
+     - 303.9 mW, of which 268.4 mW in macros
+   * - coverage, lines / branches
+     - 99.1% / 98.4%
+     - 99.1% / 98.4%
+   * - mutants killed, all / control
+     - 90% / 95%
+     - 90% / 95%
+   * - cells over both levels
+     - 358,544
+     - 360,258
+   * - timed endpoints / excepted endpoints
+     - 67,958 / 304
+     - 83,006 / 30,400
+
+The excepted endpoints grew by the scan enable pins. Shift mode times ``scan_en`` against both clocks, and
+its arrival on the other clock's flip-flops falls under the crossings' bound and hold exception (the count
+is read from the figure, not from a listing of the ends). The shift mode's port figure (49.1 ps at SS over 14,719 port registers, limit 250 ps) now counts every flip-flop
+that ``scan_en`` reaches. The clock tree is wider than in the second run: the latest flip-flops are the
+capture registers of the collect unit (``u_back_end.u_collect.g_capture[2].beat[14]`` at 605.5 ps flat at
+SS), and the skew over the top's own flip-flops rose from 24.3 to 68.4 ps, inside the 120 ps limit. The
+cause was not traced beyond the latest flip-flops; the tree builder's report is close to the second
+run's (latency 410.6 to 600.6 ps against 431.3 to 623.1 ps, counting the SRAMs' and tiles' pins), so the
+rise comes from the repairs after the tree. The same four mutants survive as in the second run.
