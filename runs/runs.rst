@@ -327,6 +327,56 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - 
      - tile views within 5.6 ps of the netlist at SS, TT and FF
      - timing-checks-2
+   * - tile route on the 1.5:1 outline
+     - tile
+     - 81.000 x 54.000 um, scan enable timed, hold margin 10 ps
+     - +7.1 ps
+     - 0
+     - +8.4 ps (FF)
+     - 0
+     - 0 (router)
+     - 3,023 um2 (74%), 20,348 cells
+     - tile-route
+   * - tile sign-off, fourth whole run
+     - tile
+     - routed, GDS, every sign-off check with the outline goal
+     - +14.2 ps
+     - 0
+     - +9.0 ps (FF)
+     -
+     - 0 (deck, 36 of 54 windows; seeds 2 to 6 brought all 54)
+     - SIGNOFF PASS, 27 checks; 11.0 mW at TT; die 4,374 um2
+     - tile-signoff
+   * - top route run 5 and its ECO
+     - top
+     - 540 x 270 um, scan enable timed, 404 hold buffers in the ECO
+     - +7.9 ps
+     - 0
+     - +9.28 ps (FF, after the ECO)
+     - 0
+     - 0 (router)
+     - 102,366 um2 with the macros (72%)
+     - top-route
+   * - top sign-off, third whole run
+     - top
+     - routed, patched, GDS, every sign-off check with the outline goal
+     - +14.1 ps
+     - 0
+     - +8.5 ps (FF)
+     -
+     - 0 (deck, 292 of 1,458 windows)
+     - SIGNOFF PASS, 29 checks; 303.9 mW at TT; die 145,800 um2
+     - top-signoff
+   * - timing checks, third run
+     - tile and flat top
+     - tile and top routed, extracted by sign-off
+     - flat top +12.68 ps
+     - 0
+     - flat top +8.49 ps (FF)
+     -
+     -
+     - tile and block views within 10 ps at SS, TT and FF; chain hop and abutment pass
+     - timing-checks-3
 
 The top's placement runs use the working tree on top of commit 41e4886.
 The equivalence runs use the working tree on top of commit 1289afa.
@@ -335,3 +385,6 @@ The timing checks use the working tree on top of commit 1289afa.
 The tile's third sign-off run uses the files of commit a4e6850.
 The top's fourth routing run and its ECO use the working tree of commit 9414db4 with the flow of commit 2897e1e.
 The top's whole sign-off runs use the files of commits 189ebad (first) and 3deb3e3 (second).
+The runs on the 1.5:1 outline use the files of commit bd9cf7b (layouts and both sign-off runs, the
+top's with the functional constraints of commit cf67ec7, whose change is in the views' session only);
+the third timing checks use commits bd9cf7b to ad05d14.
