@@ -96,8 +96,11 @@ No wire lies between the pins, and both clock pins see the same edge, because th
 the modem balances its spine on the latency that the views give, which their arcs already hold. Every
 slack must be zero or more.
 
-Neither check has run on the block yet. Their first results will come from the GDS, abstract LEF and
-views of the top's next layout (``make top-gds top-views``) and will be recorded with that layout's run.
+Both checks pass on the block of the 540 x 270 um layout (run record "Timing checks, third run"). The
+chain hop has 2,689 ps of setup west to east and 2,866 ps east to west at SS, and 299 and 275 ps of hold at
+FF. No shape across the seam of a pair or a row of four lies closer than the kit allows, and every chain pin
+meets its partner. A request reaches the east neighbour's west pins 2 ``reg_clk`` cycles after it entered
+the west pins.
 
 Clocks and resets
 -----------------
@@ -167,8 +170,8 @@ when every listed file is present, non-empty and equal to its source, and the fo
        against the GDS
    * - ``catshark_slow.lib``, ``catshark_typical.lib``, ``catshark_fast.lib``
      - the block's timing views at SS, TT and FF, each written in a session of its own
-     - the flat extracted netlist, by ``make model-check-top``; open (failed at SS in the run record "Timing
-       checks, second run", TT and FF not run)
+     - the flat extracted netlist, by ``make model-check-top``: every arc and the clock latency within 10 ps
+       at SS, TT and FF (run record "Timing checks, third run")
    * - ``catshark.v``
      - the block's netlist from its final database, with the tiles and SRAMs as cells and without taps,
        fill and decaps
@@ -192,7 +195,9 @@ when every listed file is present, non-empty and equal to its source, and the fo
      - the pin order table of the final layout
      - equal to the committed table (Catshark-MLD pin order), which is written from placement
 
-No hand-off set has been built yet, so none of the checks above has run on the files of a set. The SPEF of
+The set was first built by ``make handoff`` on the layouts of the run record "Timing checks, third run"
+(``PASS: 16 files in build/handoff/manifest.tsv``), and the checks of the hand-off rule above passed on it.
+The SPEF of
 each level holds the same parasitics at every corner, because ASAP7 has one set of extraction rules. The
 block can be timed flat from the set with both netlists, the block's SPEF and the tile's SPEF read once for
 each tile instance (``read_spef -path``).
@@ -203,8 +208,8 @@ in a session on the final database with the sign-off SPEF of all three corners, 
 SDC has been read as sign-off reads it. Each port budget then counts from the clock pin of one of the
 block's flip-flops (``-reference_pin``), chosen near the mean arrival at all three corners at once. Sign-off
 chooses that pin for each corner in a session of its own, so the two budgets can differ by the spread of the
-port registers' clock arrival (5.2 ps in the second run of the record "Top sign-off runs on the routed
-top"). ``write_sdc`` names the slow corner's library in every ``set_driving_cell``, and the name is removed
+port registers' clock arrival (17.9 ps for ``core_clk`` at SS in the third run of the record "Top
+sign-off runs on the routed top"). ``write_sdc`` names the slow corner's library in every ``set_driving_cell``, and the name is removed
 so that the file also reads at TT and FF. The port drivers and loads are those of the port budgets above,
 and the clocks are propagated.
 
