@@ -107,8 +107,57 @@ Clocks and resets
 
 ``core_clk`` and ``reg_clk`` enter at the southwest corner of each instance, where the modem's clock spine
 ends. The block's insertion delay from its clock pins is at most 640 ps, and the modem balances its spine
-against the latency that the Liberty views give. ``core_rst_n`` and ``reg_rst_n`` may be asserted at any time,
-alone or together, for at least 8 ``reg_clk`` cycles with both clocks running.
+against the latency that the Liberty views give. The latency from each clock pin to the block's flip-flops,
+those inside the tiles included, is given below for the rising edge. The views carry it within 0.5 ps
+(run record "Timing checks, third run").
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 475.5 to 561.3 ps
+     - 362.7 to 425.1 ps
+     - 298.4 to 348.1 ps
+   * - ``reg_clk``
+     - 278.6 to 302.2 ps
+     - 210.5 to 229.0 ps
+     - 170.3 to 186.4 ps
+
+``core_rst_n`` and ``reg_rst_n`` may be asserted at any time, alone or together, for at least 8 ``reg_clk``
+cycles with both clocks running. The views time their release by recovery and removal checks against the
+clock of each pin's synchronizers.
+
+Scan
+----
+
+The block has nine scan chains, shifted with ``scan_mode`` high at up to 200 MHz on both clocks.
+``scan_en`` is high while the chains shift and low for the capture cycle, and is timed from its pin with
+1000 ps of the 5000 ps period outside the block, as the scan inputs are. Each chain's flip-flops take
+``QN`` into the next scan input, so a chain may invert (traced by ``make scan-shift-top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - pins
+     - clock
+     - length
+   * - 0 to 6
+     - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+     - ``core_clk``
+     - 7,474 flip-flops each, through two tiles
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``core_clk``
+     - 7,473 flip-flops, inverted
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``reg_clk``
+     - 266 flip-flops
 
 Port budgets
 ------------
@@ -143,6 +192,9 @@ Power
 
 The block's supply pins are straps on M7. The static drop budget inside the block is 2% per rail at the top
 level and 1% inside each tile, at 2.5 mW per SRAM, out of the 3% of the requirements.
+In the block's third sign-off run the static drop was 1.41% (9.9 mV) on VSS and 1.17% on VDD at 303.9 mW
+(TT, the ``workload`` run), and 0.34% inside the tile at its 11.0 mW, with ideal supplies at the block's
+M7 pins. The modem's grid must add its own drop to these within the 3%.
 
 Hand-off views
 --------------
