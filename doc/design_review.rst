@@ -255,3 +255,35 @@ records. The findings and their status follow.
      - hold at every corner in both sign-off runs and in flat timing
      - held at or above 0 at every corner: tile +9.0 ps, top +8.5 ps (FF), flat +8.49 ps at FF on the
        top's own logic and +8.98 ps inside the tiles
+   * - L5
+     - high
+     - The block's views missed its extracted netlist at SS on 2,239 of 2,795 figures (hold up to 28 ps,
+       clock to output 14.7 ps, earliest latency 116 ps low), and TT and FF were not run.
+     - The views are written from the sign-off extraction of the final block, with the clock stopped at the
+       SRAM pins (the writer counted the SRAMs' clock pins, fed about 50 ps early for hold, as the earliest
+       latency, while it already carried the tiles' own latency), and with the reset pins' recovery and
+       removal checks in place of the bound that layout reads.
+     - ``make model-check-top`` at SS, TT and FF, which also checks the recovery, removal and ``scan_en``
+       arcs; bad inputs for a missing removal arc, a bound left on and an unknown bound name
+     - fixed: every figure within 10 ps at each corner, worst +9.60 ps of hold at SS on the safe side
+       (record Timing checks, third run); the pending row is gone
+   * - L6
+     - high
+     - Abutment of two instances was stated, not shown: no check held the chain pins, the seam or the
+       supply pins of a built pair, and the chain hop across the seam was not timed.
+     - none to the design; an own abutment check, a timing run of the hop and a two-instance bench run
+     - ``make -f scripts/checks.mk check-abutment`` on the block's GDS and LEF (pair and row of four) and
+       its bad inputs (a pin one track off, a fill shape at the seam, a minimum-width wire too near the
+       seam and nine more); ``make chain-hop`` and its bad inputs; ``make pair-bench`` and
+       ``pair-bench-bad``
+     - fixed: abutment passes; hop setup +2689 / +2866 ps (SS) and hold +299 / +275 ps (FF); a request
+       reaches the east pins in 2 ``reg_clk`` cycles, against the three allowed; requests beyond the row
+       and the reset of one instance give the interface's outcomes. The first abutment run held minimum-width
+       shapes to the wide-metal spacing and failed on a legal wire; that was corrected in the check
+   * - L8
+     - medium
+     - The deck ran on 308 of the block's 1,540 windows and 36 of the tile's 54.
+     - further sign-off drc runs with other seeds, each with its own output folder
+     - ``signoff run ... --only drc --seed N --out build/signoff/..._drc_seedN`` at both levels
+     - tile: all 54 windows checked over the whole run and seeds 2 to 6, every run clean. Block: see the
+       run index for the seeds run and the windows covered

@@ -82,7 +82,9 @@ Insertion delay and skew
 The latest and earliest flip-flops of ``core_clk`` are both capture registers of the collect unit
 (``u_back_end.u_collect.g_capture[2].beat[14]`` at 605.52 ps and ``g_capture[12].beat[61]``). The block's
 insertion delay is 34 ps inside its limit at SS, against 109 ps in the second run, and its skew rose from
-24.9 ps. The cause was not traced further.
+24.9 ps. Both registers stand behind the collect unit's per-tile clock gates, whose subtrees the tree
+builder balances against the free branches only coarsely: ``g_capture[2]`` takes four buffer levels after
+its gate.
 
 Views against the extracted netlist
 -----------------------------------

@@ -174,7 +174,9 @@ its arrival on the other clock's flip-flops falls under the crossings' bound and
 is read from the figure, not from a listing of the ends). The shift mode's port figure (49.1 ps at SS over 14,719 port registers, limit 250 ps) now counts every flip-flop
 that ``scan_en`` reaches. The clock tree is wider than in the second run: the latest flip-flops are the
 capture registers of the collect unit (``u_back_end.u_collect.g_capture[2].beat[14]`` at 605.5 ps flat at
-SS), and the skew over the top's own flip-flops rose from 24.3 to 68.4 ps, inside the 120 ps limit. The
-cause was not traced beyond the latest flip-flops; the tree builder's report is close to the second
-run's (latency 410.6 to 600.6 ps against 431.3 to 623.1 ps, counting the SRAMs' and tiles' pins), so the
-rise comes from the repairs after the tree. The same four mutants survive as in the second run.
+SS), and the skew over the top's own flip-flops rose from 24.3 to 68.4 ps, inside the 120 ps limit. Those
+registers stand behind the per-tile clock gates of the collect unit, and each gate drives a subtree of its
+own: ``g_capture[2]`` takes four buffer levels after its gate (530.6 ps of latency at SS on the sign-off
+extraction), more than other branches. The tree builder balances gated against free branches only coarsely,
+and the second run's database, which would show how its subtrees compared, is no longer at hand. ``make clock-check-top`` read the spread
+and held it to its limit; no change was made for it. The same four mutants survive as in the second run.
