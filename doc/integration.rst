@@ -168,16 +168,32 @@ clock arrival at the port registers. Inputs are driven by a ``BUFx2_ASAP7_75t_L`
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - edge
+     - ports
      - clock
      - outside the block
-   * - ``chan_*``, ``elem_*``
+   * - north
+     - ``chan_*``, ``elem_*``
      - ``core_clk``
      - 305 ps
-   * - ``llr_*``
+   * - south
+     - ``llr_*``
      - ``core_clk``
      - 270 ps
-   * - ``chain_*``
+   * - south
+     - ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``core_clk``
+     - 305 ps in functional mode, 1,000 ps of the 5,000 ps shift period in shift mode
+   * - south
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``reg_clk``
+     - 1,420 ps in functional mode, 1,000 ps in shift mode
+   * - south
+     - ``scan_en``
+     - both
+     - 1,000 ps of the 5,000 ps shift period; held low in functional mode
+   * - west and east
+     - ``chain_*``
      - ``reg_clk``
      - 1,420 ps
 
