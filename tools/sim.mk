@@ -135,3 +135,35 @@ pair-bench-bad:
 	  else echo "MISSED $$fault: verdict '$$(cat $(PAIR_OUT)/$$fault/verdict)'"; missed=$$((missed + 1)); fi; \
 	done; \
 	echo "pair-bench-bad: $$missed missed"; [ $$missed -eq 0 ]
+
+# gated clocks of every tile against the specification's bound, RTL
+GATING_OUT ?= build/gating
+GATING_BENCH := tb/catshark_bench_pkg.sv tb/chain_monitor.sv tb/chain_neighbour.sv tb/handshake_monitor.sv \
+  tb/reset_monitor.sv tb/catshark_tb.sv tb/gating/catshark_gating_tb.sv
+GATING_TESTS := workload mixed
+
+# $(1) folder, $(2) RTL files, $(3) test
+gating_run = mkdir -p $(1); rm -f $(1)/$(3).log; \
+  $(SIM) $(SIM_FLAGS) --top catshark_gating_tb $(2) $(SIM_MACROS) $(SIM_ICG) $(GATING_BENCH) +test=$(3) +seed=1 \
+    > $(1)/$(3).log 2>&1; status=$$?; grep -E '^(GATING|BENCH) (PASS|FAIL)' $(1)/$(3).log; \
+  [ $$status -eq 0 ] && grep -q '^GATING PASS$$' $(1)/$(3).log
+
+.PHONY: gating-bench gating-bench-bad
+
+gating-bench:
+	@for test in $(GATING_TESTS); do $(call gating_run,$(GATING_OUT),rtl/catshark_pkg.sv $(TOP_RTL),$$test) || exit 1; done
+
+# each gate's enable held at 1 in a copy of the tile must end in GATING FAIL
+gating-bench-bad:
+	@missed=0; \
+	for gate in slice minimum; do \
+	  bad=$(GATING_OUT)/bad_$$gate; mkdir -p $$bad/rtl; cp rtl/*.sv $$bad/rtl/; \
+	  case $$gate in \
+	    slice) sed -i 's/(slice_busy | rst)/(1'"'"'b1)/' $$bad/rtl/catshark_tile.sv ;; \
+	    minimum) sed -i 's/(stage_valid\[STAGES\] | rst)/(1'"'"'b1)/' $$bad/rtl/catshark_tile.sv ;; \
+	  esac; \
+	  if grep -q "1'b1)" $$bad/rtl/catshark_tile.sv && ! ($(call gating_run,$$bad,$(patsubst rtl/%,$$bad/rtl/%,rtl/catshark_pkg.sv $(TOP_RTL)),workload)) > /dev/null; then \
+	    echo "caught $$gate enable at 1: $$(grep -m1 'FAIL' $$bad/workload.log)"; \
+	  else echo "MISSED $$gate enable at 1"; missed=$$((missed + 1)); fi; \
+	done; \
+	echo "gating-bench-bad: $$missed missed"; [ $$missed -eq 0 ]
