@@ -372,6 +372,24 @@ every pipelined destination. Every clock-gate enable is ORed with its domain's r
 Clock gates with the test enable on ``scan_en`` sit on the slices and minimum unit of each tile, on the front
 end, on the LLR unit and on the register banks that are written rarely.
 
+Clock gating and arbitration bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile's slice clock is enabled while one of its groups is in the enumerator or in slice stages 1 to 7, and its
+minimum clock while a group is at stage 8. The enumerator starts a group only from a full operand entry, and the
+result of an element is captured only after the minimum unit has taken its last group, so a tile that holds no
+element has no group in flight. Outside reset, neither clock of a tile has a rising edge in a cycle in which the tile
+holds no element, that is, from the edge that takes the last beat of its last result until the edge that brings
+the first beat of its next operand. During reset both clocks run, since every enable is ORed with the reset.
+
+Collect grants one result port at a time. A new grant goes to the first tile after the last granted one, in
+cyclic order, whose port holds a beat. The granted tile keeps the grant until the last beat of its element has
+been taken, and the grant still out after that beat takes its next element if that is already in its output
+register. A tile with a beat waiting is therefore granted after at most 15 grants to other tiles. Issue chooses
+tiles by the same cyclic rule among those with a credit. Neither rule favours a tile, so a sequence of elements
+sent into a drained block gives the same port timing whichever tile takes its first element, when the last issue
+and the last grant both went to the tile before that one.
+
 Size
 ----
 

@@ -27,6 +27,10 @@ Structure
      - forwarding, return path and acknowledges of the register chain
    * - ``tb/chain_neighbour.sv``
      - three modelled instances east of the design
+   * - ``tb/gating/catshark_gating_tb.sv``
+     - a top around ``catshark_tb`` that counts each tile's gated clock edges; not part of the sign-off bench
+   * - ``tb/formal/rob_pending.py``, ``tb/formal/rob_pending_top.sv``
+     - the proof that the reorder buffer's surviving mutant changes none of the buffer's pins
    * - ``tb/catshark_pair_tb.sv``
      - two abutted instances on the register chain (see `Row of two instances`_)
 
@@ -122,6 +126,30 @@ Monitors
      - no own acknowledge for a core register from the 5th ``reg_clk`` edge after ``core_rst_n`` fell behind the
        request, and none for a core-register request that entered 5 or more edges into a core reset
 
+Turns
+~~~~~
+
+In the ``mixed`` run, every phase with elements in the case's last section is a turn. A turn runs with no
+gaps on any port and ``llr_ready`` high, and the time of each of its words is counted in ``core_clk`` cycles
+from the acceptance of its first element. Every turn must give the first turn's times, word for word. The 16
+turns of ``mixed.txt`` send one sequence of 49 elements each, so that each turn starts one tile further on
+than the one before, and the check holds the design to the tile symmetry of issue and collect (Catshark-MLD
+specification, section "Clock gating and arbitration bounds"). The run fails if its last section has fewer
+than 16 turns.
+
+Gated clocks
+~~~~~~~~~~~~
+
+``catshark_gating_tb`` instantiates ``catshark_tb`` and watches every tile through hierarchical names, which
+the sign-off bench may not use. It counts a tile's operand beats and the last beats of its results, and
+from these the cycles in which the tile holds no element. A rising edge of the tile's slice or minimum clock
+in such a cycle, outside reset, is a failure (the bound of the specification's section "Clock gating and
+arbitration bounds"). It takes the same plusargs as the bench and prints ``GATING PASS`` only when no such edge
+was seen and every tile was idle for at least one cycle. ``make gating-bench`` runs it in the simulator on the
+``workload`` and ``mixed`` cases, and ``make gating-bench-bad`` holds the slice or the minimum gate's enable at
+1 in a copy of the tile and passes only when both copies fail (both fail at 54.6 ns, "tile 0 slice clock rose
+while the tile held no element"). Both run in CI.
+
 The RTL holds its own assertions besides: one tile's beats do not interleave with another's and at most
 one tile is granted (collect), credits and starts keep to the issue window (issue), and the reorder buffer's
 write and output queues never overflow (reorder buffer), with the operand and result checks of the tile.
@@ -160,7 +188,11 @@ Runs
      - ``workload.txt``
      - none
      - prints ``FIGURE slices`` and ``FIGURE cycles_per_element``
-   * - ``mixed``, ``lte2cw``, ``range``
+   * - ``mixed``
+     - ``mixed.txt``
+     - light, none in the turns
+     - words, then the 16 turns of its second section
+   * - ``lte2cw``, ``range``
      - own name
      - light
      - words, counters read by ``Q`` lines
@@ -168,7 +200,8 @@ Runs
      - ``full.txt``
      - light, ``llr_ready`` held low first
      - 512 elements outstanding with ``elem_ready`` low for 64 cycles; fails if the port stalls for 256 cycles with
-       fewer outstanding, or if the case ends first
+       fewer outstanding, or if the case ends first. The last 98 elements, sent while the buffer drains, bring a
+       word into the reorder buffer while the write before it waits on a read of its bank
    * - ``pingpong``
      - ``pingpong.txt``
      - estimates and elements without gaps, light ``llr_ready``
@@ -280,6 +313,12 @@ Limits
 * The modelled neighbours drive ``chain_ret_in_rdata`` low while ``chain_ret_in_ack`` is low, so a design that
   merges return data without the acknowledge is not caught.
 * The bench prints ``cycles_per_element`` and ``slices`` but does not hold them to the rate goal.
+* The turns check compares one sequence at 16 tile positions. It does not check the bound of 15 grants, which
+  the ports do not show, and a fault that slows every tile alike passes it.
+* Nothing at the ports shows that ``full.txt`` reaches the write queue's second entry. The sequence was placed
+  by trial, and a probe of the frozen RTL saw the entry taken twice in the ``full`` run; a change of the design's
+  timing can lose it without any check failing.
+* The gated-clock bound is checked only by ``catshark_gating_tb``, which the sign-off command does not run.
 * ``scan_out`` is not checked.
 
 Row of two instances
@@ -447,23 +486,66 @@ The run has these limits:
 Mutants
 -------
 
-The sign-off command's mutant check passes at both levels (runs of its mutants group at commit 7601f9d, and the whole runs of both levels on the files of commit 3deb3e3). At
-the top, four of the drawn mutants survive, within the bars:
+The sign-off command's mutant check passes at both levels (runs of its mutants group at commit 7601f9d, and the
+whole runs of both levels on the files of commit 3deb3e3). At the top, the draw leaves four survivors on the
+frozen RTL. The runs below are ``signoff run signoff/catshark.toml --only mutants -j 2 --out FOLDER`` on commit
+05acbd4, first with the bench and cases as committed (``build/mutants/run0``: 27 of 30 caught over all
+modules, one proved equivalent, and 19 of 20 in control logic), then with the turns and the new sequences of
+``mixed.txt`` and ``full.txt`` (``build/mutants/run1``: 28 of 30 and 19 of 20). With the same files the
+tile's mutants group catches 30 of 30 and 20 of 20 (``build/mutants/tile_run1``), and the design and bench
+groups pass at both levels (``build/mutants/bench1`` and ``build/mutants/tile_bench1``).
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no run catches it
-   * - the slice clock gate's enable of one tile stuck at 1
-     - the gate only saves power; the slices' valid bits keep the results right
-   * - the minimum unit's clock gate enable of one tile stuck at 1
-     - the same, for the minimum unit
-   * - the round-robin comparison in collect with one constant bit inverted
-     - the choice of the next tile changes, but results are taken in any order and leave in element order
-   * - the reorder buffer's pending-write slot condition stuck at 1
-     - it changes which of the two write-queue entries takes a write; no run brings a second pending write
-       in the same cycle as a bank conflict
+     - effect at the ports
+     - test or proof
+     - result
+   * - 7: tile 9's slice clock enable stuck at 1 (``slice_busy | rst``, ``rtl/catshark_tile.sv`` line 72)
+     - none (argument below)
+     - the gated-clock bound in ``catshark_gating_tb``
+     - survives run0 and run1. With the enable tied high in tile 9 of a copy of the RTL, the ``workload`` and
+       ``mixed`` runs of ``catshark_gating_tb`` fail at 54.6 ns ("tile 9 slice clock rose while the tile held no
+       element", 1,608 and 7,274 such edges); on the RTL all 12 runs print ``GATING PASS``
+   * - 100: tile 14's minimum clock enable stuck at 1 (the reset input of ``stage_valid[STAGES] | rst``, line 79)
+     - none (argument below)
+     - the gated-clock bound in ``catshark_gating_tb``
+     - survives run0 and run1. With the enable tied high in tile 14 of a copy of the RTL, the same two runs fail
+       at 54.6 ns (1,608 and 7,597 edges)
+   * - 15: the write of ``pending_slot[1]`` enabled by every word, not only when the entry condition is false
+       (``rtl/reorder_buffer.sv`` line 49)
+     - none (proved)
+     - ``tb/formal/rob_pending.py``, and the new sequence of ``full.txt``
+     - survives run0 and run1, since the sign-off's prover does not decide it in its time. The proof passes
+       (below). The ``full`` run now takes the write queue's second entry, and it fails when every word is sent
+       to entry 0 in a copy of the RTL, which the committed ``full.txt`` did not catch
+   * - 17: in collect's round robin, the constant 6 read as 7 in ``W'(i) > last`` (``rtl/issue_round_robin.sv``
+       line 17), so that tile 6 can be granted again before the tiles above it
+     - word times only, in states that no earlier run reached
+     - the turns of the ``mixed`` run
+     - caught in run1 by ``test=mixed`` ("turn 12: word 11 left 441 cycles after the turn's first element, 433 in
+       the first turn")
 
-None of them has a better test yet. The last one needs a directed run with a bank conflict on a full write
-queue, which the stimulus cannot force from the ports without knowing the tiles' finishing order.
+Mutants 7 and 100 change no port, by an argument from the RTL that no tool has checked. A register on a tile's
+slice clock holds the data of one group at one stage, and it is read only while that stage holds a valid
+group. The slice clock runs at every edge at which one of stages 0 to 7 holds a group, which includes every
+edge at which a group moves into a register, so an extra load while the gate would be closed is overwritten
+before a valid group reads it. The minimum clock loads each minimum with the smaller of itself and its lead's
+distance, and with the lead's distance when ``first`` is set. Between groups the leads are either zero (the
+slice clock ran with no valid group) or those of the last group, whose distances are not below the minima
+that they produced, so an extra edge loads the same values. The sign-off's prover compares the enables of the
+clock-gate cells, which it cuts out, and so cannot prove either mutant, and the sign-off bench may not look
+inside the design. The specification's bound on gated edges is checked by ``catshark_gating_tb`` instead,
+which the sign-off command does not run.
+
+Mutant 15 is equivalent, and ``tb/formal/rob_pending.py`` proves it. The script derives two copies of the
+reorder buffer from ``rtl/reorder_buffer.sv``: the RTL, and the RTL with the mutant's change. In both the four
+SRAMs become ports and the pin register's clock gate becomes the enable that it latches. Both copies read the
+same SRAM data, and the proof (k-induction of depth 3 with SymbiYosys and Yices, from a start of zeros, under
+any inputs and resets) shows that the buffer's outputs and the SRAM pins that the macros use (enables, the
+address while enabled, the data while writing) are equal in every cycle. It holds because the mutant writes
+entry 1 only while entry 1 is empty, and an empty entry is never read into a pin. The induction is strengthened
+by the equality of every other register and of each entry while it is pending. The same set-up with every word
+sent to entry 0 ends in a counterexample at step 3 of a bounded check, and the script passes only when both
+verdicts are as expected (``ROB PROOF PASS``, run with ``--out build/mutants/formal_rob``).

@@ -234,8 +234,31 @@ def workload():
     return case
 
 
+# a QPSK element, 31 mostly larger ones and 17 QPSK elements, 49 in all, so that each turn starts one tile further
+# on. In simulation a tile comes back to collect with a second result while tiles above it still wait, which is
+# where a fault in the round robin's order shows. The sequence was found by a search over such patterns.
+ROTATION = [
+    (0, 0), (2, 2), (3, 1), (2, 3), (3, 3), (2, 3), (3, 2), (3, 0), (2, 3), (2, 2), (3, 1), (3, 3), (0, 3),
+    (2, 2), (3, 0), (0, 3), (0, 0), (3, 2), (3, 1), (3, 0), (0, 0), (1, 3), (3, 2), (3, 0), (1, 3), (0, 0),
+    (3, 0), (1, 3), (2, 3), (3, 0), (2, 3), (2, 2), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0),
+    (0, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0),
+]
+
+
+def rotations(case):
+    case.section()
+    case.comment("the same elements from each of the 16 tiles in turn, for equal timing at every turn")
+    case.registers(0, case.cinit(), default_scales())
+    slot = Slot(case, 0, 0, range(8), ALL_PAIRS)
+    slot.send()
+    for turn in range(16):
+        case.barrier()
+        for index, pair in enumerate(ROTATION):
+            slot.element(int(case.rng.integers(8)), pair, turn == 0 and index == 0)
+
+
 def mixed():
-    case = Case("mixed", 102, "every modulation pair on both carriers, one codeword")
+    case = Case("mixed", 102, "every modulation pair on both carriers, one codeword; then one sequence from every tile")
     case.registers(0, case.cinit(), default_scales())
     slots = [Slot(case, 0, 0, range(8), ALL_PAIRS), Slot(case, 1, 1, range(8), ALL_PAIRS)]
     for slot in slots:
@@ -247,6 +270,7 @@ def mixed():
         slot = slots[carrier]
         slot.element(int(case.rng.integers(8)), tuple(pair), carrier not in started)
         started.add(carrier)
+    rotations(case)
     return case
 
 
@@ -331,9 +355,15 @@ def full():
     for slot in slots:
         slot.send()
     case.barrier()
-    for index in range(560):
+    for index in range(516):
         carrier = index if index < 2 else int(case.rng.integers(2))
         slots[carrier].element(int(case.rng.integers(10)), ALL_PAIRS[int(case.rng.integers(16))], index < 2)
+
+    # while the full buffer drains, these bring a word into the reorder buffer while the write before it waits on a
+    # read of its bank, so the write queue takes its second entry. The count of 516 was chosen by trial to place it.
+    case.comment("the rotation sequence twice while the buffer drains, for a word behind a waiting write")
+    for pair in ROTATION * 2:
+        slots[0].element(int(case.rng.integers(10)), pair)
     return case
 
 

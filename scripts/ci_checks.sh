@@ -47,6 +47,8 @@ step top-scan make scan-shift-top
 step top-xcheck make xcheck-top
 step pair-bench make pair-bench
 step pair-bench-bad make pair-bench-bad
+step gating-bench make gating-bench
+step gating-bench-bad make gating-bench-bad
 step own-bad-inputs make -f scripts/checks.mk check-flow-bad-inputs
 step abutment-bad-inputs make -f scripts/checks.mk check-abutment-bad-inputs
 step chain-hop-bad-inputs make chain-hop-bad-inputs

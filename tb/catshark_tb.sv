@@ -322,6 +322,15 @@ module catshark_tb;
   bit   offset_pulse_done = 0;
   bit   offset_pulse_started = 0;
 
+  // turns: word times against the first turn
+  bit   turns = 0;
+  bit   turn_active = 0;
+  int   turn_count = 0;
+  int   turn_origin = -1;
+  int   turn_words = 0;
+  int   turn_reference [$];
+  int   turn_mismatches = 0;
+
   // scenario hook in the element phases
   int   scenario_kind = 0;
   int   scenario_phase = 0;
@@ -354,7 +363,7 @@ module catshark_tb;
   // random draws
   function automatic int draw_gap(ref int unsigned state, input int profile);
     int roll;
-    if (profile == 0) begin
+    if (profile == 0 || turn_active) begin
       return 0;
     end
     roll = random_range(state, 0, 99);
@@ -413,6 +422,33 @@ module catshark_tb;
     words_received++;
     total_words++;
     word_cycles.push_back(core_cycle);
+    if (turn_active) begin
+      turn_word();
+    end
+  endfunction
+
+  // word times count from the acceptance of the turn's first element
+  function automatic void turn_word();
+    int offset;
+    offset = core_cycle - turn_origin;
+    if (turn_count == 1) begin
+      turn_reference.push_back(offset);
+    end else if (turn_words >= turn_reference.size() || offset != turn_reference[turn_words]) begin
+      turn_mismatches++;
+      if (turn_mismatches <= 4) begin
+        fail($sformatf("turn %0d: word %0d left %0d cycles after the turn's first element, %s", turn_count,
+                       turn_words, offset, turn_words >= turn_reference.size() ? "beyond the first turn's words"
+                       : $sformatf("%0d in the first turn", turn_reference[turn_words])));
+      end
+    end
+    turn_words++;
+  endfunction
+
+  function automatic void close_turn();
+    if (turn_active && turn_count > 1 && turn_words != turn_reference.size()) begin
+      fail($sformatf("turn %0d: %0d words, %0d in the first turn", turn_count, turn_words, turn_reference.size()));
+    end
+    turn_active = 0;
   endfunction
 
   function automatic void take_element();
@@ -436,6 +472,9 @@ module catshark_tb;
     end
     elements_accepted++;
     total_elements++;
+    if (turn_active && turn_origin < 0) begin
+      turn_origin = core_cycle;
+    end
     if (elements_accepted - words_received > REORDER_DEPTH) begin
       fail($sformatf("elem: accepted with %0d elements outstanding", elements_accepted - words_received - 1));
     end
@@ -562,7 +601,7 @@ module catshark_tb;
   function automatic void drive_llr_ready();
     if (llr_force_low) begin
       llr_ready <= 1'b0;
-    end else if (llr_profile == 0) begin
+    end else if (llr_profile == 0 || turn_active) begin
       llr_ready <= 1'b1;
     end else if (llr_hold > 0) begin
       llr_hold--;
@@ -1263,6 +1302,7 @@ module catshark_tb;
       @(negedge core_clk);
     end
 
+    turns = test_name == "mixed" && k > 0 && k == sections.size() - 1;
     for (int s = sections[k].first_step; s < sections[k].end_step; s++) begin
       step = steps[s];
       where = $sformatf("line %0d", step.line);
@@ -1270,13 +1310,18 @@ module catshark_tb;
         "P": begin
           chan_limit = step.chan_end;
           elem_limit = step.elem_end;
+          if (turns && step.elem_end > elem_index) begin
+            open_turn();
+          end
           while (!phase_done(step)) begin
             @(negedge core_clk);
             phase_hooks(k);
             if (section_aborted) begin
+              turn_active = 0;
               return;
             end
           end
+          close_turn();
         end
         "W": chain_write(step.addr, step.value, where);
         "Q": chain_read(step.addr, step.value, where);
@@ -1286,6 +1331,24 @@ module catshark_tb;
     while (llr_index < sections[k].llr_end) begin
       @(negedge core_clk);
     end
+    if (turns) begin
+      if (turn_count < 16) begin
+        fail($sformatf("turns: %0d phases with elements in the last section, 16 needed", turn_count));
+      end
+      $display("turns: %0d of %0d words each, %0d words off the first turn", turn_count, turn_reference.size(),
+               turn_mismatches);
+    end
+  endtask
+
+  // each phase with elements is a turn, run with no gaps and llr_ready high
+  task automatic open_turn();
+    turn_count++;
+    turn_origin = -1;
+    turn_words = 0;
+    chan_gap = 0;
+    elem_gap = 0;
+    llr_hold = 0;
+    turn_active = 1;
   endtask
 
   task automatic phase_hooks(input int k);
