@@ -1,5 +1,9 @@
 include tools/tools.mk
 
+# the flow scripts of the machine's OpenROAD flow, where the environment does not name them
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
