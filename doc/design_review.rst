@@ -280,10 +280,23 @@ records. The findings and their status follow.
        reaches the east pins in 2 ``reg_clk`` cycles, against the three allowed; requests beyond the row
        and the reset of one instance give the interface's outcomes. The first abutment run held minimum-width
        shapes to the wide-metal spacing and failed on a legal wire; that was corrected in the check
+   * - L7
+     - medium
+     - Four mutants survived at the block, and the testbench document said why the bench missed them rather
+       than why they may stay.
+     - none to the design or the draw; better tests and a proof (testbench document, section Mutants)
+     - the ``mixed`` run's turns (round robin); ``make gating-bench`` and ``gating-bench-bad`` (the two clock
+       gate enables); ``tb/formal/rob_pending.py`` (pending slot) and the new ``full`` sequence
+     - the round-robin mutant is caught in the sign-off mutants group (28 of 30); the pending-slot mutant is
+       proved equivalent by k-induction; the two clock-gate mutants change no port and still survive the
+       sign-off draw, which reads only ports, while the gated-clock run catches them. The 15-grant bound of
+       the round robin is stated in the specification but not checked by any run
    * - L8
      - medium
      - The deck ran on 308 of the block's 1,540 windows and 36 of the tile's 54.
      - further sign-off drc runs with other seeds, each with its own output folder
      - ``signoff run ... --only drc --seed N --out build/signoff/..._drc_seedN`` at both levels
-     - tile: all 54 windows checked over the whole run and seeds 2 to 6, every run clean. Block: see the
-       run index for the seeds run and the windows covered
+     - tile: all 54 windows checked over the whole run and seeds 2 to 6, every run clean. Block: 541 of
+       1,458 windows (37.1%) over the whole run and seeds 2 to 5, every run clean; open, short of three
+       fifths, because the draw favours the spine and each seed adds fewer new windows (record Deck windows
+       over several seeds)
