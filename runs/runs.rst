@@ -389,6 +389,17 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      -
      - drc-windows
 
+   * - release runs from a clean checkout
+     - tile and top
+     - clean build (same final DEFs), ``--release`` at both levels
+     - +14.2 / +14.1 ps
+     - 0
+     - +9.0 / +8.5 ps (FF)
+     -
+     - 0 (deck samples)
+     - SIGNOFF PASS with the release bars, tile 28 and top 30 checks; top mutants 28 of 30
+     - release
+
 The top's placement runs use the working tree on top of commit 41e4886.
 The equivalence runs use the working tree on top of commit 1289afa.
 The top's fifth placement, clock tree and routing runs use the working tree on top of commit db910a0.
@@ -399,3 +410,4 @@ The top's whole sign-off runs use the files of commits 189ebad (first) and 3deb3
 The runs on the 1.5:1 outline use the files of commit bd9cf7b (layouts and both sign-off runs, the
 top's with the functional constraints of commit cf67ec7, whose change is in the views' session only);
 the third timing checks use commits bd9cf7b to ad05d14.
+The release runs and the CI run use a clean clone of commit ce42c02.
