@@ -270,7 +270,7 @@ each level holds the same parasitics at every corner, because ASAP7 has one set 
 block can be timed flat from the set with both netlists, the block's SPEF and the tile's SPEF read once for
 each tile instance (``read_spef -path``).
 
-The committed SDC files read the layout's mean clock arrival through a helper of the sign-off command, so
+The committed SDC files read the layout's mean clock arrival through a procedure that the sign-off command provides, so
 they cannot be read without it. The hand-off SDC is written out by ``write_sdc`` (``flow/handoff_sdc.tcl``)
 in a session on the final database with the sign-off SPEF of all three corners, after the mode's committed
 SDC has been read as sign-off reads it. Each port budget then counts from the clock pin of one of the
