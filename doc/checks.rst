@@ -34,6 +34,12 @@ failure, never a pass.
    * - ``check-bad-inputs``
      - all four, on the bad inputs below
      - ``CHECK_TILE_DEF``, ``CHECK_TILE_FLOORPLAN`` and ``tests/cases/checks/``
+   * - ``check-abutment``
+     - ``scripts/check_abutment.py`` with KLayout's Python module
+     - ``ABUTMENT_GDS`` (``build/catshark/final.gds``) and ``ABUTMENT_LEF`` (``build/catshark/catshark.lef``)
+   * - ``check-abutment-bad-inputs``
+     - the same, on the cases of ``tests/cases/abutment/`` (``scripts/make_abutment_cases.py``)
+     - ``tests/cases/abutment/``
 
 The rules stand in ``scripts/checks.mk`` and are run as ``make -f scripts/checks.mk RULE`` from the
 repository's root. They need ``openroad`` and Python 3, and read the kit's LEFs under ``$(PLATFORM_DIR)``.
@@ -48,8 +54,8 @@ Floorplan of the tile
      - rule
      - limit
    * - ``outline``
-     - die width over die height
-     - 1.5, within 3%
+     - die width against 1.5 times the die height, and the height in whole rows (0.27 um)
+     - one site (0.054 um)
    * - ``utilization``
      - standard-cell area (taps left out) over core area in the floorplan DEF
      - 68%, within 2 points
@@ -82,8 +88,8 @@ Floorplan of the top
      - rule
      - limit
    * - ``outline``
-     - die width over die height
-     - 2.0, within 3%
+     - die width against 2 times the die height
+     - one site (0.054 um)
    * - ``tiles``, ``tile_orient``
      - ``u_tile_0`` to ``u_tile_15`` are ``catshark_tile`` instances whose ``op_valid`` and ``res_valid`` pins
        face the spine (east for tiles 0 to 7, west for 8 to 15)
@@ -210,6 +216,9 @@ when its check fails on the named item.
    * - ``tile_outline``
      - die 10% wider
      - ``outline``
+   * - ``tile_outline_147``
+     - the tile's earlier die, 80.136 x 54.540 um (1.469:1)
+     - ``outline``
    * - ``tile_utilization_floorplan``
      - one extra row 20 um above the core in the floorplan DEF
      - ``utilization``
@@ -286,8 +295,9 @@ when its check fails on the named item.
      - a cell with the suffix ``_ASAP7_75t_X``
      - ``vt``
 
-All 26 cases were caught, and the real tile DEF and ``top_small.def`` passed, in the run of
-``check-bad-inputs`` described under Results.
+All 27 cases were caught, and the real tile DEF and ``top_small.def`` passed, in the run of
+``check-bad-inputs`` on the 1.5:1 tile's DEFs (see Results). The abutment check, its cases and its results
+are described in the integration notes (section Abutment) and the run record Timing checks, third run.
 
 Results
 -------
@@ -349,3 +359,20 @@ Known limits
 * At the top, ``scan_lengths`` cannot see the lengths of the tiles' own chains, which the tile's run holds.
 * The SLVT share of the top leaves out the tiles' cells, so no share over the whole macro is formed.
 * ``top_small.def`` has shortened buses, so the top's port counts are judged only through ``chain_pins``.
+
+On the 1.5:1 outline
+~~~~~~~~~~~~~~~~~~~~
+
+The rules were run again on the DEFs of the tile's run on the 1.5:1 outline and of the block's route run 5
+(placed DEFs, commit bd9cf7b with the new outline rule), and every rule and every bad input passed as it should
+(``check-bad-inputs: 0 missed``):
+
+::
+
+   pass outline: die 81.000 x 54.000 um, aspect 1.5000:1, width 0.000 um from 1.5 times the height (limit one site, 0.054 um), height 200.00 rows
+   pass utilization: 67.9% at the floorplan, 68% wanted (limit 2 points); 70.7% placed
+   pass outline: die 540.000 x 270.000 um, aspect 2.0000:1, width 0.000 um from 2.0 times the height (limit one site, 0.054 um), height 1000.00 rows
+   pass channel: west wing widest channel 10.800 um (limit 12)
+   pass vt: SLVT 0.4% of 19407 cells without taps, fill and decap (0.4% of all 20082), limit 25%
+   pass vt: SLVT 0.2% of 95382 cells without taps, fill and decap (0.2% of all 112453), limit 25%
+   caught tile_outline_147: FAIL outline: die 80.136 x 54.540 um, aspect 1.4693:1, width -1.674 um from 1.5 times the height (limit one site, 0.054 um), height 202.00 rows
