@@ -74,7 +74,7 @@ three survivors are the two clock-gate enables and the proved pending slot (test
 Mutants).
 
 Release 1.0 is not declared. ``make signoff`` did not run to its end from the clean checkout, and the
-block's deck windows are checked to 37.1%, short of the three fifths wanted before a release (record Deck
+block's deck windows are checked to 42.6%, short of the three fifths wanted before a release (record Deck
 windows over several seeds). Both release runs pass on the clean checkout's build, so the next step is
 ``make signoff`` alone on the machine (each block sign-off process takes about 9 GB) and further drc seeds.
 

@@ -378,14 +378,14 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - tile and block views within 10 ps at SS, TT and FF; chain hop and abutment pass
      - timing-checks-3
 
-   * - deck windows over seeds 2 to 6
+   * - deck windows over seeds 2 to 7
      - tile and top
      - sign-off drc check with other seeds
      -
      -
      -
      -
-     - 0 in every run; tile 54 of 54 windows, top 541 of 1,458
+     - 0 in every run; tile 54 of 54 windows, top 621 of 1,458
      -
      - drc-windows
 
