@@ -145,10 +145,11 @@ test:
 .PHONY: test tools-check
 
 # every level from a clean checkout to GDS, then the sign-off command, the hand-off set and the project's own
-# checks
+# checks; each sign-off run takes SIGNOFF_JOBS cores, so that other runs can share the machine
+SIGNOFF_JOBS ?= 8
 signoff: tile-route tile-gds tile-views top-route top-gds
-	signoff run signoff/catshark_tile.toml
-	signoff run signoff/catshark.toml
+	signoff run signoff/catshark_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/catshark.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) handoff
 	$(MAKE) -k own-checks
 
