@@ -153,6 +153,15 @@ signoff: tile-route tile-gds tile-views top-route top-gds
 	$(MAKE) handoff
 	$(MAKE) -k own-checks
 
+# proofs of the RTL that the bench can't give, with SymbiYosys: the reorder buffer's pending-slot mutant is
+# equivalent, and collect grants a waiting tile after at most 15 grants to others; each script also runs its
+# bad input, which must fail
+formal:
+	python3 tb/formal/rob_pending.py --out build/formal/rob_pending
+	python3 tb/formal/rr_bound.py --out build/formal/rr_bound
+
+.PHONY: formal
+
 own-checks:
 	$(MAKE) -f scripts/checks.mk check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-chain-pins
 	$(MAKE) scan-shift-tile scan-shift-top xcheck-tile xcheck-top

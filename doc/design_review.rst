@@ -286,11 +286,13 @@ records. The findings and their status follow.
        than why they may stay.
      - none to the design or the draw; better tests and a proof (testbench document, section Mutants)
      - the ``mixed`` run's turns (round robin); ``make gating-bench`` and ``gating-bench-bad`` (the two clock
-       gate enables); ``tb/formal/rob_pending.py`` (pending slot) and the new ``full`` sequence
+       gate enables); ``tb/formal/rob_pending.py`` (pending slot) and the new ``full`` sequence;
+       ``tb/formal/rr_bound.py`` (the round robin's bound, ``make formal``)
      - the round-robin mutant is caught in the sign-off mutants group (28 of 30); the pending-slot mutant is
        proved equivalent by k-induction; the two clock-gate mutants change no port and still survive the
        sign-off draw, which reads only ports, while the gated-clock run catches them. The 15-grant bound of
-       the round robin is stated in the specification but not checked by any run
+       the round robin is proved by k-induction (grants counted as the round robin's choices) and the
+       proof fails on a fixed-priority choice
    * - L8
      - medium
      - The deck ran on 308 of the block's 1,540 windows and 36 of the tile's 54.

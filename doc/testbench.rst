@@ -31,6 +31,8 @@ Structure
      - a top around ``catshark_tb`` that counts each tile's gated clock edges; not part of the sign-off bench
    * - ``tb/formal/rob_pending.py``, ``tb/formal/rob_pending_top.sv``
      - the proof that the reorder buffer's surviving mutant changes none of the buffer's pins
+   * - ``tb/formal/rr_bound.py``, ``tb/formal/rr_bound_top.sv``
+     - the proof of collect's grant bound (see `Grant bound`_)
    * - ``tb/catshark_pair_tb.sv``
      - two abutted instances on the register chain (see `Row of two instances`_)
 
@@ -313,13 +315,42 @@ Limits
 * The modelled neighbours drive ``chain_ret_in_rdata`` low while ``chain_ret_in_ack`` is low, so a design that
   merges return data without the acknowledge is not caught.
 * The bench prints ``cycles_per_element`` and ``slices`` but does not hold them to the rate goal.
-* The turns check compares one sequence at 16 tile positions. It does not check the bound of 15 grants, which
-  the ports do not show, and a fault that slows every tile alike passes it.
+* The turns check compares one sequence at 16 tile positions, and a fault that slows every tile alike passes
+  it. The bound of 15 grants, which the ports do not show, is proved apart from the bench (`Grant bound`_).
 * Nothing at the ports shows that ``full.txt`` reaches the write queue's second entry. The sequence was placed
   by trial, and a probe of the frozen RTL saw the entry taken twice in the ``full`` run; a change of the design's
   timing can lose it without any check failing.
 * The gated-clock bound is checked only by ``catshark_gating_tb``, which the sign-off command does not run.
 * ``scan_out`` is not checked.
+
+Grant bound
+-----------
+
+The specification (section Clock gating and arbitration bounds) bounds collect's arbitration: a tile with a
+beat waiting is granted after at most 15 grants to other tiles. ``tb/formal/rr_bound.py`` proves it on the RTL
+with SymbiYosys and Yices (``make formal``, which also runs the pending-slot proof; a CI step). The script
+derives a copy of collect from ``rtl/collect.sv`` in which each tile's capture clock gate becomes the enable
+that it latches and the round robin's last pick and choice are ports, and ``rr_bound_top.sv`` counts, for each
+tile, the new grants to other tiles (the round robin's choices, each counted in the cycle in which it raises
+the chosen tile's ``res_ready``) while the tile's ``res_valid`` is high and its ``res_ready`` low. The count
+restarts when the tile stops waiting and at reset. Under any inputs after a first reset cycle, k-induction of
+depth 8 proves that the count, with the current cycle's grant, never exceeds 15, strengthened by the
+statement that each counted grant moved the last pick at least one place on from the waiting tile in cyclic
+order without reaching it. The same set-up with a fixed-priority choice ends in a counterexample at step 48
+of a bounded check; the script passes only when both verdicts are as expected (``GRANT BOUND PROOF PASS``,
+build/formal/rr_bound, about 3 minutes).
+
+What the proof leaves out:
+
+* The grant still out after a last beat takes the same tile's next element without a new choice, as the
+  specification states. The proof counts choices, so it bounds grants, not elements: the tile before a waiting
+  one may take several elements under one grant. A tile holds at most two elements (its credits), so that is
+  at most two, by an argument from the credits that no run has checked.
+* It bounds the count, not the time: a grant lasts as long as the granted tile's beats take.
+* Issue's use of the same round robin is not covered.
+* A first bounded check of mutant 17 against the bound reached step 58 in 30 minutes without a counterexample
+  and was stopped. The mutant may keep the bound, since a tile that was granted in the last cycle is not
+  eligible; it is caught by the turns of the ``mixed`` run.
 
 Row of two instances
 --------------------

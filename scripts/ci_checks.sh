@@ -49,6 +49,7 @@ step pair-bench make pair-bench
 step pair-bench-bad make pair-bench-bad
 step gating-bench make gating-bench
 step gating-bench-bad make gating-bench-bad
+step formal make formal
 step own-bad-inputs make -f scripts/checks.mk check-flow-bad-inputs
 step abutment-bad-inputs make -f scripts/checks.mk check-abutment-bad-inputs
 step chain-hop-bad-inputs make chain-hop-bad-inputs
