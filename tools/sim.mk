@@ -111,28 +111,42 @@ sim-bad-inputs: $(SIM_OUT)/catshark_tile_final.v $(SIM_OUT)/catshark_placed.v $(
 
 # two abutted instances on the register chain, RTL
 PAIR_OUT ?= build/pair
-PAIR_BENCH := tb/catshark_bench_pkg.sv tb/chain_monitor.sv tb/reset_monitor.sv tb/catshark_pair_tb.sv
+PAIR_BENCH := tb/catshark_bench_pkg.sv tb/chain_monitor.sv tb/chain_neighbour.sv tb/reset_monitor.sv \
+  tb/catshark_pair_tb.sv
 PAIR_FAULTS := return_crossed hop_swap
+PAIR_CASES := tests/cases/pair
 
-# $(1) folder, $(2) plusargs; leaves the verdict line in $(1)/verdict
+# $(1) folder, $(2) plusargs, $(3) RTL files; leaves the verdict line in $(1)/verdict
 pair_run = mkdir -p $(1); rm -f $(1)/sim.log $(1)/verdict; \
-  $(SIM) $(SIM_FLAGS) --top catshark_pair_tb $(SIM_TOP_RTL) $(PAIR_BENCH) $(2) > $(1)/sim.log 2>&1; \
+  $(SIM) $(SIM_FLAGS) --top catshark_pair_tb $(3) $(PAIR_BENCH) $(2) > $(1)/sim.log 2>&1; \
   echo $$? > $(1)/status; \
   grep -E '^(PAIR (PASS|FAIL)$$)' $(1)/sim.log > $(1)/verdict
 
 pair-bench:
-	@$(call pair_run,$(PAIR_OUT)/run,+seed=1); \
-	grep -E '^(pair|LATENCY|SEAM|BENCH FAIL|PAIR)' $(PAIR_OUT)/run/sim.log; \
+	@$(call pair_run,$(PAIR_OUT)/run,+seed=1,$(SIM_TOP_RTL)); \
+	grep -E '^(pair|LATENCY|SEAM|GATE|BENCH FAIL|PAIR)' $(PAIR_OUT)/run/sim.log; \
 	[ "$$(cat $(PAIR_OUT)/run/status)" = 0 ] && [ "$$(cat $(PAIR_OUT)/run/verdict)" = "PAIR PASS" ]
 
-# each fault must end in PAIR FAIL; one that passes, or a run with no verdict, is listed as missed
+# each bench fault and each copy of the RTL in $(PAIR_CASES) must end in PAIR FAIL, the copies on the
+# port gate check; one that passes, or a run with no verdict, is listed as missed
 pair-bench-bad:
 	@missed=0; \
 	for fault in $(PAIR_FAULTS); do \
-	  ($(call pair_run,$(PAIR_OUT)/$$fault,+seed=1 +fault=$$fault)); \
+	  ($(call pair_run,$(PAIR_OUT)/$$fault,+seed=1 +fault=$$fault,$(SIM_TOP_RTL))); \
 	  if [ "$$(cat $(PAIR_OUT)/$$fault/verdict)" = "PAIR FAIL" ]; then \
 	    echo "caught $$fault: $$(grep -m1 '^BENCH FAIL' $(PAIR_OUT)/$$fault/sim.log)"; \
 	  else echo "MISSED $$fault: verdict '$$(cat $(PAIR_OUT)/$$fault/verdict)'"; missed=$$((missed + 1)); fi; \
+	done; \
+	for patch in $(PAIR_CASES)/*.patch; do \
+	  name=$$(basename $$patch .patch); bad=$(PAIR_OUT)/$$name; \
+	  scripts/patch_rtl.sh $$patch $$bad; \
+	  ($(call pair_run,$$bad,+seed=1,\
+	    $(patsubst rtl/%,$$bad/rtl/%,rtl/catshark_pkg.sv $(TOP_RTL)) $(SIM_MACROS) $(SIM_ICG))); \
+	  if [ "$$(cat $$bad/verdict)" != "PAIR FAIL" ]; then \
+	    echo "MISSED $$name: verdict '$$(cat $$bad/verdict)'"; missed=$$((missed + 1)); \
+	  elif line=$$(grep -m1 '^BENCH FAIL .*port gate: .* edges after the pin' $$bad/sim.log); then \
+	    echo "caught $$name: $$line"; \
+	  else echo "MISSED $$name: failed, but not on the port gate check"; missed=$$((missed + 1)); fi; \
 	done; \
 	echo "pair-bench-bad: $$missed missed"; [ $$missed -eq 0 ]
 
