@@ -351,9 +351,10 @@ falls, so a core-register request that enters on a later edge is dropped. Core r
 enter 14 or more ``reg_clk`` edges after ``core_rst_n`` rises.
 
 ``reg_rst_n`` low closes the chain on a ``reg_clk`` edge in the same way: ``chain_out_req`` and
-``chain_ret_out_ack`` fall on the third ``reg_clk`` edge after the pin falls, or on the fourth, and stay low
-until the reset has ended, so requests are neither forwarded nor answered. A core register write in flight may
-or may not take effect. The core keeps working with the register values it holds.
+``chain_ret_out_ack`` fall on the third ``reg_clk`` edge after the pin falls, or on the fourth where the pin
+falls close to an edge, and stay low until the reset has ended, so requests are neither forwarded nor
+answered. A core register write in flight may or may not take effect. The core keeps working with the register
+values it holds.
 
 After the pin rises, the domain's ports open on the twelfth edge of its clock, or on the thirteenth where the
 pin rises close to an edge, so that the first transfer can complete on the next edge. The core's units leave

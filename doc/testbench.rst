@@ -358,11 +358,12 @@ Row of two instances
 The testbench ``catshark_pair_tb`` places two ``catshark`` instances, ``u_west`` and ``u_east``, in a row as
 the integration notes give it (Integration notes, section "Row assembly"). The west instance's
 ``chain_out_*`` drive the east instance's ``chain_in_*``, and the east instance's ``chain_ret_out_*`` drive the
-west instance's ``chain_ret_in_*``. The east instance's ``chain_ret_in_*`` are tied low and its ``chain_out_*``
-are left open and only watched. Both instances run on the clocks of ``catshark_tb`` and have reset pins of
-their own. Their core ports are idle with ``llr_ready`` high, and ``llr_valid`` must stay low. Each instance
-has its own chain monitor and chain reset monitor (see Monitors). The run reads no case file and is started
-with ``make pair-bench``, which writes to ``build/pair`` (``PAIR_OUT``).
+west instance's ``chain_ret_in_*``. The east instance's ``chain_out_*`` are left open and only watched, and its
+``chain_ret_in_*`` are tied low except in the port gate sweep (below). Both instances run on the clocks of
+``catshark_tb`` and have reset pins of their own. Their core ports are idle with ``llr_ready`` high, and
+``llr_valid`` must stay low. Each instance has its own chain monitor and chain reset monitor (see Monitors).
+The run reads no case file and is started with ``make pair-bench``, which writes to ``build/pair``
+(``PAIR_OUT``).
 
 The master sends one request at a time into the west instance's ``chain_in_*``, with random fields while
 ``chain_in_req`` is low and a time-out of 16 + 4h cycles. It drives and samples on falling edges of
@@ -391,6 +392,9 @@ at the west pins, at the seam between the instances and at the east end of the r
    * - resets
      - six resets, each of one instance (below)
      - see the table of resets
+   * - port gate sweep
+     - 91 reads, each against a register reset of the west instance (below)
+     - the west instance's ``chain_out_req`` and ``chain_ret_out_ack`` low while its chain is closed
 
 Each reset takes the ``core_rst_n``, the ``reg_rst_n`` or both pins of one instance. The pins fall 1 ns after
 a read of an east core register has entered the west pins. That read must be answered when the west core
@@ -427,7 +431,7 @@ other instance that was written during the reset.
      - as for ``reg_rst_n``
      - the reset instance's core registers and ``DROPPED`` read zero; the other instance is unchanged
 
-Every request outside the reads in flight is held to the following:
+Every request outside the reads in flight and the port gate sweep is held to the following:
 
 * read data as expected, and zero data for a write;
 * the acknowledge of an own register exactly 3 + 4h cycles after the request entered the west pins, and that of
@@ -439,9 +443,10 @@ Every request outside the reads in flight is held to the following:
   at the seam for a request to the west instance;
 * at most one acknowledge per request, and none at the west pins between requests.
 
-The pin-to-pin figures below come from ``make pair-bench`` (seed 1) on the RTL of commit 78b7f40, which is
-unchanged at commit 187e3b4. The run made 310 requests, of which 33 timed out as expected, and six resets in
-3,530 ``reg_clk`` cycles, and every figure was the same on every request of its kind.
+The pin-to-pin figures below come from ``make pair-bench`` (seed 1) with the bench of this section, on the RTL
+of commit 78b7f40, which is unchanged at commit 022f391. The run made 415 requests, of which 33 timed out as
+expected, and 97 resets in 6,326 ``reg_clk`` cycles, and every figure was the same on every request of its
+kind. The 91 reads of the port gate sweep, 21 of them answered, are not counted as time-outs.
 
 .. list-table::
    :header-rows: 1
@@ -451,19 +456,19 @@ unchanged at commit 187e3b4. The run made 310 requests, of which 33 timed out as
      - measured, ``reg_clk`` cycles
      - interface
    * - hop 0, own register, west pins to west pins
-     - 26
+     - 28
      - 3
      - 3
    * - hop 0, core register
-     - 111
+     - 116
      - 7
      - 7
    * - hop 1, own register
-     - 24
+     - 26
      - 7
      - 3 + 4
    * - hop 1, core register
-     - 108
+     - 113
      - 11
      - 7 + 4
    * - request, west pins to the seam, and seam to the east end
@@ -475,7 +480,7 @@ unchanged at commit 187e3b4. The run made 310 requests, of which 33 timed out as
      - 2
      - 2
    * - east instance, its west pins to its acknowledge, own and core register
-     - 24 and 108
+     - 26 and 113
      - 3 and 7
      - 3 and 7
 
@@ -483,15 +488,63 @@ A hop therefore adds 4 cycles to the round trip, 2 on the way east and 2 on the 
 an instance's east pins 2 cycles after it entered its west pins, within the three cycles that the
 requirements allow.
 
-``make pair-bench-bad`` repeats the run with each of two faults, and passes only when both end in ``PAIR FAIL``.
-With ``+fault=return_crossed`` the master takes the east instance's ``chain_ret_out_*`` and the west
-instance's ``chain_ret_in_*`` are tied low. With ``+fault=hop_swap`` the bench takes the east instance to be
-hop 0 and the west instance hop 1. Both are caught on the first requests of the run:
+The port gate sweep makes the port flag's gating of ``chain_out_req`` and ``chain_ret_out_ack`` visible at the
+pins. It holds the west instance's ``reg_rst_n`` low for the minimum of 8 ``reg_clk`` cycles against one read at
+a time, at 13 offsets for each of seven reads: ``ID`` and ``CONTROL`` of each instance and ``ID`` at hops 2, 3
+and 4. The offset counts the cycles from the falling edge on which the read is driven to the one on which the
+pin falls, from -3 to 9, so at offset 0 the read enters on the first rising edge after the fall. During the
+sweep the east instance's ``chain_ret_in_*`` are driven by the neighbour model of ``catshark_tb``, which
+answers hops 2 to 4 at the interface's latencies.
+
+The pin falls and rises on falling edges of ``reg_clk``, half a period from every rising edge. The bench
+therefore takes the edges of the register chain as it does those of the core ports (Catshark-MLD interface,
+"Resets"), where the fourth and thirteenth edges are allowed only for a pin that moves close to an edge. At
+every falling edge from the third rising edge after the pin falls to the eleventh after it rises, the west
+instance's ``chain_out_req`` and ``chain_ret_out_ack`` must be low. A read may be answered or dropped, but at
+most once and with the right data, which at hops 2 to 4 is the model's pattern for an unwritten register.
+After the sweep, ``ID``, ``DROPPED`` and five core registers of each instance are read, and the west
+instance's ``DROPPED`` must read zero.
+
+A copy of the bench that also watched ``east_req``, ``ret_west_ack`` and ``open`` inside the west instance's
+``reg_chain`` was run on the RTL of commit 022f391 and not kept. In 18 of the 91 cases a register in front
+of a gate held a 1 while the port was closed, for one cycle each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - cases
+     - reads and offsets
+     - cycle with the port closed
+   * - ``east_req``
+     - 7
+     - every read at offset -1
+     - third to fourth edge after the pin falls
+   * - ``ret_west_ack``
+     - 5
+     - west ``ID`` at offset 0, west ``CONTROL`` and east ``ID`` at 4, east ``CONTROL`` and hop 2 at 8
+     - third to fourth edge after the pin falls
+   * - ``ret_west_ack``
+     - 6
+     - hop 3 at offset 0, hop 4 at offsets 0 to 4
+     - from the seventh, eighth, ninth, tenth or eleventh edge after the pin rises to the next
+
+``make pair-bench-bad`` repeats the run with each of two bench faults and on two copies of the RTL, and passes
+only when all four end in ``PAIR FAIL``, the copies with a failure of the port gate check. With
+``+fault=return_crossed`` the master takes the east instance's ``chain_ret_out_*`` and the west instance's
+``chain_ret_in_*`` are tied low. With ``+fault=hop_swap`` the bench takes the east instance to be hop 0 and the
+west instance hop 1. The copies are made by ``scripts/patch_rtl.sh`` from the patches in ``tests/cases/pair``:
+``chain_out_req_ungated`` drives ``chain_out_req`` from ``east_req`` alone, and ``chain_ret_out_ack_ungated``
+drives ``chain_ret_out_ack`` from ``ret_west_ack`` alone. The faults are caught on the first requests of the
+run. The copies fail the port gate check in exactly the cases of the table above, 7 for the first and 11 for
+the second, which also fails the chain monitor once:
 
 .. code-block:: text
 
    caught return_crossed: BENCH FAIL 195.483 ns: reset value: west read 0000 not acknowledged
    caught hop_swap: BENCH FAIL 158.853 ns: reset value: west read 1000: acknowledge at the seam after 5 cycles, expected none
+   caught chain_out_req_ungated: BENCH FAIL 14513.743 ns: port gate: read 0000, west reg_rst_n falling at offset -1: chain_out_req 1 chain_ret_out_ack 0 3 edges after the pin fell
+   caught chain_ret_out_ack_ungated: BENCH FAIL 14611.423 ns: port gate: read 0000, west reg_rst_n falling at offset 0: chain_out_req 0 chain_ret_out_ack 1 3 edges after the pin fell
 
 A failure prints a ``BENCH FAIL`` line as in ``catshark_tb``. The run ends with the single line ``PAIR PASS`` or
 ``PAIR FAIL``, also when the package stops it after 25 failures or when its 40 us watchdog fires, and
@@ -502,17 +555,22 @@ The run has these limits:
 * The interface does not state in one sentence what becomes of a request whose hop count lies beyond the row.
   The bench expects what its forwarding and claiming rules give with the last instance's ``chain_ret_in_*``
   tied low.
-* The port flag's gating of ``chain_out_req`` and ``chain_ret_out_ack`` is not exercised. A copy of
-  ``reg_chain`` without either gate passes this run, and the ``reg_reset``, ``both_resets`` and ``chain`` runs
-  of ``catshark_tb`` too, because the registers in front of the gates are held in reset and no acknowledge
-  from the east reaches the west instance between the end of its reset and the opening of its port.
+* The copy without the gate of ``chain_out_req`` is caught only because the bench takes the third edge after
+  the pin falls as exact. ``east_req`` is high behind the closed gate for one cycle at most, up to the fourth
+  edge, and a copy of the bench that allowed the fourth edge passed that copy of the RTL. The interface's
+  sentence on ``reg_rst_n`` allows the fourth edge without naming the condition that its sentence on
+  ``core_rst_n`` gives.
+* The sweep resets the west instance alone, for the minimum time and against reads only. The east instance's
+  gates are the same RTL but are not swept.
+* The ``reg_reset``, ``both_resets`` and ``chain`` runs of ``catshark_tb`` (seed 1) pass both copies of the RTL,
+  so only this run catches them.
 * The read in flight is taken at one offset from the reset. A copy of ``reg_chain`` whose register side still
   takes the core's acknowledge after the core reset has reached it passes this run. The ``core_reset`` run of
   ``catshark_tb``, which sweeps the offsets, fails on it.
 * The messages of the chain monitors do not name the instance. The bench's own messages do.
 * The run covers the RTL alone, at the nominal clock periods and with the core ports idle. The seed changes
-  only the written values and the idle ``chain_in_*`` fields. The run is not part of ``make test`` or of the
-  sign-off command's bench runs.
+  only the written values and the idle ``chain_in_*`` fields. ``make test`` runs ``pair-bench`` and
+  ``pair-bench-bad`` as steps of their own, but the run is not among the sign-off command's bench runs.
 
 Mutants
 -------

@@ -32,6 +32,10 @@ module catshark_pair_tb;
   localparam real WATCHDOG_NS = 40000.0;
   localparam int KEPT [5] = '{0, 1, 8, 9, 16};
 
+  // chain port edges for a reset pin that moves far from a rising edge of reg_clk
+  localparam int PORT_CLOSE_EDGE = 3;
+  localparam int PORT_OPEN_EDGE = 12;
+
   // latency classes
   localparam int OWN = 0;
   localparam int CORE = 1;
@@ -97,17 +101,25 @@ module catshark_pair_tb;
   logic         west_ret_out_ack;
   logic [31:0]  west_ret_out_rdata;
 
-  // east end of the row, left open
+  // east end of the row, left open except while the row model further east answers
   logic         end_req;
   logic         end_write;
   logic [15:0]  end_addr;
   logic [31:0]  end_wdata;
+  logic         east_ret_in_ack;
+  logic [31:0]  east_ret_in_rdata;
+  logic         far_ack;
+  logic [31:0]  far_rdata;
+  bit           far_row = 0;
 
   // the crossed variant feeds the master from the east instance and ties the west's return inputs low
   assign west_ret_in_ack = return_crossed ? 1'b0 : seam_ret_ack;
   assign west_ret_in_rdata = return_crossed ? '0 : seam_ret_rdata;
   assign master_ack = return_crossed ? seam_ret_ack : west_ret_out_ack;
   assign master_rdata = return_crossed ? seam_ret_rdata : west_ret_out_rdata;
+
+  assign east_ret_in_ack = far_row ? far_ack : 1'b0;
+  assign east_ret_in_rdata = far_row ? far_rdata : '0;
 
   catshark u_west (
     .core_clk            (core_clk),
@@ -179,8 +191,8 @@ module catshark_pair_tb;
     .chain_out_write     (end_write),
     .chain_out_addr      (end_addr),
     .chain_out_wdata     (end_wdata),
-    .chain_ret_in_ack    (1'b0),
-    .chain_ret_in_rdata  (32'd0),
+    .chain_ret_in_ack    (east_ret_in_ack),
+    .chain_ret_in_rdata  (east_ret_in_rdata),
     .chain_ret_out_ack   (seam_ret_ack),
     .chain_ret_out_rdata (seam_ret_rdata),
     .scan_en             (scan_en),
@@ -240,10 +252,22 @@ module catshark_pair_tb;
     .out_write     (end_write),
     .out_addr      (end_addr),
     .out_wdata     (end_wdata),
-    .ret_in_ack    (1'b0),
-    .ret_in_rdata  (32'd0),
+    .ret_in_ack    (east_ret_in_ack),
+    .ret_in_rdata  (east_ret_in_rdata),
     .ret_out_ack   (seam_ret_ack),
     .ret_out_rdata (seam_ret_rdata)
+  );
+
+  // further instances east of the row, for the port gate sweep only
+  chain_neighbour u_far (
+    .reg_clk (reg_clk),
+    .seed    (seed),
+    .req     (end_req & far_row),
+    .write   (end_write),
+    .addr    (end_addr),
+    .wdata   (end_wdata),
+    .ack     (far_ack),
+    .rdata   (far_rdata)
   );
 
   // no element is sent, so no word may leave
@@ -737,6 +761,102 @@ module catshark_pair_tb;
     end
   endtask
 
+  // one read and a register reset of the west instance at a set offset from it. the pin moves on a falling
+  // edge, so the later close and open edges that the interface allows a pin close to an edge do not apply
+  task automatic gate_case(input int hop, input logic [11:0] offset, input int fall, output bit acked);
+    logic [15:0] addr;
+    logic [31:0] expected;
+    int rise;
+    int start;
+    int stop;
+    int answers;
+    string what;
+
+    addr = {4'(hop), offset};
+    rise = fall + MIN_RESET_REG_CYCLES;
+    start = fall < 0 ? fall : 0;
+    stop = rise + OPEN_EDGES + 1;
+    if (stop < CORE_ACK_CYCLES + HOP_CYCLES * hop) begin
+      stop = CORE_ACK_CYCLES + HOP_CYCLES * hop;
+    end
+    what = $sformatf("port gate: read %h, west reg_rst_n falling at offset %0d", addr, fall);
+    if (hop >= 2) begin
+      expected = neighbour_default(hop - 1, offset);
+    end else if (offset == ADDR_ID) begin
+      expected = ID_VALUE;
+    end else begin
+      expected = mirror[hop][0];
+    end
+    answers = 0;
+
+    @(negedge reg_clk);
+    check_stray_acks();
+    requests++;
+    resets++;
+
+    // cycle t is sampled at falling edge t, after rising edge t; the read enters on edge 1
+    for (int t = start; t <= stop; t++) begin
+      if (t >= fall + PORT_CLOSE_EDGE && t < rise + PORT_OPEN_EDGE
+          && (seam_req !== 1'b0 || west_ret_out_ack !== 1'b0)) begin
+        fail($sformatf("%s: chain_out_req %b chain_ret_out_ack %b %0d edges after the pin %s", what, seam_req,
+                       west_ret_out_ack, t <= rise ? t - fall : t - rise, choose(t <= rise, "fell", "rose")));
+      end
+      if (t >= 1 && master_ack === 1'b1) begin
+        answers++;
+        if (answers > 1) begin
+          fail($sformatf("%s: second acknowledge", what));
+        end else if (master_rdata !== expected) begin
+          fail($sformatf("%s: gave %h, expected %h", what, master_rdata, expected));
+        end
+      end
+      if (t == fall) begin
+        reg_rst_n[WEST] = 1'b0;
+      end
+      if (t == rise) begin
+        reg_rst_n[WEST] = 1'b1;
+      end
+      if (t == 0) begin
+        chain_in_req = 1'b1;
+        chain_in_write = 1'b0;
+        chain_in_addr = addr;
+        chain_in_wdata = next_random(random_state);
+      end
+      if (t == 1) begin
+        chain_in_req = 1'b0;
+        chain_in_write = next_random(random_state) % 2;
+        chain_in_addr = next_random(random_state);
+        chain_in_wdata = next_random(random_state);
+      end
+      @(negedge reg_clk);
+    end
+    acks_taken += answers;
+    acked = answers > 0;
+  endtask
+
+  // port gate sweep
+  task automatic port_gate();
+    int hops [7] = '{0, 0, 1, 1, 2, 3, 4};
+    logic [11:0] offsets [7] = '{ADDR_ID, ADDR_CONTROL, ADDR_ID, ADDR_CONTROL, ADDR_ID, ADDR_ID, ADDR_ID};
+    int cases = 0;
+    int answered = 0;
+    bit acked;
+
+    far_row = 1'b1;
+    foreach (hops[i]) begin
+      for (int fall = -3; fall <= 9; fall++) begin
+        gate_case(hops[i], offsets[i], fall, acked);
+        cases++;
+        answered += acked;
+      end
+    end
+    repeat (CORE_ACK_CYCLES) @(negedge reg_clk);
+    far_row = 1'b0;
+    dropped_expected[WEST] = 0;
+    $display("GATE %0d west register resets against reads at hops 0 to 4, %0d answered", cases, answered);
+    check_instance(WEST, "port gate: after");
+    check_instance(EAST, "port gate: after");
+  endtask
+
   task automatic print_figures();
     string kinds [2] = '{"own register", "core register"};
     int figure [2] = '{OWN_ACK_CYCLES, CORE_NOMINAL_CYCLES};
@@ -823,6 +943,7 @@ module catshark_pair_tb;
       reset_alone(target, 1'b0, 1'b1);
       reset_alone(target, 1'b1, 1'b1);
     end
+    port_gate();
     print_figures();
     repeat (CORE_ACK_CYCLES) @(negedge reg_clk);
     finish_run();
