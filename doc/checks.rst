@@ -40,6 +40,12 @@ failure, never a pass.
    * - ``check-abutment-bad-inputs``
      - the same, on the cases of ``tests/cases/abutment/`` (``scripts/make_abutment_cases.py``)
      - ``tests/cases/abutment/``
+   * - ``check-gds-same``
+     - ``scripts/gds_compare.py``
+     - ``GDS_SAME_A`` (``build/catshark/final.gds``) and ``GDS_SAME_B``, the same level from another build
+   * - ``check-gds-same-bad``
+     - the same, on a copy of the tile's GDS with one coordinate moved by one database unit
+     - ``build/catshark_tile/final.gds``
 
 The rules stand in ``scripts/checks.mk`` and are run as ``make -f scripts/checks.mk RULE`` from the
 repository's root. They need ``openroad`` and Python 3, and read the kit's LEFs under ``$(PLATFORM_DIR)``.
@@ -184,6 +190,15 @@ tree (``cts_slack.txt``, setup and hold) and placement (``place_slack.txt``, set
 cannot read fails. CI runs it on both levels after the flow; its bad inputs are in
 ``tests/cases/flow_results/`` (``make -f scripts/checks.mk check-flow-bad-inputs``): negative setup after
 the clock tree, router markers after routing, an unparsed line, and a hold miss after the ECO.
+
+Same layout in two builds
+-------------------------
+
+A GDS file carries the time at which it was written in its library and cell records, so two builds of the
+same layout differ in bytes. ``gds_compare.py A B`` reads both files record by record and passes (``SAME``)
+only when every record is equal with the dates of ``BGNLIB`` and ``BGNSTR`` left out and both end at the same
+``ENDLIB``. A record that is cut short or a file without ``ENDLIB`` fails. Its bad input moves the last x of
+one shape of the tile by one database unit; CI runs it after the tile's flow.
 
 Left to the sign-off command
 ----------------------------

@@ -132,3 +132,20 @@ check-abutment-bad-inputs:
 	    fi; \
 	  done; \
 	  echo "check-abutment-bad-inputs: $$missed missed"; [ $$missed -eq 0 ]'
+
+# the same layout in two builds: GDS records equal, the dates of the library and its cells aside
+GDS_SAME_A ?= build/catshark/final.gds
+GDS_SAME_B ?=
+check-gds-same:
+	@test -n "$(GDS_SAME_B)" || { echo "FAIL: GDS_SAME_B names no second GDS"; exit 1; }
+	python3 scripts/gds_compare.py $(GDS_SAME_A) $(GDS_SAME_B)
+
+# bad input: the tile's GDS with one coordinate moved by one database unit
+check-gds-same-bad: build/catshark_tile/final.gds
+	@mkdir -p $(CHECK_OUT)/gds_same
+	python3 scripts/gds_compare.py --move-one $< $(CHECK_OUT)/gds_same/moved.gds
+	@if python3 scripts/gds_compare.py $< $(CHECK_OUT)/gds_same/moved.gds; then \
+	  echo "gds_compare.py passed a moved shape"; exit 1; \
+	else echo "refused as expected: one coordinate moved"; fi
+
+.PHONY: check-gds-same check-gds-same-bad

@@ -36,6 +36,7 @@ step tile-vt make -f scripts/checks.mk check-vt-tile
 step tile-results python3 scripts/check_flow.py catshark_tile build/catshark_tile
 step tile-scan make scan-shift-tile
 step tile-xcheck make xcheck-tile
+step gds-same-bad make -f scripts/checks.mk check-gds-same-bad
 
 step top-flow make top-route top-gds
 step top-early make top-early
