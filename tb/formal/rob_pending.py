@@ -3,8 +3,9 @@ import argparse
 import pathlib
 import re
 import shutil
-import subprocess
 import sys
+
+import sby_job
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 RTL = ROOT / "rtl" / "reorder_buffer.sv"
@@ -110,31 +111,9 @@ def job(folder, name, mode, depth, strengthen):
     (folder / "rob_gold.sv").write_text(buffer("rob_gold", QUEUE_WRITE))
     (folder / "rob_mutant.sv").write_text(buffer("rob_mutant", VARIANTS[name]))
     shutil.copy(WRAPPER, folder / "rob_pending_top.sv")
-    define = "" if strengthen else " -D PORTS_ONLY"
-    (folder / "proof.sby").write_text(f"""[options]
-mode {mode}
-depth {depth}
-
-[engines]
-smtbmc yices
-
-[script]
-read_slang --top rob_pending_top --ignore-timing{define} {PACKAGE} rob_gold.sv rob_mutant.sv rob_pending_top.sv
-prep -top rob_pending_top
-async2sync
-memory_map
-setundef -zero -init
-opt_clean
-
-[files]
-rob_gold.sv
-rob_mutant.sv
-rob_pending_top.sv
-""")
-    done = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True, text=True, timeout=1800)
-    (folder / "sby.log").write_text(done.stdout + done.stderr)
-    verdict = re.findall(r"DONE \((\w+), rc=\d+\)", done.stdout)
-    return verdict[-1] if verdict else f"no verdict (exit {done.returncode})"
+    return sby_job.run(folder, "rob_pending_top", mode, depth, PACKAGE,
+                       ["rob_gold.sv", "rob_mutant.sv", "rob_pending_top.sv"],
+                       "" if strengthen else " -D PORTS_ONLY", timeout=1800)
 
 
 def main():

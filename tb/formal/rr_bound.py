@@ -10,8 +10,9 @@ import argparse
 import pathlib
 import re
 import shutil
-import subprocess
 import sys
+
+import sby_job
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 COLLECT = ROOT / "rtl" / "collect.sv"
@@ -82,38 +83,10 @@ def job(folder, arbiter, mode, depth, bound_only):
         (folder / f"issue_round_robin_{name}.sv").write_text(bad_arbiter(name))
     shutil.copy(ROUND_ROBIN, folder / "issue_round_robin.sv")
     shutil.copy(WRAPPER, folder / "rr_bound_top.sv")
-    define = " -D BOUND_ONLY" if bound_only else ""
-    bad_files = " ".join(f"issue_round_robin_{name}.sv" for name in BAD)
-    bad_lines = "\n".join(f"issue_round_robin_{name}.sv" for name in BAD)
-    (folder / "proof.sby").write_text(f"""[options]
-mode {mode}
-depth {depth}
-
-[engines]
-smtbmc yices
-
-[script]
-read_slang --top rr_bound_top --ignore-timing{define} {PACKAGE} issue_round_robin.sv {bad_files} collect_formal.sv rr_bound_top.sv
-prep -top rr_bound_top
-async2sync
-memory_map
-setundef -zero -init
-opt_clean
-
-[files]
-issue_round_robin.sv
-{bad_lines}
-collect_formal.sv
-rr_bound_top.sv
-""")
-    try:
-        done = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True, text=True,
-                              timeout=3600)
-    except subprocess.TimeoutExpired:
-        return "time-out"
-    (folder / "sby.log").write_text(done.stdout + done.stderr)
-    verdict = re.findall(r"DONE \((\w+), rc=\d+\)", done.stdout)
-    return verdict[-1] if verdict else f"no verdict (exit {done.returncode})"
+    files = ["issue_round_robin.sv", *(f"issue_round_robin_{name}.sv" for name in BAD), "collect_formal.sv",
+             "rr_bound_top.sv"]
+    return sby_job.run(folder, "rr_bound_top", mode, depth, PACKAGE, files,
+                       " -D BOUND_ONLY" if bound_only else "")
 
 
 def main():
