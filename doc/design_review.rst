@@ -298,7 +298,7 @@ records. The findings and their status follow.
      - The deck ran on 308 of the block's 1,540 windows and 36 of the tile's 54.
      - further sign-off drc runs with other seeds, each with its own output folder
      - ``signoff run ... --only drc --seed N --out build/signoff/..._drc_seedN`` at both levels
-     - tile: all 54 windows checked over the whole run and seeds 2 to 6, every run clean. Block: 621 of
-       1,458 windows (42.6%) over the whole run and seeds 2 to 7, every run clean; open, short of three
-       fifths, because the draw favours the spine and each seed adds fewer new windows (record Deck windows
-       over several seeds)
+     - tile: all 54 windows checked over the whole run and seeds 2 to 6, every run clean. Block: 882 of
+       1,458 windows (60.5%) over the whole run and 17 further seeds (2 to 15, 17, 18 and 23), every run
+       clean, past the three fifths wanted; 576 windows, most over the tiles' wings, were never checked at
+       the block (record Deck windows over several seeds)

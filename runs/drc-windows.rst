@@ -3,34 +3,117 @@ Deck windows over several seeds
 
 The sign-off deck runs on a sample of 10 um windows of the die (9 um for the tile): 36 of the tile's 54 and
 292 of the block's 1,458 on each run. The drc check was run again with further seeds, each into its own
-folder, on the layouts of the tile's fourth and the block's third whole sign-off run:
+folder, on the layouts of the tile's fourth and the block's third whole sign-off run, which the release build
+of commit 37e2747 repeated (the same final DEFs, and GDS records equal with the dates aside, record Release
+runs):
 
 ::
 
-   .#...###.#.....#.###################.##..##.#....#....
-   .....#..#...#........#.########.#.####.......#..#..#.#
-   #..#..............#..#...#####..#..#.#...#........##..
-   .........#.....##....#...######.#..#........#..#....#.
-   ...#..##.#...........#...######.#...#...#...#......#..
-   .#..#....#..#.#...#..#...######.#...........#.........
-   ........##.#...#####.#...######.#...#.#.##...#..#.....
-   .#.......##...##.###.#...######.#..#####.#..#....#.#.#
-   ##......#....#....#..#...######.#..#.......#.....#.#..
-   ...##....##...#.###..#...######.#..#..###...##........
-   .........#.....#.##..#...######.#..#......#.#...##....
-   #........#....##.##..#...######.#..###.....#......#..#
-   .........#.#....#.#..#...######.#..#.#.#.##.....##....
-   ##.#..#######...###..#...######.#..##..#.#.#####.##...
-   ....#.........#..#...#...######.#..##.......#..#.#...#
-   #.#......##.....#.#..#...######.#..#.#...####.##.#....
-   ..#....###....###.#..#...######.#..#.......#..#.......
-   ..###..###..#...####.##..###########.....#.###.......#
-   ...#....##......#.###################.......#.........
-   ...####.##.#####.####################..#....####.###..
-   ....#.#..#.......###################..#...#..#.#......
-   .....#...#.#....####################........#..#...##.
-   .#........##.#....######.#..#.#######..##......##.....
-   #..#..##.##.#.....######.#..#.#######.......#.###...##
-   ...#####.#......########.#..#.######.......#........##
-   #........#.......#######..#.#.#######........#......#.
-   #.#..#.#.###.##.####################..#..##.#.........
+   signoff run signoff/catshark_tile.toml --only drc --seed N -j 3 --out build/signoff/tile_drc_seedN
+   signoff run signoff/catshark.toml --only drc --seed N -j J --out build/signoff/top_drc_seedN
+
+Seeds 2 to 7 of the block ran with ``-j 3`` or ``-j 7``, seeds 8 to 15 with ``-j 7`` and seeds 17, 18 and 23
+with ``-j 4``, beside other runs (27 to 50 minutes each, about 4.3 GB). Every run passed with no marker outside
+the rules that stock blocks break. Seeds 16 and 19 were stopped unfinished once the count had passed three
+fifths, and are not counted. The seeds are listed in the order in which their windows were counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tile, windows covered so far
+     - block, windows covered so far
+   * - whole sign-off run
+     - 36 of 54
+     - 289 of 1,458
+   * - seed 2
+     - 47
+     - 381
+   * - seed 3
+     - 49
+     - 448
+   * - seed 4
+     - 52
+     - 499
+   * - seed 5
+     - 53
+     - 541
+   * - seed 6
+     - 54
+     - 583
+   * - seed 7
+     -
+     - 621
+   * - seed 8
+     -
+     - 656
+   * - seed 9
+     -
+     - 685
+   * - seed 10
+     -
+     - 709
+   * - seed 11
+     -
+     - 734
+   * - seed 12
+     -
+     - 760
+   * - seed 13
+     -
+     - 784
+   * - seed 14
+     -
+     - 802
+   * - seed 15
+     -
+     - 818
+   * - seed 17
+     -
+     - 836
+   * - seed 18
+     -
+     - 862
+   * - seed 23
+     -
+     - 882
+
+The windows covered are read by ``scripts/drc_windows.py`` from the window layouts that each run keeps. It
+places a window by the extents of its clipped layers, so a few windows of each block run (two to seven of
+292) fall on a grid cell that another window already took, and the block's figures may be a few windows low.
+Every window of the tile has been checked. The block's windows are covered to 882 of 1,458 (60.5%), more than
+the three fifths (875) wanted before a release. The draw favours the spine and the channels, where the logic
+is densest, so each further seed added fewer new windows (92 at seed 2, about 20 from seed 13 on), and 576
+windows were never checked at the block. Most of them lie over the tiles' wings, where the tile's own layout
+was checked in full in the tile's runs, but the top's wiring over the tiles and the seams between them were
+not. The covered windows of the block, north at the top:
+
+::
+
+   .#...#####..####.#######################.####..#.#...#
+   ####.####..##.#.#.####.###############.......#..####.#
+   #..#.#.#......#...#..#...######.#..#.#...#.###....###.
+   .....##.##.....##.#..#...######.#..##.##....##.#...##.
+   ...#.#####...#.#.##..#...######.#..####.#..###.....#.#
+   #####...##..#.#...#..#...######.#..##.......#.#.#..#.#
+   ##..#..###.#########.#...######.#.########.###.##..#..
+   .#.#..#.###.########.#...######.#.######.#..##.#.#.#.#
+   ##......###..##.#.#..#...######.#..#.#...####....#.#.#
+   #..##....##..######..#...######.#..#.####..###....#.#.
+   .....#...#.#...#.##..#...######.#..##.....###..###..#.
+   ##.#....##.#####.##..#...######.#..###...#.###..#.#..#
+   #....#..##.#.#..###..#...######.#..#.#.#.##.#...##.#..
+   ##############.#####.#...######.#.######.#######.###.#
+   ##..#..#.####.#####..#...######.#..#####...###.#.#..##
+   #.#..#.#.##..#.##.#..#...######.#..#.#...####.####...#
+   ..##.#.###..#.###.#..#...######.#..#.##.#..##.#.#.....
+   ..###.#####.##.########.############..#..#####..#....#
+   #..#...###.#..#.#.###################.###...##.....#.#
+   ..######################################..######.###..
+   .#..#######..#..########################..#.##.##.....
+   ..##.#.#.#.#.##.####################....#.#.#.##..####
+   ###..#..####.##...######.#..#.###########...##.##.#.#.
+   #.##..#####.#..#..######.#..#.#######.......#.#####.##
+   ...#####.#......########.#..#.######.......##..#.#..##
+   #......###.#.###.#######.####.#######.#..#.###.#.##.#.
+   ###..#.#.###.#######################.###.##.#...##.##.

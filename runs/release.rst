@@ -1,63 +1,68 @@
 Release runs
 ============
 
-The design was built again from a clean checkout and signed off, and both levels were then run with the
-sign-off command's release bars.
+Release 1.0 is built from commit 37e2747. A fresh clone of that commit, beside the locked limits and with an
+empty build folder, ran ``make signoff`` in the background, and the sign-off command then ran with the release
+bars at both levels on that build. The commits after 37e2747 add proofs, bench runs, checks and documents, and
+change no input of the flow or of the sign-off runs.
 
-Clean checkout
---------------
+make signoff from a clean checkout
+----------------------------------
 
-A fresh clone of commit ce42c02 ran ``make signoff`` with an empty environment apart from ``PATH``
-(``env -i HOME=<empty folder> PATH=$PATH make signoff``). It synthesized and laid out both levels, the hold
-ECO on the block included, and wrote the same final layouts as the recorded runs: the final DEF of each level
-has the same SHA-256 as that of the layouts in the records Tile sign-off run (fourth run) and Top sign-off
-runs (third run):
+``make signoff`` (each sign-off run with ``-j 8``) ran for 2 h 20 min and ended with exit status 0. Its
+largest process took 14.0 GB. Three further drc runs of the block with other seeds shared the machine with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+     - result
+   * - tile from RTL to GDS, views
+     - 0:01
+     - final DEF and GDS written
+   * - top from RTL to GDS, the hold ECO included
+     - 0:12
+     - final DEF and GDS written
+   * - ``signoff run signoff/catshark_tile.toml``
+     - 0:21
+     - SIGNOFF PASS, 28 checks
+   * - ``signoff run signoff/catshark.toml``
+     - 1:06
+     - SIGNOFF PASS, 30 checks
+   * - ``make handoff``
+     - 1:15
+     - 16 files in the manifest, the hand-off SDC checks passing
+   * - own checks
+     - 2:20
+     - every check passes (below)
+
+The final DEFs of both levels have the same SHA-256 as those of the recorded layouts (records Tile sign-off
+run, fourth run, and Top sign-off runs, third run). The GDS files differ only in the dates of their library
+and cell records: ``make -f scripts/checks.mk check-gds-same`` found 2,865,527 equal records for the tile and
+19,242,715 for the block, the dates aside, against the working build on which the further drc seeds ran
+(record Deck windows over several seeds).
 
 ::
 
    fc1bb61476b238c861eb...  build/catshark/final.def        (both builds)
    d5ddffa66632e6e02090...  build/catshark_tile/final.def   (both builds)
 
-The tile's whole run in that build said SIGNOFF PASS with 27 checks (``lock`` not applicable, since the clone
-stood apart from the locked limits), and its record check found all 16 recorded figures unchanged. The
-block's whole run was killed 6 minutes in by the kernel's out-of-memory killer (a 9.2 GB sign-off process),
-while a second block run, a tile run and the end of a CI run shared the machine:
+Both whole sign-off runs passed every check, the lock and the record of figures included. The tile's ends:
 
 ::
 
-   Out of memory: Killed process 8578 (python3) total-vm:13332716kB, anon-rss:9192540kB
-   make: *** [Makefile:151: signoff] Killed
-
-So ``make signoff`` did not finish from the clean checkout, and its hand-off set and own checks were not run
-there. They were run in the working checkout on the same layouts (records Timing checks, third run, and the
-integration notes' hand-off section).
-
-Release bars
-------------
-
-A second clone of commit ce42c02, beside the locked limits and with its build folder linked to the clean
-build, ran ``signoff run signoff/catshark_tile.toml --release -j 3`` and ``signoff run signoff/catshark.toml
---release -j 6``, each into its own output folder.
-
-::
-
+   PASS  drc          3 of 3 items passed, 583 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS catshark_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-   figures: bench_slices=2 bench_cycles_per_element=16 synth_cells=18403 die_area_um2=4374 core_area_um2=4087.1
-            cell_area_um2=3003 wire_length_um=83265 power_mw=11.001 period_ns=0.67817 setup_slack_ns=0.014228
-            hold_slack_ns=0.008984 timed_endpoints=14251 exceptions=2 excepted_endpoints=0
 
-The tile's release run passed every check, the lock and the record of its figures included (report
-``release: true``).
+and the block's:
 
 ::
 
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  mutants      2 of 2 items passed, 2412 s
-           note: survivor 7 (all): rtl/catshark_tile.sv:72: u_tile_9.slice_busy stuck at 1 in 'slice_busy | rst'
-           note: survivor 15 (all): rtl/reorder_buffer.sv:49: ... in the logic of u_back_end.u_reorder_buffer.pending_slot
-           note: survivor 100 (control): rtl/catshark_tile.sv:79: ... in the logic of u_tile_14.u_minimum_gate.enable
-   PASS  drc          3 of 3 items passed, 2926 s
-           note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2372 s
+   PASS  drc          3 of 3 items passed, 2662 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        2 of 2 items passed, 0 s
    PASS  record       18 of 18 items passed, 0 s
@@ -67,20 +72,59 @@ The tile's release run passed every check, the lock and the record of its figure
             exceptions=14 excepted_endpoints=30400 max_delays_ns=5.6782 cycles_per_element_times_slices=32
    SIGNOFF PASS catshark: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The block's release run passed every check (report ``release: true``), its record check finding the 18
-recorded figures unchanged. With the mixed run's turns and the full run's new sequence, 28 of the 30 drawn
-mutants are caught (93.3%, 95% in control logic) and coverage is 99.4% of lines and 98.6% of branches. The
-three survivors are the two clock-gate enables and the proved pending slot (testbench document, section
-Mutants).
+The block's mutants group caught 28 of the 30 drawn mutants (93.3%, 95% in control logic), and its
+coverage is 99.4% of lines and 98.6% of branches. The survivors are the two clock-gate enables and the
+pending slot, each with its own run or proof (Testbench, section Mutants).
 
-Release 1.0 is not declared. ``make signoff`` did not run to its end from the clean checkout, and the
-block's deck windows are checked to 42.6%, short of the three fifths wanted before a release (record Deck
-windows over several seeds). Both release runs pass on the clean checkout's build, so the next step is
-``make signoff`` alone on the machine (each block sign-off process takes about 9 GB) and further drc seeds.
+The own checks that ``make signoff`` runs after the hand-off set all passed: floorplan, Vt and chain pins at
+both levels (0 failures), scan shift through every chain (2,817 flip-flops in the tile, 14,985 at the top),
+the four-state checks of both levels on both clocks, flat timing in func and shift at SS and FF (func setup
++12.68 ps at SS, hold +8.49 ps at FF on the top's logic and +8.98 ps inside the tiles), the clock checks at
+SS, TT and FF, and the model checks of the tile's and the block's views at SS, TT and FF (block worst +9.60 ps
+of hold at SS, within 10 ps).
+
+Release bars
+------------
+
+In the same clone, ``signoff run signoff/catshark_tile.toml --release -j 3`` and ``signoff run
+signoff/catshark.toml --release -j 5`` ran, each into its own output folder.
+
+::
+
+   SIGNOFF PASS catshark_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   figures: bench_slices=2 bench_cycles_per_element=16 synth_cells=18403 die_area_um2=4374 core_area_um2=4087.1
+            cell_area_um2=3003 wire_length_um=83265 power_mw=11.001 period_ns=0.67817 setup_slack_ns=0.014228
+            hold_slack_ns=0.008984 timed_endpoints=14251 exceptions=2 excepted_endpoints=0
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 3228 s
+   PASS  drc          3 of 3 items passed, 3901 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=303.92 period_ns=0.67817 setup_slack_ns=0.014097 hold_slack_ns=0.008485 ...
+   SIGNOFF PASS catshark: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both runs passed every check with ``release: true`` in their reports, the lock and the record of figures
+included; the tile's took 28 minutes and the block's 65 minutes (13.4 GB), beside further drc seeds. The
+block's figures and its mutants (28 of 30 caught) are those of its ``make signoff`` run.
+
+Earlier release runs
+--------------------
+
+A clean clone of commit ce42c02 had rebuilt both levels to the same final DEFs, and its release runs had
+said SIGNOFF PASS at both levels (tile 28 checks, block 30). Its ``make signoff`` did not finish, because the
+block's sign-off process (9.2 GB) was killed by the out-of-memory killer while a second block run, a tile run
+and a CI run shared the machine. The clean checkout of 37e2747 ran ``make signoff`` with only drc seeds beside
+it.
 
 CI
 --
 
 ``.ci/run`` was run in a fresh clone of commit ce42c02 with an empty environment apart from ``PATH`` and an
 empty ``HOME``. It passed all 28 steps in about 32 minutes (function groups with mutants at both levels 707 s,
-the tile's flow 78 s, the block's flow through the ECO and GDS 705 s, equivalence 36 s).
+the tile's flow 78 s, the block's flow through the ECO and GDS 705 s, equivalence 36 s). The later commits add
+three CI steps (``make formal``, the GDS comparison's bad input and the two-instance bench's new bad inputs),
+which were run alone and passed.

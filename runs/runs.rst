@@ -378,20 +378,20 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - tile and block views within 10 ps at SS, TT and FF; chain hop and abutment pass
      - timing-checks-3
 
-   * - deck windows over seeds 2 to 7
+   * - deck windows over seeds 2 to 23
      - tile and top
      - sign-off drc check with other seeds
      -
      -
      -
      -
-     - 0 in every run; tile 54 of 54 windows, top 621 of 1,458
+     - 0 in every run; tile 54 of 54 windows, top 882 of 1,458 (seeds 2 to 15, 17, 18 and 23)
      -
      - drc-windows
 
-   * - release runs from a clean checkout
+   * - release 1.0 from a clean checkout
      - tile and top
-     - clean build (same final DEFs), ``--release`` at both levels
+     - ``make signoff`` to its end (same final DEFs), then ``--release`` at both levels
      - +14.2 / +14.1 ps
      - 0
      - +9.0 / +8.5 ps (FF)
@@ -410,4 +410,4 @@ The top's whole sign-off runs use the files of commits 189ebad (first) and 3deb3
 The runs on the 1.5:1 outline use the files of commit bd9cf7b (layouts and both sign-off runs, the
 top's with the functional constraints of commit cf67ec7, whose change is in the views' session only);
 the third timing checks use commits bd9cf7b to ad05d14.
-The release runs and the CI run use a clean clone of commit ce42c02.
+The release runs use a clean clone of commit 37e2747 (the earlier ones, and the CI run, of commit ce42c02).
