@@ -386,6 +386,14 @@ module catshark_pair_tb;
     end
   endfunction
 
+  // request low, the other fields random while it is
+  task automatic drop_request();
+    chain_in_req = 1'b0;
+    chain_in_write = next_random(random_state) % 2;
+    chain_in_addr = next_random(random_state);
+    chain_in_wdata = next_random(random_state);
+  endtask
+
   // master: one request, watched at the west pins, at the seam and at the east end
   task automatic send(input bit write, input logic [15:0] addr, input logic [31:0] wdata, output trace_t trace);
     int limit;
@@ -418,10 +426,7 @@ module catshark_pair_tb;
     for (int age = 1; age <= limit; age++) begin
       @(negedge reg_clk);
       if (age == 1) begin
-        chain_in_req = 1'b0;
-        chain_in_write = next_random(random_state) % 2;
-        chain_in_addr = next_random(random_state);
-        chain_in_wdata = next_random(random_state);
+        drop_request();
       end
       if (seam_req === 1'b1 && trace.seam_request < 0) begin
         trace.seam_request = age;
@@ -822,10 +827,7 @@ module catshark_pair_tb;
         chain_in_wdata = next_random(random_state);
       end
       if (t == 1) begin
-        chain_in_req = 1'b0;
-        chain_in_write = next_random(random_state) % 2;
-        chain_in_addr = next_random(random_state);
-        chain_in_wdata = next_random(random_state);
+        drop_request();
       end
       @(negedge reg_clk);
     end
