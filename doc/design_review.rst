@@ -280,9 +280,10 @@ records. The findings and their status follow.
        reaches the east pins in 2 ``reg_clk`` cycles, against the three allowed; requests beyond the row
        and the reset of one instance give the interface's outcomes. The first abutment run held minimum-width
        shapes to the wide-metal spacing and failed on a legal wire; that was corrected in the check. The
-       bench's port gate sweep (91 reads against a register reset of the west instance) shows
-       ``chain_out_req`` and ``chain_ret_out_ack`` low while the chain is closed, and fails on RTL copies
-       without either gate, which the first bench run did not exercise
+       bench's port gate sweep (91 reads against a register reset of the west instance and 65 against one of
+       the east instance) shows ``chain_out_req`` and ``chain_ret_out_ack`` low while the reset instance's
+       chain is closed, and fails in each half on RTL copies without either gate, which the first bench run
+       did not exercise
    * - L7
      - medium
      - Four mutants survived at the block, and the testbench document said why the bench missed them rather

@@ -393,8 +393,9 @@ at the west pins, at the seam between the instances and at the east end of the r
      - six resets, each of one instance (below)
      - see the table of resets
    * - port gate sweep
-     - 91 reads, each against a register reset of the west instance (below)
-     - the west instance's ``chain_out_req`` and ``chain_ret_out_ack`` low while its chain is closed
+     - 91 reads, each against a register reset of the west instance, then 65 reads, each against a register
+       reset of the east instance (below)
+     - the reset instance's ``chain_out_req`` and ``chain_ret_out_ack`` low while its chain is closed
 
 Each reset takes the ``core_rst_n``, the ``reg_rst_n`` or both pins of one instance. The pins fall 1 ns after
 a read of an east core register has entered the west pins. That read must be answered when the west core
@@ -444,9 +445,10 @@ Every request outside the reads in flight and the port gate sweep is held to the
 * at most one acknowledge per request, and none at the west pins between requests.
 
 The pin-to-pin figures below come from ``make pair-bench`` (seed 1) with the bench of this section, on the RTL
-of commit 78b7f40, which is unchanged at commit 022f391. The run made 415 requests, of which 33 timed out as
-expected, and 97 resets in 6,326 ``reg_clk`` cycles, and every figure was the same on every request of its
-kind. The 91 reads of the port gate sweep, 21 of them answered, are not counted as time-outs.
+of commit 78b7f40, which is unchanged at commit 022f391. The run made 494 requests, of which 33 timed out as
+expected, and 162 resets in 8,408 ``reg_clk`` cycles, and every figure was the same on every request of its
+kind. The 156 reads of the port gate sweep (91 against the west instance's reset, 21 of them answered, and 65
+against the east instance's, 13 of them answered) are not counted as time-outs.
 
 .. list-table::
    :header-rows: 1
@@ -456,19 +458,19 @@ kind. The 91 reads of the port gate sweep, 21 of them answered, are not counted 
      - measured, ``reg_clk`` cycles
      - interface
    * - hop 0, own register, west pins to west pins
-     - 28
+     - 30
      - 3
      - 3
    * - hop 0, core register
-     - 116
+     - 121
      - 7
      - 7
    * - hop 1, own register
-     - 26
+     - 28
      - 7
      - 3 + 4
    * - hop 1, core register
-     - 113
+     - 118
      - 11
      - 7 + 4
    * - request, west pins to the seam, and seam to the east end
@@ -480,7 +482,7 @@ kind. The 91 reads of the port gate sweep, 21 of them answered, are not counted 
      - 2
      - 2
    * - east instance, its west pins to its acknowledge, own and core register
-     - 26 and 113
+     - 28 and 118
      - 3 and 7
      - 3 and 7
 
@@ -491,7 +493,9 @@ requirements allow.
 The port gate sweep makes the port flag's gating of ``chain_out_req`` and ``chain_ret_out_ack`` visible at the
 pins. It holds the west instance's ``reg_rst_n`` low for the minimum of 8 ``reg_clk`` cycles against one read at
 a time, at 13 offsets for each of seven reads: ``ID`` and ``CONTROL`` of each instance and ``ID`` at hops 2, 3
-and 4. The offset counts the cycles from the falling edge on which the read is driven to the one on which the
+and 4. It then does the same with the east instance's ``reg_rst_n`` against the five of those reads that reach
+the east instance (all but the two at hop 0), and watches the east instance's ``chain_out_req`` (the east end
+of the row) and ``chain_ret_out_ack`` (the seam). ``+sweep=west`` or ``+sweep=east`` runs one half alone. The offset counts the cycles from the falling edge on which the read is driven to the one on which the
 pin falls, from -3 to 9, so at offset 0 the read enters on the first rising edge after the fall. During the
 sweep the east instance's ``chain_ret_in_*`` are driven by the neighbour model of ``catshark_tb``, which
 answers hops 2 to 4 at the interface's latencies.
@@ -499,11 +503,11 @@ answers hops 2 to 4 at the interface's latencies.
 The pin falls and rises on falling edges of ``reg_clk``, half a period from every rising edge. The bench
 therefore takes the edges of the register chain as it does those of the core ports (Catshark-MLD interface,
 "Resets"), where the fourth and thirteenth edges are allowed only for a pin that moves close to an edge. At
-every falling edge from the third rising edge after the pin falls to the eleventh after it rises, the west
+every falling edge from the third rising edge after the pin falls to the eleventh after it rises, the reset
 instance's ``chain_out_req`` and ``chain_ret_out_ack`` must be low. A read may be answered or dropped, but at
 most once and with the right data, which at hops 2 to 4 is the model's pattern for an unwritten register.
-After the sweep, ``ID``, ``DROPPED`` and five core registers of each instance are read, and the west
-instance's ``DROPPED`` must read zero.
+After each half of the sweep, ``ID``, ``DROPPED`` and five core registers of each instance are read, and the
+reset instance's ``DROPPED`` must read zero.
 
 A copy of the bench that also watched ``east_req``, ``ret_west_ack`` and ``open`` inside the west instance's
 ``reg_chain`` was run on the RTL of commit 022f391 and not kept. In 18 of the 91 cases a register in front
@@ -529,22 +533,30 @@ of a gate held a 1 while the port was closed, for one cycle each:
      - hop 3 at offset 0, hop 4 at offsets 0 to 4
      - from the seventh, eighth, ninth, tenth or eleventh edge after the pin rises to the next
 
-``make pair-bench-bad`` repeats the run with each of two bench faults and on two copies of the RTL, and passes
-only when all four end in ``PAIR FAIL``, the copies with a failure of the port gate check. With
+``make pair-bench-bad`` repeats the run with each of two bench faults, and twice on each of two copies of the
+RTL, once with ``+sweep=west`` and once with ``+sweep=east``. It passes only when all six runs end in ``PAIR
+FAIL``, each run of a copy with a failure of the port gate check of the instance that its half of the sweep
+resets. With
 ``+fault=return_crossed`` the master takes the east instance's ``chain_ret_out_*`` and the west instance's
 ``chain_ret_in_*`` are tied low. With ``+fault=hop_swap`` the bench takes the east instance to be hop 0 and the
 west instance hop 1. The copies are made by ``scripts/patch_rtl.sh`` from the patches in ``tests/cases/pair``:
 ``chain_out_req_ungated`` drives ``chain_out_req`` from ``east_req`` alone, and ``chain_ret_out_ack_ungated``
 drives ``chain_ret_out_ack`` from ``ret_west_ack`` alone. The faults are caught on the first requests of the
-run. The copies fail the port gate check in exactly the cases of the table above, 7 for the first and 11 for
-the second, which also fails the chain monitor once:
+run. In the west half, the copies fail the port gate check in exactly the cases of the table above, 7 for
+the first and 11 for the second, which also fails the chain monitor once. In the east half, the first copy
+fails it on each of the five reads at offset 1, and the second in 4 cases: read 1000 at offset 2, read 1100
+and hop 2 at offset 6, and hop 4 at offset 2, seven edges after the pin rises; the west instance's chain
+monitor also sees the acknowledge of read 1000 at offset 2 as unexpected. The east half's offsets lie two
+cycles after the west half's, the two cycles that a request takes to the seam:
 
 .. code-block:: text
 
    caught return_crossed: BENCH FAIL 195.483 ns: reset value: west read 0000 not acknowledged
    caught hop_swap: BENCH FAIL 158.853 ns: reset value: west read 1000: acknowledge at the seam after 5 cycles, expected none
-   caught chain_out_req_ungated: BENCH FAIL 14513.743 ns: port gate: read 0000, west reg_rst_n falling at offset -1: chain_out_req 1 chain_ret_out_ack 0 3 edges after the pin fell
-   caught chain_ret_out_ack_ungated: BENCH FAIL 14611.423 ns: port gate: read 0000, west reg_rst_n falling at offset 0: chain_out_req 0 chain_ret_out_ack 1 3 edges after the pin fell
+   caught chain_out_req_ungated, west sweep: BENCH FAIL 14513.743 ns: port gate: read 0000, west reg_rst_n falling at offset -1: chain_out_req 1 chain_ret_out_ack 0 3 edges after the pin fell
+   caught chain_out_req_ungated, east sweep: BENCH FAIL 14717.243 ns: port gate: read 1000, east reg_rst_n falling at offset 1: chain_out_req 1 chain_ret_out_ack 0 3 edges after the pin fell
+   caught chain_ret_out_ack_ungated, west sweep: BENCH FAIL 14611.423 ns: port gate: read 0000, west reg_rst_n falling at offset 0: chain_out_req 0 chain_ret_out_ack 1 3 edges after the pin fell
+   caught chain_ret_out_ack_ungated, east sweep: BENCH FAIL 14823.063 ns: port gate: read 1000, east reg_rst_n falling at offset 2: chain_out_req 0 chain_ret_out_ack 1 3 edges after the pin fell
 
 A failure prints a ``BENCH FAIL`` line as in ``catshark_tb``. The run ends with the single line ``PAIR PASS`` or
 ``PAIR FAIL``, also when the package stops it after 25 failures or when its 40 us watchdog fires, and
@@ -560,8 +572,8 @@ The run has these limits:
   edge, and a copy of the bench that allowed the fourth edge passed that copy of the RTL. The interface's
   sentence on ``reg_rst_n`` allows the fourth edge without naming the condition that its sentence on
   ``core_rst_n`` gives.
-* The sweep resets the west instance alone, for the minimum time and against reads only. The east instance's
-  gates are the same RTL but are not swept.
+* The sweep resets one instance at a time, for the minimum time and against reads only, and the east half
+  takes no read at hop 0, which does not reach the east instance.
 * The ``reg_reset``, ``both_resets`` and ``chain`` runs of ``catshark_tb`` (seed 1) pass both copies of the RTL,
   so only this run catches them.
 * The read in flight is taken at one offset from the reset. A copy of ``reg_chain`` whose register side still

@@ -47,6 +47,7 @@ module catshark_pair_tb;
   // run options
   int unsigned seed = 1;
   string fault = "none";
+  string sweep = "both";
   bit return_crossed = 0;
   int hop_of [2] = '{0, 1};
 
@@ -766,15 +767,18 @@ module catshark_pair_tb;
     end
   endtask
 
-  // one read and a register reset of the west instance at a set offset from it. the pin moves on a falling
-  // edge, so the later close and open edges that the interface allows a pin close to an edge do not apply
-  task automatic gate_case(input int hop, input logic [11:0] offset, input int fall, output bit acked);
+  // one read and a register reset of one instance at a set offset from it. the pin moves on a falling edge,
+  // so the later close and open edges that the interface allows a pin close to an edge do not apply
+  task automatic gate_case(input int target, input int hop, input logic [11:0] offset, input int fall,
+                           output bit acked);
     logic [15:0] addr;
     logic [31:0] expected;
     int rise;
     int start;
     int stop;
     int answers;
+    logic out_req;
+    logic ret_out_ack;
     string what;
 
     addr = {4'(hop), offset};
@@ -784,7 +788,7 @@ module catshark_pair_tb;
     if (stop < CORE_ACK_CYCLES + HOP_CYCLES * hop) begin
       stop = CORE_ACK_CYCLES + HOP_CYCLES * hop;
     end
-    what = $sformatf("port gate: read %h, west reg_rst_n falling at offset %0d", addr, fall);
+    what = $sformatf("port gate: read %h, %s reg_rst_n falling at offset %0d", addr, side_name(target), fall);
     if (hop >= 2) begin
       expected = neighbour_default(hop - 1, offset);
     end else if (offset == ADDR_ID) begin
@@ -801,10 +805,12 @@ module catshark_pair_tb;
 
     // cycle t is sampled at falling edge t, after rising edge t; the read enters on edge 1
     for (int t = start; t <= stop; t++) begin
-      if (t >= fall + PORT_CLOSE_EDGE && t < rise + PORT_OPEN_EDGE
-          && (seam_req !== 1'b0 || west_ret_out_ack !== 1'b0)) begin
-        fail($sformatf("%s: chain_out_req %b chain_ret_out_ack %b %0d edges after the pin %s", what, seam_req,
-                       west_ret_out_ack, t <= rise ? t - fall : t - rise, choose(t <= rise, "fell", "rose")));
+      out_req = target == WEST ? seam_req : end_req;
+      ret_out_ack = target == WEST ? west_ret_out_ack : seam_ret_ack;
+      if (t >= fall + PORT_CLOSE_EDGE && t < rise + PORT_OPEN_EDGE && (out_req !== 1'b0 || ret_out_ack !== 1'b0))
+      begin
+        fail($sformatf("%s: chain_out_req %b chain_ret_out_ack %b %0d edges after the pin %s", what, out_req,
+                       ret_out_ack, t <= rise ? t - fall : t - rise, choose(t <= rise, "fell", "rose")));
       end
       if (t >= 1 && master_ack === 1'b1) begin
         answers++;
@@ -815,10 +821,10 @@ module catshark_pair_tb;
         end
       end
       if (t == fall) begin
-        reg_rst_n[WEST] = 1'b0;
+        reg_rst_n[target] = 1'b0;
       end
       if (t == rise) begin
-        reg_rst_n[WEST] = 1'b1;
+        reg_rst_n[target] = 1'b1;
       end
       if (t == 0) begin
         chain_in_req = 1'b1;
@@ -835,8 +841,9 @@ module catshark_pair_tb;
     acked = answers > 0;
   endtask
 
-  // port gate sweep
-  task automatic port_gate();
+  // port gate sweep of one instance: the reads that reach it, at hops 0 to 4 for the west instance and 1 to 4
+  // for the east one
+  task automatic port_gate(input int target);
     int hops [7] = '{0, 0, 1, 1, 2, 3, 4};
     logic [11:0] offsets [7] = '{ADDR_ID, ADDR_CONTROL, ADDR_ID, ADDR_CONTROL, ADDR_ID, ADDR_ID, ADDR_ID};
     int cases = 0;
@@ -845,16 +852,20 @@ module catshark_pair_tb;
 
     far_row = 1'b1;
     foreach (hops[i]) begin
+      if (hops[i] < target) begin
+        continue;
+      end
       for (int fall = -3; fall <= 9; fall++) begin
-        gate_case(hops[i], offsets[i], fall, acked);
+        gate_case(target, hops[i], offsets[i], fall, acked);
         cases++;
         answered += acked;
       end
     end
     repeat (CORE_ACK_CYCLES) @(negedge reg_clk);
     far_row = 1'b0;
-    dropped_expected[WEST] = 0;
-    $display("GATE %0d west register resets against reads at hops 0 to 4, %0d answered", cases, answered);
+    dropped_expected[target] = 0;
+    $display("GATE %0d %s register resets against reads at hops %0d to 4, %0d answered", cases, side_name(target),
+             target, answered);
     check_instance(WEST, "port gate: after");
     check_instance(EAST, "port gate: after");
   endtask
@@ -924,8 +935,13 @@ module catshark_pair_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("fault=%s", fault));
+    void'($value$plusargs("sweep=%s", sweep));
     random_state = seed_stream(seed, 11);
-    $display("pair run seed %0d fault %s", seed, fault);
+    $display("pair run seed %0d fault %s sweep %s", seed, fault, sweep);
+    if (sweep != "both" && sweep != "west" && sweep != "east") begin
+      fail($sformatf("unknown sweep %s", sweep));
+      finish_run();
+    end
     case (fault)
       "none": ;
       "return_crossed": return_crossed = 1;
@@ -945,7 +961,12 @@ module catshark_pair_tb;
       reset_alone(target, 1'b0, 1'b1);
       reset_alone(target, 1'b1, 1'b1);
     end
-    port_gate();
+    if (sweep != "east") begin
+      port_gate(WEST);
+    end
+    if (sweep != "west") begin
+      port_gate(EAST);
+    end
     print_figures();
     repeat (CORE_ACK_CYCLES) @(negedge reg_clk);
     finish_run();
