@@ -128,7 +128,8 @@ pair-bench:
 	[ "$$(cat $(PAIR_OUT)/run/status)" = 0 ] && [ "$$(cat $(PAIR_OUT)/run/verdict)" = "PAIR PASS" ]
 
 # each bench fault and each copy of the RTL in $(PAIR_CASES) must end in PAIR FAIL, the copies on the
-# port gate check; one that passes, or a run with no verdict, is listed as missed
+# port gate check of the west instance and, in a run of its own, of the east one; one that passes, or a run
+# with no verdict, is listed as missed
 pair-bench-bad:
 	@missed=0; \
 	for fault in $(PAIR_FAULTS); do \
@@ -138,15 +139,19 @@ pair-bench-bad:
 	  else echo "MISSED $$fault: verdict '$$(cat $(PAIR_OUT)/$$fault/verdict)'"; missed=$$((missed + 1)); fi; \
 	done; \
 	for patch in $(PAIR_CASES)/*.patch; do \
-	  name=$$(basename $$patch .patch); bad=$(PAIR_OUT)/$$name; \
-	  scripts/patch_rtl.sh $$patch $$bad; \
-	  ($(call pair_run,$$bad,+seed=1,\
-	    $(patsubst rtl/%,$$bad/rtl/%,rtl/catshark_pkg.sv $(TOP_RTL)) $(SIM_MACROS) $(SIM_ICG))); \
-	  if [ "$$(cat $$bad/verdict)" != "PAIR FAIL" ]; then \
-	    echo "MISSED $$name: verdict '$$(cat $$bad/verdict)'"; missed=$$((missed + 1)); \
-	  elif line=$$(grep -m1 '^BENCH FAIL .*port gate: .* edges after the pin' $$bad/sim.log); then \
-	    echo "caught $$name: $$line"; \
-	  else echo "MISSED $$name: failed, but not on the port gate check"; missed=$$((missed + 1)); fi; \
+	  name=$$(basename $$patch .patch); copy=$(PAIR_OUT)/$$name; \
+	  scripts/patch_rtl.sh $$patch $$copy; \
+	  for side in west east; do \
+	    bad=$$copy/$$side; \
+	    ($(call pair_run,$$bad,+seed=1 +sweep=$$side,\
+	      $(patsubst rtl/%,$$copy/rtl/%,rtl/catshark_pkg.sv $(TOP_RTL)) $(SIM_MACROS) $(SIM_ICG))); \
+	    if [ "$$(cat $$bad/verdict)" != "PAIR FAIL" ]; then \
+	      echo "MISSED $$name, $$side sweep: verdict '$$(cat $$bad/verdict)'"; missed=$$((missed + 1)); \
+	    elif line=$$(grep -m1 "^BENCH FAIL .*port gate: read [0-9a-f]*, $$side reg_rst_n .* edges after the pin" \
+	                 $$bad/sim.log); then \
+	      echo "caught $$name, $$side sweep: $$line"; \
+	    else echo "MISSED $$name, $$side sweep: failed, but not on its port gate check"; missed=$$((missed + 1)); fi; \
+	  done; \
 	done; \
 	echo "pair-bench-bad: $$missed missed"; [ $$missed -eq 0 ]
 
