@@ -163,7 +163,8 @@ formal:
 .PHONY: formal
 
 own-checks:
-	$(MAKE) -f scripts/checks.mk check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-chain-pins
+	$(MAKE) -f scripts/checks.mk check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-chain-pins \
+	  check-abutment check-seam-deck
 	$(MAKE) scan-shift-tile scan-shift-top xcheck-tile xcheck-top
 	$(MAKE) flat-timing clock-check-tile clock-check-top model-check-tile model-check-top
 

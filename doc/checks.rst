@@ -40,6 +40,13 @@ failure, never a pass.
    * - ``check-abutment-bad-inputs``
      - the same, on the cases of ``tests/cases/abutment/`` (``scripts/make_abutment_cases.py``)
      - ``tests/cases/abutment/``
+   * - ``check-seam-deck``
+     - ``scripts/seam_deck.py`` with KLayout's Python module, running the flow's KLayout deck
+       (``$(PLATFORM_DIR)/drc/asap7.lydrc``) in KLayout
+     - ``SEAM_GDS`` (``build/catshark/final.gds``)
+   * - ``check-seam-deck-bad-inputs``
+     - the same, on ``good`` and ``seam_tips`` of ``tests/cases/abutment/`` and a missing GDS
+     - ``tests/cases/abutment/``
    * - ``check-gds-same``
      - ``scripts/gds_compare.py``
      - ``GDS_SAME_A`` (``build/catshark/final.gds``) and ``GDS_SAME_B``, the same level from another build
@@ -190,6 +197,30 @@ tree (``cts_slack.txt``, setup and hold) and placement (``place_slack.txt``, set
 cannot read fails. CI runs it on both levels after the flow; its bad inputs are in
 ``tests/cases/flow_results/`` (``make -f scripts/checks.mk check-flow-bad-inputs``): negative setup after
 the clock tree, router markers after routing, an unparsed line, and a hold miss after the ECO.
+
+Deck across the seam
+--------------------
+
+The abutment check (integration notes, section "Abutment") holds the shapes at the seam to distances that
+it reads from the technology LEF. ``seam_deck.py`` runs the flow's KLayout deck, the one that the sign-off
+command's drc check runs, across the seam itself. It cuts the strip within 3 um of the seam of two
+instances placed at x and x + die width from the block's GDS, every layer flattened and clipped to the strip:
+the west instance's east edge and the east instance's west edge. The deck then runs three times: on the
+pair's strip and on each half alone. A marker of the pair that neither half shows alone, with the same rule
+and the same geometry, comes from shapes on both sides of the seam, and the check fails on it (``FAIL
+seam``). The halves' own markers, most of them where the strip cuts through cells and via arrays, are
+counted and left to the sign-off command, which runs the deck on the block; those within 1 um of the seam
+are listed by rule. The deck's largest spacing is 1 um (M8 and M9), so 3 um holds every rule that can reach
+across the seam. A GDS without a die area, a half without shapes, a deck that stops or writes no report, or
+a report without rules fails on its inputs (``FAIL inputs``).
+
+All seams of a row of four in R0 are alike, so the pair stands for the row. Rules between a shape and the
+strip's cut edges are the same in the pair and its halves, so they cancel. The deck has no density rule.
+Its bad input ``seam_tips`` (``scripts/make_abutment_cases.py``) draws minimum-width M4 wires on one free
+track 0.01 um inside each edge of the small block: alone each edge is clean, and in the pair the two tips
+stand 0.02 um apart, where the deck's M4.S.2 asks for 0.04 um. The abutment check fails on it too
+(``seam_keepout``). The deck passes ``pair_spacing`` and ``pair_narrow``, which the abutment check fails on
+the technology LEF's wide-metal and corner spacings, so the two checks complement each other.
 
 Same layout in two builds
 -------------------------

@@ -274,7 +274,8 @@ records. The findings and their status follow.
      - none to the design; an own abutment check, a timing run of the hop and a two-instance bench run
      - ``make -f scripts/checks.mk check-abutment`` on the block's GDS and LEF (pair and row of four) and
        its bad inputs (a pin one track off, a fill shape at the seam, a minimum-width wire too near the
-       seam and nine more); ``make chain-hop`` and its bad inputs; ``make pair-bench`` and
+       seam and ten more); ``make -f scripts/checks.mk check-seam-deck`` and its bad inputs (the
+       flow's deck across the seam of a pair); ``make chain-hop`` and its bad inputs; ``make pair-bench`` and
        ``pair-bench-bad``
      - fixed: abutment passes; hop setup +2689 / +2866 ps (SS) and hold +299 / +275 ps (FF); a request
        reaches the east pins in 2 ``reg_clk`` cycles, against the three allowed; requests beyond the row
@@ -283,7 +284,8 @@ records. The findings and their status follow.
        bench's port gate sweep (91 reads against a register reset of the west instance and 65 against one of
        the east instance) shows ``chain_out_req`` and ``chain_ret_out_ack`` low while the reset instance's
        chain is closed, and fails in each half on RTL copies without either gate, which the first bench run
-       did not exercise
+       did not exercise. The flow's deck on the pair's 6 um seam strip shows no marker that the two
+       edges do not show alone (record Deck across the seam)
    * - L7
      - medium
      - Four mutants survived at the block, and the testbench document said why the bench missed them rather

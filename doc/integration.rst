@@ -102,6 +102,12 @@ FF. No shape across the seam of a pair or a row of four lies closer than the kit
 meets its partner. A request reaches the east neighbour's west pins 2 ``reg_clk`` cycles after it entered
 the west pins.
 
+The flow's KLayout deck, which the sign-off command's drc check runs on the block, was also run across the
+seam of a pair (``make -f scripts/checks.mk check-seam-deck``, layout checks, section "Deck across the
+seam"): on the 6 um strip around the seam it finds no marker that the two edges do not show alone (record
+Deck across the seam). The deck and the abutment check read different rules, and each fails on bad cases
+that the other passes.
+
 Clocks and resets
 -----------------
 

@@ -400,6 +400,17 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - SIGNOFF PASS with the release bars, tile 28 and top 30 checks; top mutants 28 of 30
      - release
 
+   * - deck across the seam
+     - top
+     - the flow's KLayout deck on a pair's 6 um seam strip and on its halves
+     -
+     -
+     -
+     -
+     - no marker across the seam (35,484 markers, all of the halves alone)
+     -
+     - seam-deck
+
 The top's placement runs use the working tree on top of commit 41e4886.
 The equivalence runs use the working tree on top of commit 1289afa.
 The top's fifth placement, clock tree and routing runs use the working tree on top of commit db910a0.

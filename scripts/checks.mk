@@ -113,7 +113,7 @@ check-abutment:
 # first and must pass, and a case without files must fail on its inputs
 ABUTMENT_BAD := pin_shift:chain_pins seam_fill:seam_keepout pin_missing:chain_pins pin_inset:pin_outline \
   pin_label:pin_gds pin_shape:pin_gds pin_metal:pin_metal supply_edge:supply_pins outline:outline \
-  pair_spacing:pair pair_narrow:pair lef_unparsed:inputs absent:inputs
+  pair_spacing:pair pair_narrow:pair lef_unparsed:inputs seam_tips:seam_keepout absent:inputs
 
 check-abutment-bad-inputs:
 	@mkdir -p $(ABUTMENT_OUT)
@@ -132,6 +132,38 @@ check-abutment-bad-inputs:
 	    fi; \
 	  done; \
 	  echo "check-abutment-bad-inputs: $$missed missed"; [ $$missed -eq 0 ]'
+
+# the kit's deck across the seam of two abutted instances, from the block's GDS: the pair's strip against its
+# two halves alone
+SEAM_GDS ?= build/catshark/final.gds
+SEAM_DECK ?= $(PLATFORM_DIR)/drc/asap7.lydrc
+SEAM_OUT := $(CHECK_OUT)/seam_deck
+seam_deck = $(PYTHON) scripts/seam_deck.py --deck $(SEAM_DECK) --out $(SEAM_OUT)/$(2) $(1)
+
+.PHONY: check-seam-deck check-seam-deck-bad-inputs
+
+check-seam-deck:
+	@$(call seam_deck,$(SEAM_GDS),block)
+
+# the good small block must pass, the case with tips across the seam must fail on the seam, and a missing GDS
+# on the inputs
+check-seam-deck-bad-inputs:
+	@mkdir -p $(SEAM_OUT)
+	@bash -c 'missed=0; \
+	  if $(call seam_deck,$(ABUTMENT_CASES)/good.gds,good) > $(SEAM_OUT)/good.log 2>&1; \
+	  then echo "clean  good"; else echo "FAILED good, see $(SEAM_OUT)/good.log"; missed=$$((missed + 1)); fi; \
+	  for case in seam_tips:seam absent:inputs; do \
+	    IFS=: read name item <<< "$$case"; \
+	    log=$(SEAM_OUT)/$$name.log; \
+	    if $(call seam_deck,$(ABUTMENT_CASES)/$$name.gds,$$name) > $$log 2>&1; then \
+	      echo "MISSED $$name: the check passed"; missed=$$((missed + 1)); \
+	    elif line=$$(grep -m1 "^FAIL $$item:" $$log); then \
+	      echo "caught $$name: $$line"; \
+	    else \
+	      echo "MISSED $$name: failed, but not on $$item"; grep -m3 "^FAIL" $$log; missed=$$((missed + 1)); \
+	    fi; \
+	  done; \
+	  echo "check-seam-deck-bad-inputs: $$missed missed"; [ $$missed -eq 0 ]'
 
 # the same layout in two builds: GDS records equal, the dates of the library and its cells aside
 GDS_SAME_A ?= build/catshark/final.gds

@@ -43,6 +43,7 @@ step top-early make top-early
 step top-floorplan make -f scripts/checks.mk check-floorplan-top
 step top-vt make -f scripts/checks.mk check-vt-top
 step top-chain-pins make -f scripts/checks.mk check-chain-pins
+step top-seam-deck make -f scripts/checks.mk check-seam-deck
 step top-results python3 scripts/check_flow.py catshark build/catshark
 step top-scan make scan-shift-top
 step top-xcheck make xcheck-top
@@ -53,6 +54,7 @@ step gating-bench-bad make gating-bench-bad
 step formal make formal
 step own-bad-inputs make -f scripts/checks.mk check-flow-bad-inputs
 step abutment-bad-inputs make -f scripts/checks.mk check-abutment-bad-inputs
+step seam-deck-bad-inputs make -f scripts/checks.mk check-seam-deck-bad-inputs
 step chain-hop-bad-inputs make chain-hop-bad-inputs
 step handoff-bad-inputs make handoff-bad
 

@@ -45,6 +45,8 @@ CASES = {
     "pair_narrow": "a minimum-width M4 wire one track above an east chain pin, ending 0.037 um from the east "
                    "edge, outside the keepout but 0.044 um from the neighbour's pin corner (0.048 um allowed)",
     "lef_unparsed": "a PATH statement in a pin's port, which the check does not read",
+    "seam_tips": "minimum-width M4 wires on one free track, ending 0.01 um inside the east edge and starting 0.01 um "
+                 "inside the west edge, so that in a pair their tips stand 0.02 um apart (0.04 um required)",
 }
 
 
@@ -195,6 +197,11 @@ def block_gds(case, path):
     if case == "pair_narrow":
         ys = sorted(y for name, edge, _, y in chain_pins(case) if edge == "east")
         shapes("M4").insert(db.DBox(WIDTH - 2.0, ys[10] + 0.036, WIDTH - 0.037, ys[10] + 0.060))
+    if case == "seam_tips":
+        ys = sorted(y for name, edge, _, y in chain_pins(case) if edge == "east")
+        track = ys[10] + 2 * TRACK
+        shapes("M4").insert(db.DBox(WIDTH - 1.0, track - M4_WIDTH / 2, WIDTH - 0.01, track + M4_WIDTH / 2))
+        shapes("M4").insert(db.DBox(0.01, track - M4_WIDTH / 2, 1.0, track + M4_WIDTH / 2))
 
     options = db.SaveLayoutOptions()
     options.gds2_libname = "make_abutment_cases"
