@@ -569,9 +569,10 @@ The run has these limits:
   tied low.
 * The copy without the gate of ``chain_out_req`` is caught only because the bench takes the third edge after
   the pin falls as exact. ``east_req`` is high behind the closed gate for one cycle at most, up to the fourth
-  edge, and a copy of the bench that allowed the fourth edge passed that copy of the RTL. The interface's
-  sentence on ``reg_rst_n`` allows the fourth edge without naming the condition that its sentence on
-  ``core_rst_n`` gives.
+  edge, and a copy of the bench that allowed the fourth edge passed that copy of the RTL. The interface
+  allows the fourth edge only where the pin falls close to an edge, and the bench moves the pin half a
+  period from every rising edge, so the third edge is the one that holds; a pin that falls close to an edge
+  is not swept.
 * The sweep resets one instance at a time, for the minimum time and against reads only, and the east half
   takes no read at hop 0, which does not reach the east instance.
 * The ``reg_reset``, ``both_resets`` and ``chain`` runs of ``catshark_tb`` (seed 1) pass both copies of the RTL,
