@@ -115,23 +115,28 @@ ABUTMENT_BAD := pin_shift:chain_pins seam_fill:seam_keepout pin_missing:chain_pi
   pin_label:pin_gds pin_shape:pin_gds pin_metal:pin_metal supply_edge:supply_pins outline:outline \
   pair_spacing:pair pair_narrow:pair lef_unparsed:inputs seam_tips:seam_keepout absent:inputs
 
+# $(1) rule, $(2) the function that runs the check on a case of $(ABUTMENT_CASES) by name, $(3) folder of the
+# logs, $(4) the bad cases as name:item; the case good must pass, and each bad case must fail on its item
+bad_cases = mkdir -p $(3); bash -c 'missed=0; \
+  if $(call $(2),good) > $(3)/good.log 2>&1; \
+  then echo "clean  good"; else echo "FAILED good, see $(3)/good.log"; missed=$$((missed + 1)); fi; \
+  for case in $(4); do \
+    IFS=: read name item <<< "$$case"; \
+    log=$(3)/$$name.log; \
+    if $(call $(2),$$name) > $$log 2>&1; then \
+      echo "MISSED $$name: the check passed"; missed=$$((missed + 1)); \
+    elif line=$$(grep -m1 "^FAIL $$item:" $$log); then \
+      echo "caught $$name: $$line"; \
+    else \
+      echo "MISSED $$name: failed, but not on $$item"; grep -m3 "^FAIL" $$log; missed=$$((missed + 1)); \
+    fi; \
+  done; \
+  echo "$(1): $$missed missed"; [ $$missed -eq 0 ]'
+
+abutment_case = $(call check_abutment,$(ABUTMENT_CASES)/$(1).gds,$(ABUTMENT_CASES)/$(1).lef)
+
 check-abutment-bad-inputs:
-	@mkdir -p $(ABUTMENT_OUT)
-	@bash -c 'missed=0; \
-	  if $(call check_abutment,$(ABUTMENT_CASES)/good.gds,$(ABUTMENT_CASES)/good.lef) > $(ABUTMENT_OUT)/good.log 2>&1; \
-	  then echo "clean  good"; else echo "FAILED good, see $(ABUTMENT_OUT)/good.log"; missed=$$((missed + 1)); fi; \
-	  for case in $(ABUTMENT_BAD); do \
-	    IFS=: read name item <<< "$$case"; \
-	    log=$(ABUTMENT_OUT)/$$name.log; \
-	    if $(call check_abutment,$(ABUTMENT_CASES)/$$name.gds,$(ABUTMENT_CASES)/$$name.lef) > $$log 2>&1; then \
-	      echo "MISSED $$name: the check passed"; missed=$$((missed + 1)); \
-	    elif line=$$(grep -m1 "^FAIL $$item:" $$log); then \
-	      echo "caught $$name: $$line"; \
-	    else \
-	      echo "MISSED $$name: failed, but not on $$item"; grep -m3 "^FAIL" $$log; missed=$$((missed + 1)); \
-	    fi; \
-	  done; \
-	  echo "check-abutment-bad-inputs: $$missed missed"; [ $$missed -eq 0 ]'
+	@$(call bad_cases,$@,abutment_case,$(ABUTMENT_OUT),$(ABUTMENT_BAD))
 
 # the kit's deck across the seam of two abutted instances, from the block's GDS: the pair's strip against its
 # two halves alone
@@ -147,23 +152,10 @@ check-seam-deck:
 
 # the good small block must pass, the case with tips across the seam must fail on the seam, and a missing GDS
 # on the inputs
+seam_case = $(call seam_deck,$(ABUTMENT_CASES)/$(1).gds,$(1))
+
 check-seam-deck-bad-inputs:
-	@mkdir -p $(SEAM_OUT)
-	@bash -c 'missed=0; \
-	  if $(call seam_deck,$(ABUTMENT_CASES)/good.gds,good) > $(SEAM_OUT)/good.log 2>&1; \
-	  then echo "clean  good"; else echo "FAILED good, see $(SEAM_OUT)/good.log"; missed=$$((missed + 1)); fi; \
-	  for case in seam_tips:seam absent:inputs; do \
-	    IFS=: read name item <<< "$$case"; \
-	    log=$(SEAM_OUT)/$$name.log; \
-	    if $(call seam_deck,$(ABUTMENT_CASES)/$$name.gds,$$name) > $$log 2>&1; then \
-	      echo "MISSED $$name: the check passed"; missed=$$((missed + 1)); \
-	    elif line=$$(grep -m1 "^FAIL $$item:" $$log); then \
-	      echo "caught $$name: $$line"; \
-	    else \
-	      echo "MISSED $$name: failed, but not on $$item"; grep -m3 "^FAIL" $$log; missed=$$((missed + 1)); \
-	    fi; \
-	  done; \
-	  echo "check-seam-deck-bad-inputs: $$missed missed"; [ $$missed -eq 0 ]'
+	@$(call bad_cases,$@,seam_case,$(SEAM_OUT),seam_tips:seam absent:inputs)
 
 # the same layout in two builds: GDS records equal, the dates of the library and its cells aside
 GDS_SAME_A ?= build/catshark/final.gds

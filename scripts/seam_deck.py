@@ -129,7 +129,8 @@ def main():
     parser.add_argument("--shown", type=int, default=10, help="new markers printed")
     args = parser.parse_args()
 
-    out = pathlib.Path(args.out)
+    # the deck reads relative paths from the folder of its input, so every path it is given is absolute
+    out = pathlib.Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     try:
         if not pathlib.Path(args.deck).is_file():
