@@ -83,6 +83,19 @@ the four-state checks of both levels on both clocks, flat timing in func and shi
 SS, TT and FF, and the model checks of the tile's and the block's views at SS, TT and FF (block worst +9.60 ps
 of hold at SS, within 10 ps).
 
+Rebuild on a replaced machine
+-----------------------------
+
+The machine was later replaced, with an empty build folder. ``make signoff`` on commit 151c61f (whose changes
+after 37e2747 are in proofs, benches, checks and documents) ran for 1 h 57 min and ended with exit status 0;
+its largest process took 14.0 GB, beside the CI run below and further drc seeds. The final DEFs of both levels
+again have the SHA-256 above (``fc1bb61476b238c861eb...`` and ``d5ddffa66632e6e02090...``). Both whole
+sign-off runs said SIGNOFF PASS (tile 28 checks, block 30) with the figures of the block given above, and the
+block's mutants group again caught 28 of its 30 drawn mutants. The hand-off set was built (16 files in the
+manifest), and every own check passed, the model checks of both levels' views at SS, TT and FF among them.
+The own checks now include the abutment check and the deck across the seam on the block (record Deck across
+the seam), both of which passed.
+
 Release bars
 ------------
 
@@ -128,3 +141,7 @@ empty ``HOME``. It passed all 28 steps in about 32 minutes (function groups with
 the tile's flow 78 s, the block's flow through the ECO and GDS 705 s, equivalence 36 s). The later commits add
 three CI steps (``make formal``, the GDS comparison's bad input and the two-instance bench's new bad inputs),
 which were run alone and passed.
+
+On the replaced machine, ``.ci/run`` ran in the same way in a fresh clone of commit 151c61f and passed all 30
+steps in 31 min 31 s (the function groups with mutants at both levels 103 s and 528 s, the tile's flow 58 s,
+the block's flow through the ECO and GDS 619 s, ``make formal`` 174 s).
