@@ -306,5 +306,6 @@ records. The findings and their status follow.
      - ``signoff run ... --only drc --seed N --out build/signoff/..._drc_seedN`` at both levels
      - tile: all 54 windows checked over the whole run and seeds 2 to 6, every run clean. Block: 882 of
        1,458 windows (60.5%) over the whole run and 17 further seeds (2 to 15, 17, 18 and 23), every run
-       clean, past the three fifths wanted; 576 windows, most over the tiles' wings, were never checked at
-       the block (record Deck windows over several seeds)
+       clean, past the three fifths wanted; later seeds 20 to 22 and 24 to 31 on the rebuilt layout took it
+       to 1,056 (72.4%), all clean; 402 windows, most over the tiles' wings, were never checked at the
+       block (record Deck windows over several seeds)

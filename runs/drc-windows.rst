@@ -15,7 +15,12 @@ runs):
 Seeds 2 to 7 of the block ran with ``-j 3`` or ``-j 7``, seeds 8 to 15 with ``-j 7`` and seeds 17, 18 and 23
 with ``-j 4``, beside other runs (27 to 50 minutes each, about 4.3 GB). Every run passed with no marker outside
 the rules that stock blocks break. Seeds 16 and 19 were stopped unfinished once the count had passed three
-fifths, and are not counted. The seeds are listed in the order in which their windows were counted:
+fifths, and are not counted. Seeds 20 to 22 and 24 to 31 ran later, with ``-j 3``, three at a time (50 to 58 minutes each), on the
+layout that ``make signoff`` rebuilt on a replaced machine from commit 151c61f, whose final DEF has the same
+SHA-256 (record Release runs). Each passed with no marker outside the rules that stock blocks break. Their
+windows were counted by ``scripts/drc_windows.py --covered runs/drc-windows.map`` on top of the map of the
+earlier runs, and ``runs/drc-windows.map`` now holds the map after seed 31. The seeds are listed in the
+order in which their windows were counted:
 
 .. list-table::
    :header-rows: 1
@@ -77,43 +82,77 @@ fifths, and are not counted. The seeds are listed in the order in which their wi
    * - seed 23
      -
      - 882
+   * - seed 20 (rebuilt layout)
+     -
+     - 903
+   * - seed 21 (rebuilt layout)
+     -
+     - 921
+   * - seed 22 (rebuilt layout)
+     -
+     - 935
+   * - seed 24 (rebuilt layout)
+     -
+     - 957
+   * - seed 25 (rebuilt layout)
+     -
+     - 968
+   * - seed 26 (rebuilt layout)
+     -
+     - 980
+   * - seed 27 (rebuilt layout)
+     -
+     - 996
+   * - seed 28 (rebuilt layout)
+     -
+     - 1,008
+   * - seed 29 (rebuilt layout)
+     -
+     - 1,026
+   * - seed 30 (rebuilt layout)
+     -
+     - 1,039
+   * - seed 31 (rebuilt layout)
+     -
+     - 1,056
 
 The windows covered are read by ``scripts/drc_windows.py`` from the window layouts that each run keeps. It
 places a window by the extents of its clipped layers, so a few windows of each block run (two to seven of
 292) fall on a grid cell that another window already took, and the block's figures may be a few windows low.
-Every window of the tile has been checked. The block's windows are covered to 882 of 1,458 (60.5%), more than
-the three fifths (875) wanted before a release. The draw favours the spine and the channels, where the logic
-is densest, so each further seed added fewer new windows (92 at seed 2, about 20 from seed 13 on), and 576
+Every window of the tile has been checked. The block's windows were covered to 882 of 1,458 (60.5%) at the
+release, more than the three fifths (875) wanted before a release, and to 1,056 (72.4%) after seeds 20 to 22
+and 24 to 31. The draw favours the spine and the channels, where the logic
+is densest, so each further seed added fewer new windows (92 at seed 2, about 20 from seed 13 on), and 402
 windows were never checked at the block. Most of them lie over the tiles' wings, where the tile's own layout
 was checked in full in the tile's runs, but the top's wiring over the tiles and the seams between them were
 not. The covered windows of the block, north at the top:
 
 ::
 
-   .#...#####..####.#######################.####..#.#...#
-   ####.####..##.#.#.####.###############.......#..####.#
-   #..#.#.#......#...#..#...######.#..#.#...#.###....###.
-   .....##.##.....##.#..#...######.#..##.##....##.#...##.
-   ...#.#####...#.#.##..#...######.#..####.#..###.....#.#
-   #####...##..#.#...#..#...######.#..##.......#.#.#..#.#
-   ##..#..###.#########.#...######.#.########.###.##..#..
-   .#.#..#.###.########.#...######.#.######.#..##.#.#.#.#
-   ##......###..##.#.#..#...######.#..#.#...####....#.#.#
-   #..##....##..######..#...######.#..#.####..###....#.#.
-   .....#...#.#...#.##..#...######.#..##.....###..###..#.
-   ##.#....##.#####.##..#...######.#..###...#.###..#.#..#
-   #....#..##.#.#..###..#...######.#..#.#.#.##.#...##.#..
-   ##############.#####.#...######.#.######.#######.###.#
-   ##..#..#.####.#####..#...######.#..#####...###.#.#..##
-   #.#..#.#.##..#.##.#..#...######.#..#.#...####.####...#
-   ..##.#.###..#.###.#..#...######.#..#.##.#..##.#.#.....
-   ..###.#####.##.########.############..#..#####..#....#
-   #..#...###.#..#.#.###################.###...##.....#.#
-   ..######################################..######.###..
-   .#..#######..#..########################..#.##.##.....
-   ..##.#.#.#.#.##.####################....#.#.#.##..####
-   ###..#..####.##...######.#..#.###########...##.##.#.#.
-   #.##..#####.#..#..######.#..#.#######.......#.#####.##
-   ...#####.#......########.#..#.######.......##..#.#..##
-   #......###.#.###.#######.####.#######.#..#.###.#.##.#.
-   ###..#.#.###.#######################.###.##.#...##.##.
+   ##...########################################..#.#...#
+   ####.#####.##.#.#.####.################....###########
+   ##.#.#.#..##..#.#.#..#...######.#..###...#.###....###.
+   #.#####.##.#...####..#...######.#..##.##....##.#...###
+   ##.#.#####...######..#...######.#..####.#.####...#.#.#
+   #####.#.###.#.###.#..#...######.#..##..##...#.###..#.#
+   ###.#..#############.#...######.#.########.###.###.#..
+   .###..#####.########.#...######.#.########.###.#######
+   ##.#.######..######..#...######.#..#.##..####..#.###.#
+   #..####..##..######..#...######.#..#.#####.###..#.#.##
+   #...###.##.###.#.##..#...######.#..##.#.######.####.#.
+   ##.##.#.###########..#...######.#..###...#.###..#.####
+   #...##.###.#.######..#...######.#..#.#.#.##.##.###.#.#
+   ####################.#...######.#.####################
+   #####..######.#####..#...######.#..#####.#####.#.#####
+   ###..#.##########.#..#...######.#..#.#..##########.###
+   #.##.#.###.##.#####..#...######.#..#.##.#..######.#...
+   .####.#####.###########.################.######.#....#
+   #..##.####.##############################...###...####
+   ..#######################################.######.#####
+   ##..#######.##.##################################...##
+   .###.#.#.#.#.##.####################...##.#.#.##.#####
+   ####.#..####.####.######.#..#.###########...#####.#.#.
+   #.##..#######..#.#######.#..#.############..#.#####.##
+   .#######.##..#.#########.#..#.#########.#####..###..##
+   #....#.###.#####.############.#########.######.#.####.
+   ###.##.#####.#######################.###.##.#...##.##.

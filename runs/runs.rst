@@ -378,14 +378,14 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - tile and block views within 10 ps at SS, TT and FF; chain hop and abutment pass
      - timing-checks-3
 
-   * - deck windows over seeds 2 to 23
+   * - deck windows over seeds 2 to 31
      - tile and top
      - sign-off drc check with other seeds
      -
      -
      -
      -
-     - 0 in every run; tile 54 of 54 windows, top 882 of 1,458 (seeds 2 to 15, 17, 18 and 23)
+     - 0 in every run; tile 54 of 54 windows, top 1,056 of 1,458 (seeds 2 to 15, 17, 18 and 20 to 31)
      -
      - drc-windows
 
