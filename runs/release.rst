@@ -144,4 +144,6 @@ which were run alone and passed.
 
 On the replaced machine, ``.ci/run`` ran in the same way in a fresh clone of commit 151c61f and passed all 30
 steps in 31 min 31 s (the function groups with mutants at both levels 103 s and 528 s, the tile's flow 58 s,
-the block's flow through the ECO and GDS 619 s, ``make formal`` 174 s).
+the block's flow through the ECO and GDS 619 s, ``make formal`` 174 s). A fresh clone of commit b677327, which adds the deck
+across the seam on the block and its bad inputs, passed all 32 steps in 36 min 2 s (the deck across the
+block's seam 112 s, its bad inputs 13 s). The later commits change only run records and documents.
