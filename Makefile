@@ -176,3 +176,4 @@ include flow/top.mk
 include scripts/timing.mk
 include tools/equiv.mk
 include flow/handoff.mk
+include flow/eco.mk
