@@ -296,10 +296,10 @@ Every register resets to zero.
      - ``ID``
      - RO
      - reg
-     - 0x4353_0000 plus ``SLICES`` in bits 11:8 and the revision (1) in bits 7:0
+     - 0x4353_0000 plus ``SLICES`` in bits 11:8 and the revision (1 or 2) in bits 7:0
    * - 0x001
      - ``DROPPED``
-     - RO
+     - RO, WC
      - reg
      - bits 15:0: requests for core registers dropped because the core was in reset, saturating at 0xFFFF
    * - 0x100
@@ -319,19 +319,60 @@ Every register resets to zero.
      - scale of carrier c and modulation code m: mantissa in bits 15:0, shift in bits 21:16
    * - 0x130
      - ``CHAN_DISCARD``
-     - RO
+     - RO, WC
      - core
      - bits 15:0: estimates discarded for a block of 273 or more, saturating
    * - 0x131
      - ``ELEM_ZERO``
-     - RO
+     - RO, WC
      - core
      - bits 15:0: elements answered with zeros for a block of 273 or more, saturating
+
+WC marks the counters that a write clears in revision 2. In revision 1 they are read-only.
 
 ``CINIT`` is read when an element with ``elem_first`` is accepted. ``SCALE`` is read when an element's LLRs
 are formed, some time after its acceptance, and ``CONTROL`` when each element is accepted. A write to one of
 them while elements are in flight takes effect for an unspecified element at the boundary, so the modem
 changes them only while the block is idle or between slots of the carrier concerned.
+
+Revisions
+---------
+
+Revision 1 is release 1.0. Revision 2 differs from it only in the three counters and in ``ID``, which reads
+2 in bits 7:0. Every other register, port, rule and timing figure is the same in both revisions.
+
+In revision 2 a write of any value to ``DROPPED``, ``CHAN_DISCARD`` or ``ELEM_ZERO`` clears the counter, so
+that the modem's driver can restart the counts between slots without a reset. The write is acknowledged as
+any write, and the value written is ignored. In revision 1 such a write is acknowledged and changes nothing.
+
+A clearing write takes effect on one edge of the counter's clock. ``DROPPED`` is cleared on the ``reg_clk``
+edge after the request enters the claiming instance's west pins, the edge on which the request is claimed.
+``CHAN_DISCARD`` and ``ELEM_ZERO`` are cleared on the ``core_clk`` edge on which the core takes the write,
+which comes after the request has crossed into the core clock domain and before the acknowledge leaves. The
+cases that can meet a clearing write have these outcomes in revision 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - an event counts on the same edge as the clearing write
+     - the event is kept, and the counter reads 1 afterwards
+   * - the counter stands at 0xFFFF when the clearing write takes effect
+     - the counter is cleared (to 1 if an event counts on the same edge)
+   * - a core request in flight is dropped by a core reset on the edge of a clearing write to ``DROPPED``
+     - the drop is kept, and ``DROPPED`` reads 1 afterwards
+   * - the instance is in register reset when the clearing write arrives
+     - the request is dropped, nothing is cleared and no acknowledge is given
+   * - the core is in reset when a clearing write to ``CHAN_DISCARD`` or ``ELEM_ZERO`` arrives
+     - the request is dropped and counts in ``DROPPED``, nothing is cleared and no acknowledge is given (the
+       core reset has already cleared the core counters)
+   * - events after the clearing write
+     - counted from zero, saturating at 0xFFFF as before
+
+A read of a counter after the acknowledge of its clearing write returns the events counted since the write
+took effect. ``DROPPED`` keeps counting requests dropped while the core is in reset, on every edge, the edge of
+its own clearing write included.
 
 Resets
 ------

@@ -18,3 +18,116 @@ $(ECO_SRC)/applied: $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*/*.sv tb/*/*.py)
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases > $(ECO_SRC)/cases.log
 	touch $@
+
+# synthesis of the patched RTL, exactly as 1.0's top: same script, libraries and tile views
+# 1.0's databases are order-only prerequisites: they are built when missing and never remade for the ECO
+ECO_RTL = $(filter-out $(ECO_SRC)/rtl/catshark_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+.PHONY: eco-synth
+eco-synth: $(ECO)/synth.v
+
+$(ECO)/synth.v: $(ECO_SRC)/applied constraints/catshark_func.sdc $(SYNTH_SCRIPT) | $(TILE)/catshark_tile_slow.lib
+	SYNTH_OUT=$(ECO) SYNTH_TOP=catshark SYNTH_FILES="$(ECO_SRC)/rtl/catshark_pkg.sv $(ECO_RTL)" \
+	SYNTH_BLACKBOX=catshark_tile SYNTH_SDC=constraints/catshark_func.sdc \
+	SYNTH_LIBS="$(call corner_libs,SS,$(SYNTH_VTS)) $(SRAM_LIBS) $(TILE)/catshark_tile_slow.lib" \
+	SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(TILE)/catshark_tile.lef" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(ECO)/synth.log 2>&1
+
+# the changed registers of the ECO plan: the three counters, and the two read-data bits that the new ID
+# revision changes
+ECO_REGISTERS := u_core_regs.chan_discard u_core_regs.elem_zero u_reg_chain.dropped u_reg_chain.reply_rdata[0] \
+  u_reg_chain.reply_rdata[1]
+
+.PHONY: eco-cones eco-route eco-gds eco-views eco-handoff
+
+eco-cones: $(ECO)/cones.tcl
+
+$(ECO)/cones.tcl: $(ECO)/synth.v scripts/eco_cones.py scripts/netlist.py | $(TOP)/synth.v
+	$(PYTHON) scripts/eco_cones.py --old $(TOP)/synth.v --new $(ECO)/synth.v \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) $(TILE)/catshark_tile.lef --registers $(ECO_REGISTERS) \
+	  --tcl $@ --report $(ECO)/cones.txt
+
+# the ECO on 1.0's final database, which stays as it is
+eco-route: $(ECO)/final.def
+
+$(ECO)/final.def: $(ECO)/cones.tcl flow/eco_top.tcl flow/top_spares.tcl flow/platform.tcl | $(TOP)/final.def
+	$(TOP_STAGE_ENV) RESULTS=$(ECO) START_DB=$(TOP)/final.odb ECO_CONES=$(ECO)/cones.tcl SPARES=flow/top_spares.tcl \
+	$(PNR) flow/eco_top.tcl > $(ECO)/eco.log 2>&1
+
+# GDS as for 1.0, from the ECO's DEF
+eco-gds: $(ECO)/final.gds
+
+$(ECO)/final.gds: $(ECO)/final.def flow/top_gds.py | $(TOP)/klayout.lyt $(TILE)/final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=catshark -rd in_def=$(ECO)/final.def \
+	  -rd in_files="$(TOP_GDS_INPUTS)" -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ \
+	  -r flow/top_gds.py > $(ECO)/gds.log 2>&1
+
+# the sign-off extraction of the ECO layout, and the block's views from it, one session a corner
+ECO_RC := build/signoff/eco_final_parasitics
+$(ECO_RC)/parasitics/SS.spef: $(ECO)/final.def $(ECO)/final.gds $(ECO)/synth.v
+	signoff run signoff/catshark_eco.toml --only parasitics -j 4 --out $(ECO_RC)
+	test -s $(ECO_RC)/parasitics/TT.spef && test -s $(ECO_RC)/parasitics/FF.spef && test -s $@
+
+eco-views: $(ECO)/catshark_slow.lib $(ECO)/catshark_typical.lib $(ECO)/catshark_fast.lib
+
+$(ECO)/catshark.lef: $(ECO)/catshark_slow.lib
+
+$(ECO)/catshark_%.lib: $(ECO)/final.def $(ECO_RC)/parasitics/SS.spef flow/top_views.tcl flow/top_clock.tcl $(TOP_SDC)
+	CORNERS=$* $(TOP_STAGE_ENV) RESULTS=$(ECO) \
+	MACRO_LIBS_TT="$(SRAM_LIBS) $(TOP_TILE_VIEWS)/catshark_tile_typical.lib" \
+	VIEW_SPEF=$(ECO_RC)/parasitics/CORNER.spef $(PNR) flow/top_views.tcl > $(ECO)/views_$*.log 2>&1
+
+# netlist, and each mode's constraints as sign-off reads them
+$(ECO)/final.v: $(ECO)/final.def flow/tile_netlist.tcl
+	RESULTS=$(ECO) $(PNR) flow/tile_netlist.tcl > $(ECO)/netlist.log 2>&1
+
+$(foreach mode,$(HANDOFF_MODES),$(ECO)/catshark_$(mode).sdc): $(ECO)/catshark_%.sdc: constraints/catshark_%.sdc \
+  $(ECO)/final.def $(ECO_RC)/parasitics/SS.spef flow/handoff_sdc.tcl
+	$(HANDOFF_SDC_ENV) RESULTS=$(ECO) HANDOFF_SPEF=$(ECO_RC)/parasitics/CORNER.spef SDC=$< HANDOFF_SDC=$@ \
+	$(PNR) flow/handoff_sdc.tcl > $(ECO)/handoff_sdc_$*.log 2>&1
+
+$(ECO)/pin_order_final.rst: $(ECO)/final.def scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py $< > $@
+	cmp -s $@ doc/pin_order.rst || \
+	  { echo "FAIL: doc/pin_order.rst is not the pin order of $<"; rm $@; exit 1; }
+
+# hand-off set of revision 2: the ECO's block files, with 1.0's tile netlist and extraction
+ECO_HANDOFF := build/handoff_eco
+ECO_HANDOFF_ENTRIES := catshark.gds:$(ECO)/final.gds:flow/top_gds.py \
+  catshark.lef:$(ECO)/catshark.lef:flow/top_views.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),catshark_$(corner).lib:$(ECO)/catshark_$(corner).lib:flow/top_views.tcl) \
+  catshark.v:$(ECO)/final.v:flow/tile_netlist.tcl \
+  catshark_tile.v:$(TILE)/final.v:flow/tile_netlist.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),\
+    catshark_$(corner).spef:$(ECO_RC)/parasitics/$(call spef_corner,$(corner)).spef:signoff/catshark_eco.toml) \
+  $(foreach corner,$(HANDOFF_CORNERS),\
+    catshark_tile_$(corner).spef:$(TILE_SIGNOFF_RC)/parasitics/$(call spef_corner,$(corner)).spef:signoff/catshark_tile.toml) \
+  $(foreach mode,$(HANDOFF_MODES),catshark_$(mode).sdc:$(ECO)/catshark_$(mode).sdc:flow/handoff_sdc.tcl) \
+  catshark_pin_order.rst:$(ECO)/pin_order_final.rst:scripts/pin_order.py
+ECO_HANDOFF_SOURCES := $(foreach entry,$(ECO_HANDOFF_ENTRIES),$(word 2,$(subst :, ,$(entry))))
+ECO_HANDOFF_CHECK := $(ECO)/handoff_check
+ECO_HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(ECO_HANDOFF_CHECK)/$(mode)_$(corner).log))
+
+eco-handoff: $(ECO_HANDOFF)/manifest.tsv
+
+$(ECO)/handoff_copied: $(ECO_HANDOFF_SOURCES) | $(TILE)/final.v
+	grep -q 'USE POWER' $(ECO)/catshark.lef && grep -q 'USE GROUND' $(ECO)/catshark.lef && \
+	  grep -q '^ *OBS' $(ECO)/catshark.lef || { echo "FAIL: $(ECO)/catshark.lef has no supply pins or no obstructions"; exit 1; }
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)
+	$(foreach entry,$(ECO_HANDOFF_ENTRIES),cp $(word 2,$(subst :, ,$(entry))) $(ECO_HANDOFF)/$(firstword $(subst :, ,$(entry))) && ) true
+	touch $@
+
+$(ECO_HANDOFF_CHECK)/%.log: $(ECO)/handoff_copied scripts/handoff_sdc_check.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	CHECK_LIBS="$(call corner_libs,$(lastword $(subst _, ,$*)),$(SYNTH_VTS)) $(SRAM_LIBS)" \
+	CHECK_NETLISTS="$(ECO_HANDOFF)/catshark.v $(ECO_HANDOFF)/catshark_tile.v" CHECK_TOP=catshark \
+	CHECK_SDC=$(ECO_HANDOFF)/catshark_$(firstword $(subst _, ,$*)).sdc \
+	$(TIMING_STA) scripts/handoff_sdc_check.tcl > $@.tmp 2>&1 || { tail -n 3 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(ECO_HANDOFF)/manifest.tsv: $(ECO)/handoff_copied $(ECO_HANDOFF_CHECKS) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --folder $(ECO_HANDOFF) --commit "$(HANDOFF_COMMIT)" \
+	  $(foreach entry,$(ECO_HANDOFF_ENTRIES),--file $(subst :, ,$(entry)))
