@@ -339,3 +339,207 @@ and 1, 4 and 5, then 6 and 7). Within a group the flip-flops are stitched in a s
 bands of 6 um. A tile chain holds 1,409 or 1,408 flip-flops, so a ``core_clk`` chain holds about 7,470.
 A chain segment never ends on the first stage of a synchronizer (``u_req_sync`` and ``u_ack_sync``), and
 the six cleared flip-flops of the reset synchronizers stay out of the chains.
+
+Spare cells
+-----------
+
+Release 1.0 holds no spare cells, so every change after it needs new cells and base layers. From
+revision 2 on, the ECO stage adds spare cells to the top in the same placement step as its functional
+changes (``flow/top_spares.tcl``), so that a later fix of the top's control logic can be made in metal
+alone. The spares are placed into the free sites of the routed 1.0 layout, with every 1.0 cell locked, and
+their outputs stay open.
+
+The count is about 1% of the top's own standard cells. The routed 1.0 top (its final database) holds
+110,840 of them, the 17,071 end caps and taps, 188,795 fill and decap cells, 16 tiles and 14 SRAMs not
+counted. Of these, 43,425 are buffers, most of them added by repair and hold fixing. The synthesized
+netlist of the top holds 66,233 cells, of which 66,203 are standard cells (14,991 of them flip-flops) and
+30 are the tiles and SRAMs. One percent of 110,840 is 1,108, and 85 clusters of 13 give 1,105 spares,
+1.0% of the routed cells and 1.7% of the synthesized cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of the synthesized top
+     - count
+     - share
+   * - AO and OA gates
+     - 18,562
+     - 28.0%
+   * - flip-flops and clock gates
+     - 15,038
+     - 22.7%
+   * - inverters
+     - 12,791
+     - 19.3%
+   * - AND and OR gates
+     - 7,540
+     - 11.4%
+   * - XOR, XNOR, full adders and majority gates
+     - 6,630
+     - 10.0%
+   * - AOI and OAI gates
+     - 3,409
+     - 5.1%
+   * - NAND and NOR gates
+     - 1,888
+     - 2.9%
+   * - buffers and tie cells
+     - 345
+     - 0.5%
+
+The top's logic is mostly and-or gates, inverters and flip-flops, with XOR, adder and majority cells a
+tenth of it. A metal fix of control logic usually
+changes an enable, a select or a state bit. NAND2, NOR2 and inverters can build any such function, AOI21,
+OAI21 and OAI22 take an and-or term in one cell, and XOR2 serves a count or a compare. The library has no
+two-input multiplexer, so AO22 with an inverter on the select stands in for one. Wide AO and OA gates are
+left out although the netlist uses them most, because a fix seldom matches their function. Two scan
+flip-flops in each cluster give a fix a state bit or a retimed enable. They are ``SDFHx1``, the scan twin
+of ``DFFHQNx1``, which makes up 98% of the top's flip-flops. Every spare is LVT and of the smallest size
+that the flow does not hold back as dont_use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a cluster
+     - in all
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - 170
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 170
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - 85
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 170
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 85
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - 85
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - 85
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - 85
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 85
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 85
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 85
+
+Each cluster has one tie-low cell, which holds every input of the cluster low, the flip-flops' ``CLK``,
+``D``, ``SE`` and ``SI`` included. The flip-flops are therefore no clock tree sinks and stay out of the
+scan chains. A tie net has 33 loads, all within its cluster. Spares are named ``spare_KIND_NNNN``, with a
+number of its own for each kind, the tie cells ``spare_tie_NNNN`` and the tie nets ``spare_tie_lo_NNNN``.
+Spares, tie cells and tie nets are dont_touch, so repair leaves them alone. A fix must clear the
+dont_touch of the spare and of its tie net before it reconnects a pin. The environment variable
+``SPARE_SCALE`` scales the number of clusters in every region.
+
+The regions are found from the macros and pins in the database. The spine lies between the inner tile
+columns. Across the channel SRAM rows, the widest gap is the logic column and the narrower gaps are the
+channels. The band lies between the reorder row and the channel SRAM rows. The strip above the SRAM rows,
+under the north pins, holds the north port registers and has no free sites, so the north port clusters take
+the top 30 um of the logic column. The south port region is the spine's width beside and between the
+reorder SRAMs, with the strip under them. Each channel takes two clusters, since most of its cells are
+hold buffers of SRAM inputs and its free sites are kept for hold fixing. The other 77 clusters follow the
+1.0 cells (taps included) of the four other regions, rounded, with one fewer for the north ports, whose
+free sites are scarce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - 1.0 cells
+     - free area (um2)
+     - clusters
+   * - logic column
+     - between the channel SRAM groups, from the SRAM rows' bottom to 30 um below their top
+     - 31,875
+     - 2,509
+     - 25
+   * - band
+     - across the spine between the reorder row and the channel SRAM rows
+     - 29,545
+     - 2,326
+     - 23
+   * - channels
+     - the four channels of the channel SRAM rows, over their full height
+     - 7,917
+     - 4,801
+     - 8
+   * - north ports
+     - the strip above the SRAM rows under the north pins, and the top 30 um of the logic column
+     - 13,870
+     - 270
+     - 10
+   * - south ports
+     - beside and between the reorder SRAMs, and the strip under them
+     - 24,476
+     - 2,074
+     - 19
+
+Within a region the clusters go to its boxes by free area and stand on an even grid in each box, 2 um
+in from its edges. A cluster is laid out in rows of about 2.5 um at its target point, and the ECO stage's
+legalizer moves its cells into the nearest free sites.
+
+A trial of the script on the release 1.0 database (fill removed, every 1.0 cell locked, then legalized
+and checked) placed all 1,105 spares and 85 tie cells. No 1.0 cell moved, and ``check_placement``
+passed. The trial ran outside the flow and is not repeated by make.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - spares and ties
+     - mean displacement (um)
+     - largest displacement (um)
+   * - logic column
+     - 350
+     - 0.70
+     - 5.65
+   * - band
+     - 322
+     - 0.62
+     - 7.11
+   * - channels
+     - 112
+     - 0.11
+     - 0.45
+   * - north ports
+     - 140
+     - 2.66
+     - 10.05
+   * - south ports
+     - 266
+     - 0.53
+     - 4.37
+   * - all
+     - 1,190
+     - 0.81
+     - 10.05
+
+The north port clusters move furthest, because the top of the logic column is 82% full and its free
+sites are scattered.

@@ -20,13 +20,15 @@ $(ECO_SRC)/applied: $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*/*.sv tb/*/*.py)
 	touch $@
 
 # synthesis of the patched RTL, exactly as 1.0's top: same script, libraries and tile views
-# 1.0's databases are order-only prerequisites: they are built when missing and never remade for the ECO
+# 1.0's databases are order-only prerequisites: they are built when missing and never remade for the ECO.
+# The netlist follows the RTL patch alone, not the bench's
 ECO_RTL = $(filter-out $(ECO_SRC)/rtl/catshark_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 
 .PHONY: eco-synth
 eco-synth: $(ECO)/synth.v
 
-$(ECO)/synth.v: $(ECO_SRC)/applied constraints/catshark_func.sdc $(SYNTH_SCRIPT) | $(TILE)/catshark_tile_slow.lib
+$(ECO)/synth.v: eco/rtl.patch $(wildcard rtl/*.sv) constraints/catshark_func.sdc $(SYNTH_SCRIPT) | $(ECO_SRC)/applied \
+  $(TILE)/catshark_tile_slow.lib
 	SYNTH_OUT=$(ECO) SYNTH_TOP=catshark SYNTH_FILES="$(ECO_SRC)/rtl/catshark_pkg.sv $(ECO_RTL)" \
 	SYNTH_BLACKBOX=catshark_tile SYNTH_SDC=constraints/catshark_func.sdc \
 	SYNTH_LIBS="$(call corner_libs,SS,$(SYNTH_VTS)) $(SRAM_LIBS) $(TILE)/catshark_tile_slow.lib" \
