@@ -133,3 +133,29 @@ $(ECO_HANDOFF_CHECK)/%.log: $(ECO)/handoff_copied scripts/handoff_sdc_check.tcl
 $(ECO_HANDOFF)/manifest.tsv: $(ECO)/handoff_copied $(ECO_HANDOFF_CHECKS) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --folder $(ECO_HANDOFF) --commit "$(HANDOFF_COMMIT)" \
 	  $(foreach entry,$(ECO_HANDOFF_ENTRIES),--file $(subst :, ,$(entry)))
+
+# the project's own checks on the ECO layout, with the sign-off run's netlist and extraction of it; the chains
+# are 1.0's, so the scan trace reads 1.0's placement log for their order
+ECO_SIGNOFF := build/signoff/catshark_eco
+ECO_SCAN := build/scan_eco
+ECO_TIMING := build/timing_eco
+
+.PHONY: eco own-checks-eco signoff-eco
+
+eco: eco-route eco-gds eco-views eco-handoff
+
+own-checks-eco:
+	python3 scripts/eco_except.py --check --changes $(ECO)/eco_changes.txt --config signoff/catshark_eco.toml
+	$(MAKE) -f scripts/checks.mk check-floorplan-top check-vt-top check-chain-pins check-abutment check-seam-deck \
+	  CHECK_TOP_DEF=$(ECO)/final.def CHECK_OUT=build/checks_eco ABUTMENT_GDS=$(ECO)/final.gds \
+	  ABUTMENT_LEF=$(ECO)/catshark.lef SEAM_GDS=$(ECO)/final.gds
+	$(MAKE) scan-shift-top xcheck-top SIM_OUT=$(ECO_SCAN) SIM_TOP_DEF=$(ECO)/final.def \
+	  SIM_TOP_SYNTH=$(ECO_SCAN)/catshark_placed.v \
+	  SIM_TOP_RTL="$(ECO_SRC)/rtl/catshark_pkg.sv $(ECO_RTL) $(SIM_MACROS) $(SIM_ICG)"
+	$(MAKE) flat-timing clock-check-top model-check-top TIMING=$(ECO_TIMING) TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+	  TOP_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef TOP_VIEWS=$(ECO)/catshark_VIEW.lib
+
+# revision 2 from 1.0's final database: the ECO, its whole sign-off run, the hand-off set and the own checks
+signoff-eco: eco
+	signoff run signoff/catshark_eco.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) -k own-checks-eco
