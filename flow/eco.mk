@@ -159,3 +159,20 @@ own-checks-eco:
 signoff-eco: eco
 	signoff run signoff/catshark_eco.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) -k own-checks-eco
+
+# the removed-cell list check on two bad records of the ECO: one cell fewer, and a count that disagrees; each
+# must fail, and the true record must pass
+ECO_EXCEPT_BAD := build/eco_except_bad
+eco-except-bad:
+	mkdir -p $(ECO_EXCEPT_BAD)
+	python3 scripts/eco_except.py --check --changes $(ECO)/eco_changes.txt --config signoff/catshark_eco.toml
+	awk '/^cells removed: / { print "cells removed: " $$3 - 1; next } /^removed: / && !done { done = 1; next } { print }' \
+	  $(ECO)/eco_changes.txt > $(ECO_EXCEPT_BAD)/one_fewer.txt
+	sed 's/^cells removed: .*/cells removed: 0/' $(ECO)/eco_changes.txt > $(ECO_EXCEPT_BAD)/count.txt
+	@for bad in one_fewer count; do \
+	  if python3 scripts/eco_except.py --check --changes $(ECO_EXCEPT_BAD)/$$bad.txt --config signoff/catshark_eco.toml \
+	    > $(ECO_EXCEPT_BAD)/$$bad.log 2>&1; then echo "MISSED $$bad: the check passed"; exit 1; \
+	  else echo "caught $$bad: $$(tail -n 1 $(ECO_EXCEPT_BAD)/$$bad.log)"; fi; \
+	done
+
+.PHONY: eco-except-bad

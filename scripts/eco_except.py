@@ -22,9 +22,9 @@ def removed_cells(path):
 
 
 def block(names):
-    lines = [BEGIN, "except = ["]
+    lines = ["  " + BEGIN]
     lines += ['  "%s",' % name.replace("\\", "\\\\") for name in names]
-    lines += ["]", END]
+    lines += ["  " + END]
     return "\n".join(lines)
 
 
@@ -37,7 +37,7 @@ def main():
 
     names = removed_cells(args.changes)
     text = args.config.read_text()
-    pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.S)
+    pattern = re.compile(r"  " + re.escape(BEGIN) + r".*?" + re.escape(END), re.S)
     if not pattern.search(text):
         sys.exit("%s holds no list of removed cells" % args.config)
     wanted = pattern.sub(lambda match: block(names), text)

@@ -16,8 +16,9 @@ gds = "$eco/final.gds"
 [frozen]
 start = "build/catshark/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# removed cells, written by scripts/eco_except.py from the ECO's eco_changes.txt
 except = [
+  "spare_dff_*",
+  # removed cells, written by scripts/eco_except.py from the ECO's eco_changes.txt
   "_080382_",
   "_080383_",
   "_080398_",
@@ -195,9 +196,9 @@ except = [
   "rebuffer1007",
   "rebuffer19658",
   "rebuffer22035",
+  # end of removed cells
 ]
-# end of removed cells
-reason = "the cells under except are the gates of the changed registers' old fan-in that drive nothing after the ECO and are swept. Revision 2 changes three counters and the ID register's revision by an ECO on release 1.0's routed top, and adds the spare cells that make a later fix metal-only"
+reason = "spare_dff_* are the spare flip-flops, added with their clock pins tied low, so they join no clock tree although the clock tree item counts every added flip-flop as a sink. The other cells under except are the gates of the changed registers' old fan-in that drive nothing after the ECO and are swept. Revision 2 changes three counters and the ID register's revision by an ECO on release 1.0's routed top, and adds the spare cells that make a later fix metal-only"
 
 [[mode]]
 name = "func"
