@@ -186,3 +186,32 @@ gating-bench-bad:
 	  else echo "MISSED $$gate enable at 1"; missed=$$((missed + 1)); fi; \
 	done; \
 	echo "gating-bench-bad: $$missed missed"; [ $$missed -eq 0 ]
+
+# revision 2's bench, the clear run with saturation, on the patched RTL and on release 1.0's
+ECO_BENCH_OUT ?= build/eco_bench
+ECO_BENCH = $(addprefix $(ECO_SRC)/tb/,catshark_bench_pkg.sv chain_monitor.sv chain_neighbour.sv \
+  handshake_monitor.sv reset_monitor.sv catshark_tb.sv)
+
+# $(1) folder, $(2) RTL files; leaves the simulator's exit status in $(1)/status
+eco_run = mkdir -p $(1); rm -f $(1)/sim.log $(1)/status; \
+  $(SIM) $(SIM_FLAGS) --top catshark_tb $(2) $(SIM_MACROS) $(SIM_ICG) $(ECO_BENCH) +test=clear +seed=1 +saturate=1 \
+    +case_dir=$(ECO_SRC)/tests/cases > $(1)/sim.log 2>&1; echo $$? > $(1)/status
+
+.PHONY: eco-bench eco-bench-old
+
+eco-bench: eco-sources
+	@$(call eco_run,$(ECO_BENCH_OUT)/rtl,$(ECO_SRC)/rtl/catshark_pkg.sv $(ECO_RTL)); \
+	grep -E '^(clear|run|chain:|BENCH)' $(ECO_BENCH_OUT)/rtl/sim.log; \
+	[ "$$(cat $(ECO_BENCH_OUT)/rtl/status)" = 0 ] && grep -q '^BENCH PASS$$' $(ECO_BENCH_OUT)/rtl/sim.log \
+	  && ! grep -q '^BENCH FAIL' $(ECO_BENCH_OUT)/rtl/sim.log
+
+# release 1.0 must fail the same run; a build failure, a crash or a run cut short before its verdict is no failure
+eco-bench-old: eco-sources
+	@$(call eco_run,$(ECO_BENCH_OUT)/rtl_1.0,rtl/catshark_pkg.sv $(TOP_RTL)); \
+	log=$(ECO_BENCH_OUT)/rtl_1.0/sim.log; status=$$(cat $(ECO_BENCH_OUT)/rtl_1.0/status); \
+	grep '^BENCH FAIL' $$log; \
+	if [ "$$status" != 0 ]; then echo "eco-bench-old: the simulator exited with $$status"; exit 1; \
+	elif grep -q '^BENCH PASS$$' $$log; then echo "eco-bench-old: release 1.0 passed"; exit 1; \
+	elif ! grep -qE '^BENCH FAIL ([0-9]+ errors|stopped after [0-9]+ errors)$$' $$log; then \
+	  echo "eco-bench-old: the run ended without its verdict"; exit 1; \
+	else echo "eco-bench-old: release 1.0 fails, as it must"; fi
