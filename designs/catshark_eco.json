@@ -80,19 +80,18 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=mixed +seed=1",
-      "+test=lte2cw +seed=1",
-      "+test=pingpong +seed=1",
-      "+test=range +seed=1",
-      "+test=full +seed=1",
-      "+test=collide +seed=1",
-      "+test=chain +seed=1",
-      "+test=core_reset +seed=1",
-      "+test=reg_reset +seed=1",
-      "+test=both_resets +seed=1",
-      "+test=stalls +seed=1",
-      "+test=clear +seed=1"
+      "+test=workload +seed=1 +case_dir=build/catshark_eco/src/tests/cases",
+      "+test=mixed +seed=1 +case_dir=build/catshark_eco/src/tests/cases",
+      "+test=lte2cw +seed=1 +case_dir=build/catshark_eco/src/tests/cases",
+      "+test=pingpong +seed=1 +case_dir=build/catshark_eco/src/tests/cases",
+      "+test=range +seed=1 +case_dir=build/catshark_eco/src/tests/cases",
+      "+test=full +seed=1 +case_dir=build/catshark_eco/src/tests/cases",
+      "+test=collide +seed=1 +case_dir=build/catshark_eco/src/tests/cases",
+      "+test=chain +seed=1 +case_dir=build/catshark_eco/src/tests/cases",
+      "+test=core_reset +seed=1 +case_dir=build/catshark_eco/src/tests/cases",
+      "+test=reg_reset +seed=1 +case_dir=build/catshark_eco/src/tests/cases",
+      "+test=both_resets +seed=1 +case_dir=build/catshark_eco/src/tests/cases",
+      "+test=stalls +seed=1 +case_dir=build/catshark_eco/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -651,3 +651,164 @@ entry 1 only while entry 1 is empty, and an empty entry is never read into a pin
 by the equality of every other register and of each entry while it is pending. The same set-up with every word
 sent to entry 0 ends in a counterexample at step 3 of a bounded check, and the script passes only when both
 verdicts are as expected (``ROB PROOF PASS``, run with ``--out build/mutants/formal_rob``).
+
+Revision 2 counters
+-------------------
+
+Revision 2 clears ``DROPPED``, ``CHAN_DISCARD`` and ``ELEM_ZERO`` on a write of any value, keeps an event of
+the clearing edge, and reports revision 2 in ``ID``. Its bench is the patch ``eco/tb.patch``, which
+``make eco-sources`` applies with the RTL and model patches to copies in ``build/catshark_eco/src``. The
+package then holds ``ID_REVISION`` 2, so every run checks revision 2 in ``ID``. The counter checks run inside
+the ``chain`` run, after its register checks and before its case, so the sign-off bench of revision 2
+(``designs/catshark_eco.json``) keeps twelve runs. ``+test=clear`` runs the counter checks alone, without a
+case file, and ``+saturate=1`` adds the saturation checks. The sign-off runs of revision 2 read the patched
+model's cases with ``+case_dir=build/catshark_eco/src/tests/cases``, because ``chain.txt`` in ``tests/cases``
+reads revision 1 from ``ID``.
+
+Traffic of the counter checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks begin with a core reset and then drive the core ports from the bench instead of a case. With
+``SCALE`` at its reset value every LLR is zero (Catshark-MLD specification, section LLR), so every word must be
+zero and no model is needed. Estimates go to blocks 0 to 3 of the four regions, unwritten entries first, and
+an element reads only an entry written since the last core reset, since an unwritten entry gives an
+unspecified word. Estimates and elements with a block from 273 to 511 are the counted events, and the bench
+notes the time of every such transfer. Gaps and ``llr_ready`` follow the light profile. In a burst the port
+offers a counted event on every edge it can, which is every ``core_clk`` cycle for estimates and every 8
+cycles for elements.
+
+Before a counter is read, the bench stops offering counted events and estimates. It waits until every
+zero element's word has left the LLR port, as has every element accepted before the last estimate, and then
+16 cycles more. Other elements keep flowing. A discarded estimate can wait behind an earlier estimate that
+waits on elements, and a first version of the check that did not wait for them read ``CHAN_DISCARD`` one
+short. A clearing write has taken effect once its acknowledge has left the instance (Catshark-MLD interface,
+section Revisions), and the bench relies on it for the events after a clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - sequence
+     - expected
+   * - clear in traffic, ``CHAN_DISCARD`` and ``ELEM_ZERO``
+     - at least 8 events, a read, the clear, at least 6 events, a read; counted events pause from the first
+       read until the clear is acknowledged
+     - the first read gives every event so far, the second the events after the clear
+   * - clear in a burst, each core counter at offsets 0 to 7
+     - 16 events of a burst and 0 to 7 more cycles, a read, the clear while the burst goes on, 48 cycles, a
+       read
+     - the first read is above the count before the burst, and the second lies between the events
+       transferred after the clear's acknowledge and those that the first read had not counted
+   * - ``DROPPED`` in a core reset
+     - in one core reset, reads of ``CONTROL`` and ``CHAN_DISCARD`` and a write of ``SCALE``, the clear, then
+       clearing writes of ``CHAN_DISCARD`` and ``ELEM_ZERO``
+     - no acknowledge for the core requests; ``DROPPED`` reads 3 before the clear, 0 after it and 2 after the
+       two clearing writes
+   * - clears in a register reset
+     - clearing writes of ``CHAN_DISCARD``, ``ELEM_ZERO`` and ``DROPPED`` during a register reset of 64
+       ``reg_clk`` cycles, from its 7th edge, with counted events running
+     - no acknowledge; after the reset ``DROPPED`` reads 0 and the core counters every event
+   * - clears at the end of a core reset
+     - 32 core resets of 10 ``reg_clk`` cycles, each with one clearing write of a core counter entering on
+       ``reg_clk`` edge -2 to 13 from the pin's rise (edge 1 is the first after it), and counted events from
+       the rise
+     - a write that entered during the reset is not acknowledged; for a dropped write the counter holds every
+       event since the reset, for an acknowledged one at least the events after its acknowledge; each drop
+       counts in ``DROPPED``
+   * - ``DROPPED`` in traffic
+     - after those resets, with the core running, a read, the clear and a read
+     - the drops so far, then 0
+   * - saturation (``+saturate=1``)
+     - 65,537 events of each core counter in bursts and 65,537 dropped core requests in one core reset, then
+       for each counter a read, the clear, a read, and 3 events (one drop) and a read
+     - 0xFFFF, 0, and then exactly the events after the clear
+   * - ``ID``
+     - every run, after power-up
+     - 0x4353_0002 plus ``SLICES`` in bits 11:8
+
+The clears at the end of a core reset show when a dropped clear still reaches the core once it leaves reset.
+In the ``chain`` run (seed 1) on the patched RTL, the writes entering on edges -2 to 3 were dropped and those on
+edges 4 to 13 were taken, for both counters.
+
+Same-edge events
+~~~~~~~~~~~~~~~~
+
+The bursts put a counted event on the edge of every clear of a core counter, but the bench cannot tell which
+edge that is. The interface places the clear on the ``core_clk`` edge on which the core takes the write,
+after the request has crossed into the core domain and before the acknowledge leaves (Catshark-MLD
+interface, section Revisions). It gives no count of edges from a port for that edge, nor for the edge on
+which an event counts, and the two clocks are asynchronous. A design that loses the event of the clearing
+edge therefore reads as one that clears an edge later, and the burst checks hold the count only to the window
+between the first read and the clear's acknowledge. ``DROPPED`` is cleared on the edge on which the request
+is claimed, but a drop on that edge needs a core request in flight or claimed on the same edge, and the chain
+carries one request at a time, so a master that keeps to the interface never sends the two together. Neither
+same-edge rule is checked by the bench.
+
+Runs and targets
+~~~~~~~~~~~~~~~~
+
+``make eco-bench`` runs ``+test=clear +seed=1 +saturate=1`` in the simulator on the patched RTL and passes only
+when the simulator exits with 0, the run prints ``BENCH PASS`` and no ``BENCH FAIL``. ``make eco-bench-old``
+runs the same bench on the RTL of release 1.0 and passes only when the run completes and ends in its
+``BENCH FAIL`` verdict. A build failure, a crash or a run without its verdict fails both targets. Both
+depend on ``make eco-sources``.
+
+The figures below come from runs of this change's files on top of commit d5271c4. The sign-off bench
+(``signoff run signoff/catshark_eco.toml --only design,bench -j 2``) passed all twelve runs on the patched
+RTL in Verilator, 5.1 s of run time in all, of which the ``chain`` run took 1.6 s for 49 us of simulated
+time. ``make eco-bench`` passed in 15 s, with 5.2 ms of simulated time, most of it the 65,537 drops of
+17 ``reg_clk`` cycles each. The saturation checks are left out of the sign-off runs, because a gate-level
+run, at about 5 us of simulated time per second, would take some 17 minutes for them.
+
+Bad copies
+~~~~~~~~~~
+
+Five copies of the RTL were run through the twelve sign-off runs (``signoff run`` on a copy of the
+configuration, ``--only bench -j 2``) and through the run of ``make eco-bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - sign-off runs
+     - ``make eco-bench`` run
+   * - release 1.0
+     - ``rtl/`` as released
+     - caught, all 12 runs ("ID reads 43530201"); the ``chain`` run also fails its clears
+     - caught ("CHAN_DISCARD in traffic: after the clear: read of 0130 gave 0000000f, expected 00000007")
+   * - same edge lost
+     - a clear of ``CHAN_DISCARD`` or ``ELEM_ZERO`` loads 0 instead of the event of its edge
+     - missed, all 12 pass
+     - missed, passes
+   * - clear at saturation
+     - a clear of any of the three counters does nothing while it holds 0xFFFF
+     - missed, all 12 pass
+     - caught ("DROPPED: after the clear at saturation: read of 0001 gave 0000ffff, expected 00000000", and
+       both core counters)
+   * - ``DROPPED`` edge lost
+     - a clear of ``DROPPED`` loads 0 instead of the drops of its edge
+     - missed, all 12 pass
+     - missed, passes
+   * - dropped clear taken
+     - a clear of a core counter dropped in core reset is kept and handed to the core, without an
+       acknowledge, once the register side sees the core out of reset
+     - caught by the ``chain`` run ("register reset: ELEM_ZERO kept: read of 0131 gave 0000001a, expected
+       00000020", the clear dropped in the ``DROPPED`` check reaching the core after that reset, then the
+       clears from edge -2 on); the other 11 runs pass
+     - caught ("CHAN_DISCARD clear entering on reg_clk edge -2 after the core reset pin rose: reads 4 after a
+       dropped clear, expected 6")
+
+The two misses are the rules of `Same-edge events`_, which the interface gives the bench no edge to test.
+
+Limits
+~~~~~~
+
+* The event of a clearing edge is placed but not checked (`Same-edge events`_), and a ``DROPPED`` drop on the
+  edge of its clear is never placed.
+* The saturation checks run only in ``make eco-bench``, in the simulator and on the RTL, and never at gate
+  level.
+* A ``DROPPED`` clear dropped in a register reset cannot show, because the register reset clears ``DROPPED``
+  as well. A core-register clear dropped in a core reset shows only if it reaches the core after the reset,
+  since the core reset clears the core counters.
+* The counter checks run at seed 1 only, in one run, with light stalls.
