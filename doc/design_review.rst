@@ -309,3 +309,75 @@ records. The findings and their status follow.
        clean, past the three fifths wanted; later seeds 20 to 22 and 24 to 31 on the rebuilt layout took it
        to 1,056 (72.4%), all clean; 402 windows, most over the tiles' wings, were never checked at the
        block (record Deck windows over several seeds)
+
+Revision 2 review
+-----------------
+
+Revision 2 (Catshark-MLD specification, section "Revision 2") was reviewed once, by a reader with no part in
+the change, who worked the interface's meeting cases through the RTL patch cycle by cycle and read the ECO
+plan and its scripts (Catshark-MLD floorplan, section "Functional ECO"). The reading found no fault in the
+RTL patch. A reading of release 1.0 gave the last two rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - V1
+     - low
+     - A register reset that starts just after ``xfer_req`` rises for a clearing write to ``CHAN_DISCARD``
+       closes the chain before the acknowledge leaves, while the core clears the counter within a few
+       ``core_clk`` edges. The master times out with the counter cleared, and the interface's table said only
+       that a write arriving in register reset clears nothing.
+     - The interface's Revisions table gives the case its own row: the counter may or may not be cleared,
+       and no acknowledge is given, as for any core register write in flight.
+     - none beyond the statement; the outcome is free
+     - stated in the interface
+   * - V2
+     - low
+     - An element of block 273 or more that waits in the element input stage behind an output stall counts in
+       ``ELEM_ZERO`` when it leaves the stage, after its acceptance, while the model counts it on acceptance.
+       A clearing write between the two leaves the RTL at 1 and the model at 0.
+     - The interface states when an estimate and an element count and that the modem clears a counter while
+       its ports are idle and every LLR word has returned. The model is left as it is, since no case clears a
+       counter with traffic in flight.
+     - the bench's clear tests clear each counter after its traffic has drained (Testbench, section "Revision
+       2 counters")
+     - see the testbench document
+   * - V3
+     - low
+     - The ECO plan said that goals bound the cells added, moved and rerouted, and the ECO configuration had
+       no goal.
+     - goals for cells added, removed and moved and for nets routed again, from the plan's figures
+     - the goals check of the ECO configuration's sign-off run
+     - see the run record Revision 2 ECO
+   * - V4
+     - low
+     - The plan gave 10,357 of 14,991 registers as restructured by synthesis, where 10,407 are and 10,357 of
+       them lie outside the plan.
+     - corrected in the floorplan document
+     - ``build/catshark_eco/cones.txt`` of the ECO stage
+     - corrected
+   * - F9
+     - medium
+     - The README's weaknesses left out that the top meets timing with 31,378 placement repair cells on its
+       66,203 synthesized cells (47%), 13,455 of them timing repair of its own logic, and that the
+       spine-to-tile buses are repeated by the repair step and not at planned points (specification, section
+       Size).
+     - listed among the README's known weaknesses with these figures
+     - none; a statement
+     - listed
+   * - F10
+     - medium
+     - Release 1.0 has no spare cells, so no fix to it can be metal-only.
+     - The revision 2 ECO adds 1,105 spare cells in 85 clusters with a tie cell each, over the logic column,
+       the band, the SRAM-row channels and the port regions (Catshark-MLD floorplan, section "Spare cells").
+     - the ECO configuration's frozen check (no 1.0 cell moved, clock tree unchanged but for the tied-off
+       spare flip-flops) and its placement check
+     - see the run record Revision 2 ECO
+

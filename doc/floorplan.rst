@@ -507,7 +507,8 @@ legalizer moves its cells into the nearest free sites.
 
 A trial of the script on the release 1.0 database (fill removed, every 1.0 cell locked, then legalized
 and checked) placed all 1,105 spares and 85 tie cells. No 1.0 cell moved, and ``check_placement``
-passed. The trial ran outside the flow and is not repeated by make.
+passed. The trial ran outside the flow, and the displacements below are its own. The ECO stage places the
+same spares with the same script together with the new logic (section Functional ECO).
 
 .. list-table::
    :header-rows: 1
@@ -543,3 +544,77 @@ passed. The trial ran outside the flow and is not repeated by make.
 
 The north port clusters move furthest, because the top of the logic column is 82% full and its free
 sites are scattered.
+
+Functional ECO
+--------------
+
+Revision 2 (Catshark-MLD specification, section "Revision 2") is made on release 1.0's final database, after
+its hold ECO, and leaves that database and the tile's as they are. ``make eco-route`` runs the stage into
+``build/catshark_eco``.
+
+The patched RTL is synthesized with 1.0's script and settings. Its netlist is not laid out as a whole,
+because synthesis restructures the fan-in of registers whose RTL did not change (10,407 of the 14,991 registers
+have a fan-in of another structure than in 1.0's netlist, 10,357 of them outside the plan, by
+scripts/eco_cones.py), so a new layout would change far more than
+the revision does. The ECO plan names the changed registers instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - bits
+     - change
+   * - ``u_reg_chain.dropped``
+     - 16
+     - cleared by a claimed write to 0x001, keeping the drops of that edge
+   * - ``u_core_regs.chan_discard``, ``u_core_regs.elem_zero``
+     - 32
+     - cleared by the core's write strobe for 0x130 and 0x131, keeping the count of that edge
+   * - ``u_reg_chain.reply_rdata[1:0]``
+     - 2
+     - the ``ID`` value that the read mux offers changes from revision 1 to 2
+
+The stage copies the data-input cone of each of these registers, from the patched netlist down to register
+outputs, into the database as new cells named ``eco_*``. A cone reads the same registers as in the netlist,
+on the nets that those registers drive in 1.0's layout. Each changed register's data input then moves to
+its new cone, and every gate that no longer drives anything is removed, hold buffers included. No register
+is added or removed, so the scan chains and the clock tree are unchanged.
+
+Each new cell starts at the mean position of the cells that it connects to, found by relaxation from the
+changed registers, and the legalizer then places it and the spare cells in free sites while every 1.0 cell
+is locked. The nets that gained or lost a pin lose their wires, and incremental global routing and
+detailed routing route only those nets. Fill is placed again in the gaps that are left. The sign-off
+extraction, the GDS, the block's views at SS, TT and FF from that extraction and the hand-off set follow, as
+for 1.0.
+
+The ECO's own sign-off configuration compares the result with 1.0's final layout: ports, pin shapes, pin
+order, outline, clock tree and placement must be unchanged, except for the removed gates, which it lists by
+name. Its goals bound the cells added, removed and moved and the nets routed again by the figures of the
+plan below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - how it follows
+   * - cells added
+     - 1,433
+     - 243 cone cells of the patched netlist, 1,105 spares and 85 tie cells
+   * - cells removed
+     - 177
+     - the gates of the old cones that drive nothing after the ECO, two hold buffers among them
+   * - cells of 1.0 moved
+     - 0
+     - every 1.0 cell is locked while the new cells are legalized
+   * - nets routed again
+     - 457 by the ECO stage
+     - nets that gained or lost a pin, the spares' tie nets among them; the detailed router may move
+       neighbouring wires to clear its violations, and sign-off counts those too
+
+The first run of the stage (``build/catshark_eco/eco.log``) added 1,433 cells and removed 177, moved no 1.0
+cell and routed 457 nets again, with no violation left by the router. On the router's extraction the worst
+setup slack through a new cell is +59.9 ps (``chan_discard[2]`` to ``chan_discard[14]``) and the worst hold
+slack +17.0 ps (``chan_discard[0]`` to ``chan_discard[1]``), and the block's worst slacks are those of 1.0
+(+7.94 ps setup, +9.28 ps hold). The legalizer moved 66 spares more than 12 rows from their targets, by 13.4
+um at most.

@@ -364,6 +364,9 @@ cases that can meet a clearing write have these outcomes in revision 2:
      - the drop is kept, and ``DROPPED`` reads 1 afterwards
    * - the instance is in register reset when the clearing write arrives
      - the request is dropped, nothing is cleared and no acknowledge is given
+   * - a register reset starts while a clearing write to ``CHAN_DISCARD`` or ``ELEM_ZERO`` is in flight
+     - the counter may or may not be cleared, and no acknowledge is given, as for any core register write in
+       flight (section Resets)
    * - the core is in reset when a clearing write to ``CHAN_DISCARD`` or ``ELEM_ZERO`` arrives
      - the request is dropped and counts in ``DROPPED``, nothing is cleared and no acknowledge is given (the
        core reset has already cleared the core counters)
@@ -371,7 +374,10 @@ cases that can meet a clearing write have these outcomes in revision 2:
      - counted from zero, saturating at 0xFFFF as before
 
 A read of a counter after the acknowledge of its clearing write returns the events counted since the write
-took effect. ``DROPPED`` keeps counting requests dropped while the core is in reset, on every edge, the edge of
+took effect. An estimate counts in ``CHAN_DISCARD`` a few cycles after its acceptance, and an element counts
+in ``ELEM_ZERO`` when it leaves the element input stage, which an output stall can hold up for as long as the
+stall lasts. An estimate or element accepted before a clearing write can therefore count after it, so the
+modem clears a counter while the ports it counts are idle and the block has returned every LLR word. ``DROPPED`` keeps counting requests dropped while the core is in reset, on every edge, the edge of
 its own clearing write included.
 
 Resets

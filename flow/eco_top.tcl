@@ -120,10 +120,11 @@ proc is_logic {inst} {
 
 set swept 0
 set swept_names {}
+set gone {}
 while {[llength $dropped] > 0} {
   set net [lindex $dropped 0]
   set dropped [lrange $dropped 1 end]
-  if {[catch {$net getName}]} {
+  if {[dict exists $gone $net]} {
     continue
   }
   set loads 0
@@ -164,6 +165,7 @@ while {[llength $dropped] > 0} {
   }
   if {[llength [$net getITerms]] == 0} {
     dict unset touched [$net getName]
+    dict set gone $net 1
     odb::dbNet_destroy $net
   } else {
     touch $net
