@@ -89,3 +89,37 @@ equiv-bad: $(EQUIV_TILE)/in/ref.v $(EQUIV_TILE)/in/stages/hints.lec scripts/swap
 	cd $$(realpath $(EQUIV_BAD)) && { $(EQCHECK) --config synth.yaml > synth.out 2>&1; echo $$? > synth.rc; }
 	tail -n 1 $(EQUIV_BAD)/synth.out
 	test "$$(cat $(EQUIV_BAD)/synth.rc)" = 1
+
+# revision 2: the patched RTL's synthesized netlist against that RTL, read from the patched copies
+EQUIV_ECO := $(EQUIV)/catshark_eco
+EQUIV_ECO_BUILD := build/catshark_eco
+EQUIV_ECO_RTL = $(filter-out $(EQUIV_ECO_BUILD)/src/rtl/catshark_pkg.sv,$(sort $(wildcard $(EQUIV_ECO_BUILD)/src/rtl/*.sv)))
+
+.PHONY: equiv-eco
+equiv-eco: $(EQUIV_ECO)/synth.pass
+
+$(EQUIV_ECO)/in/ref.v: eco/rtl.patch $(TOP_RTL) $(TILE)/catshark_tile_slow.lib tools/equiv.mk | $(EQUIV_ECO_BUILD)/src/applied
+	mkdir -p $(@D)
+	$(EQUIV_REF) --top catshark $(addprefix --lib ,$(EQUIV_TOP_LIBS)) --blackbox catshark_tile \
+	  --remove-port scan_out --findings $(@D)/ref.findings -o $@ $(EQUIV_ECO_BUILD)/src/rtl/catshark_pkg.sv \
+	  $(EQUIV_ECO_RTL) > $(@D)/ref.log 2>&1
+
+$(EQUIV_ECO)/in/synth.v: $(EQUIV_ECO_BUILD)/synth.v scripts/remove_ports.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/remove_ports.py $< $@ catshark scan_out
+
+$(EQUIV_ECO)/in/stages/hints.lec: $(EQUIV_ECO_BUILD)/synth.v
+	rm -rf $(@D)
+	cp -r $(EQUIV_ECO_BUILD)/stages $(@D)
+
+.PRECIOUS: $(EQUIV_ECO)/%.yaml
+
+$(EQUIV_ECO)/%.yaml: tools/equiv_top.yaml $(TILE)/catshark_tile_slow.lib
+	mkdir -p $(@D)
+	sed -e "s#@NETLIST@#$*#g" -e "s#@LIBERTY@#$(call equiv_liberty,$(EQUIV_TOP_LIBS))#" $< > $@
+
+$(EQUIV_ECO)/%.pass: $(EQUIV_ECO)/%.yaml $(EQUIV_ECO)/in/%.v $(EQUIV_ECO)/in/ref.v $(EQUIV_ECO)/in/stages/hints.lec
+	rm -f $@
+	cd $$(realpath $(@D)) && $(EQCHECK) --config $*.yaml > $*.out 2>&1 || { tail -n 4 $*.out; exit 1; }
+	tail -n 1 $(@D)/$*.out
+	touch $@
