@@ -29,6 +29,11 @@ step model python3 model/test_model.py
 step function-tile signoff run signoff/catshark_tile.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function_tile
 step function-top signoff run signoff/catshark.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function_top
 
+step eco-sources make eco-sources
+step function-eco signoff run signoff/catshark_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci_function_eco
+step eco-bench make eco-bench
+step eco-bench-old make eco-bench-old
+
 step tile-flow make tile-route tile-gds tile-views
 step tile-early make tile-early
 step tile-floorplan make -f scripts/checks.mk check-floorplan-tile
@@ -47,6 +52,11 @@ step top-seam-deck make -f scripts/checks.mk check-seam-deck
 step top-results python3 scripts/check_flow.py catshark build/catshark
 step top-scan make scan-shift-top
 step top-xcheck make xcheck-top
+
+step eco-flow make eco-route eco-gds
+step eco-results python3 scripts/check_flow.py catshark_eco build/catshark_eco
+step eco-frozen signoff run signoff/catshark_eco.toml --only frozen -j 4 --out build/signoff/ci_frozen_eco
+step eco-except-bad make eco-except-bad
 step pair-bench make pair-bench
 step pair-bench-bad make pair-bench-bad
 step gating-bench make gating-bench
@@ -60,6 +70,7 @@ step handoff-bad-inputs make handoff-bad
 
 step equiv-tile make equiv-tile
 step equiv-top make equiv-top
+step equiv-eco make equiv-eco
 
 echo
 if [ "$failed" -gt 0 ]; then
