@@ -6,17 +6,21 @@ ECO_PATCHES := $(wildcard eco/*.patch)
 
 .PHONY: eco-sources
 
-# patched copies of the RTL, bench and model, and the bench's cases from the patched model
+# patched copies of the RTL, bench and model, and the bench's cases from the patched model; they are made
+# aside and only files whose content changed are replaced, so that a run reading the copies is not disturbed
 eco-sources: $(ECO_SRC)/applied
 
 $(ECO_SRC)/applied: $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*/*.sv tb/*/*.py) $(wildcard model/*.py) \
   $(wildcard tests/cases/*.txt) $(ECO_PATCHES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases > $(ECO_SRC)/cases.log
+	rm -rf $(ECO)/src.next
+	mkdir -p $(ECO)/src.next/tests
+	cp -r rtl tb model $(ECO)/src.next/
+	cp -r tests/cases $(ECO)/src.next/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO)/src.next < $$patch || exit 1; done
+	$(PYTHON) $(ECO)/src.next/model/gen_cases.py --out $(ECO)/src.next/tests/cases > $(ECO)/src.next/cases.log
+	mkdir -p $(ECO_SRC)
+	rsync -rc --delete $(ECO)/src.next/ $(ECO_SRC)/
+	rm -rf $(ECO)/src.next
 	touch $@
 
 # synthesis of the patched RTL, exactly as 1.0's top: same script, libraries and tile views
@@ -176,3 +180,10 @@ eco-except-bad:
 	done
 
 .PHONY: eco-except-bad
+
+# the counter clears of revision 2, checked on the patched RTL and on bad copies of it; release 1.0's RTL, which
+# clears nothing, must fail every clear
+.PHONY: eco-formal
+eco-formal: eco-sources
+	python3 $(ECO_SRC)/tb/formal/counter_clear.py --out build/eco_formal/counter_clear
+	python3 $(ECO_SRC)/tb/formal/counter_clear.py --rtl rtl --expect-fail --out build/eco_formal/release_1.0

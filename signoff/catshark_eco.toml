@@ -280,3 +280,26 @@ scheme = "qualified"
 from = ["u_core_regs.xfer_rdata"]
 to = ["u_reg_chain.reply_rdata"]
 reason = "read data is held from before the acknowledge rises until the request falls, and the register side takes it only on the synchronized acknowledge"
+
+# the ECO plan's figures (Catshark-MLD floorplan, section Functional ECO): the cone cells, spares and ties
+# added, the dead gates of the old cones removed, no 1.0 cell moved or resized, and the nets that gained or
+# lost a pin with as many again for the neighbours that the detailed router moves
+[[goal]]
+figure = "cells_added"
+max = 1433
+
+[[goal]]
+figure = "cells_removed"
+max = 177
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 914
