@@ -742,7 +742,7 @@ edge therefore reads as one that clears an edge later, and the burst checks hold
 between the first read and the clear's acknowledge. ``DROPPED`` is cleared on the edge on which the request
 is claimed, but a drop on that edge needs a core request in flight or claimed on the same edge, and the chain
 carries one request at a time, so a master that keeps to the interface never sends the two together. Neither
-same-edge rule is checked by the bench.
+same-edge rule is checked by the bench. Both are proved on the RTL instead (`Proof of the clear rules`_).
 
 Runs and targets
 ~~~~~~~~~~~~~~~~
@@ -800,12 +800,66 @@ configuration, ``--only bench -j 2``) and through the run of ``make eco-bench``.
        dropped clear, expected 6")
 
 The two misses are the rules of `Same-edge events`_, which the interface gives the bench no edge to test.
+Both copies fail the proof (`Proof of the clear rules`_), as does the clear at saturation.
+
+Proof of the clear rules
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/formal/counter_clear.py``, which the patch adds, proves the clear rules on the patched ``core_regs`` and
+``reg_chain``. It copies both modules with the registers that the rules name brought out as ports, and
+``tb/formal/counter_clear_top.sv`` states each rule from the register values and inputs of one edge to the
+counter after it. A clear of ``CHAN_DISCARD`` or ``ELEM_ZERO`` is an edge on which the core takes a write
+(``state`` is ``ACCESS`` and ``write`` is set) to address 0x30 or 0x31. A clear of ``DROPPED`` is an edge on
+which the instance claims a local write to offset 0x001. Out of reset, a clear must load the event of its own
+edge, or for ``DROPPED`` the drops of its own edge, whatever the counter held, 0xFFFF included. On any other
+edge the counter must count and hold at 0xFFFF as in release 1.0, and after a reset edge it must read 0.
+
+The proof is a bounded check of two steps with SymbiYosys and Yices in which no register of the blocks has an
+initial value, so the first step is any state and any inputs. Each rule relates only two consecutive edges, so
+two steps reach every pair of state and inputs and the check is complete. A pass therefore holds in every
+reachable state. A failure can start from a state that no run reaches. The failures below need a counter at
+0xFFFF or a drop on the edge of a ``DROPPED`` clear, which can both be reached from reset by reasoning on the
+RTL, though no trace from reset was made. The drop needs a master that sends a local write while a core
+request is in flight and a core reset starts. Both blocks run on one clock with every port free, because no
+rule involves the other clock domain. The configuration registers feed no counter, so their clock gates
+become wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - change
+     - result
+   * - patched RTL
+     - none
+     - passes all 12 assertions
+   * - same edge lost, one copy for each core counter
+     - a clear of ``CHAN_DISCARD`` or ``ELEM_ZERO`` loads 0 instead of the event of its edge
+     - caught, the clear assertions of that counter fail with and without saturation
+   * - clear at saturation, one copy for each of the three counters
+     - a clear does nothing while the counter holds 0xFFFF
+     - caught, the saturated clear assertion of that counter fails
+   * - ``DROPPED`` edge lost
+     - a clear of ``DROPPED`` loads 0 instead of the drops of its edge
+     - caught, both clear assertions of ``DROPPED`` fail
+   * - release 1.0
+     - ``rtl/`` as released, where a write clears nothing
+     - fails the six clear assertions and no other
+
+``make eco-formal`` runs the script on the patched RTL, where it passes only when the RTL passes and every bad
+copy fails on exactly the assertions listed, and then with ``--rtl rtl --expect-fail``, where release 1.0 must
+fail every clear assertion. A check that ends in an error, a time-out (600 s) or no verdict fails the target.
+On commit 5d8d301 with this change's files the target passed in 12.6 s, with ``make eco-sources`` remaking
+the copies, and each check took 0.6 to 0.8 s.
 
 Limits
 ~~~~~~
 
-* The event of a clearing edge is placed but not checked (`Same-edge events`_), and a ``DROPPED`` drop on the
-  edge of its clear is never placed.
+* The event of a clearing edge is placed but not checked by the bench (`Same-edge events`_), and a ``DROPPED``
+  drop on the edge of its clear is never placed. Both rules are proved on the RTL alone.
+* The proof reads the blocks' own signals (``state``, ``write``, ``addr``, ``local_claim``, ``west_write``,
+  ``offset`` and ``drops``). It shows what a clear does to its counter, and not which edge a write at the ports
+  reaches, which is left to the bench.
 * The saturation checks run only in ``make eco-bench``, in the simulator and on the RTL, and never at gate
   level.
 * A ``DROPPED`` clear dropped in a register reset cannot show, because the register reset clears ``DROPPED``

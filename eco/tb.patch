@@ -716,3 +716,366 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
        "full": begin
          llr_force_low = 1;
          run_case(0, 1'b0);
+diff -ruN a/tb/formal/counter_clear.py b/tb/formal/counter_clear.py
+--- /dev/null
++++ b/tb/formal/counter_clear.py
+@@ -0,0 +1,183 @@
++#!/usr/bin/env python3
++import argparse
++import pathlib
++import re
++import shutil
++import subprocess
++import sys
++import time
++
++ROOT = pathlib.Path(__file__).resolve().parents[2]
++WRAPPER = pathlib.Path(__file__).resolve().parent / "counter_clear_top.sv"
++SUBMODULES = ["sync_bit.sv", "reset_sync.sv", "port_flag.sv"]
++
++CORE_PORTS = """  output logic [175:0] cfg_scale,
++  output logic         state_take_write,
++  output logic [5:0]   state_addr,
++  output logic [15:0]  state_chan_discard,
++  output logic [15:0]  state_elem_zero
++);"""
++
++CORE_STATE = """  assign state_take_write = state == ACCESS && write;
++  assign state_addr = addr;
++  assign state_chan_discard = chan_discard;
++  assign state_elem_zero = elem_zero;
++
++endmodule
++"""
++
++CHAIN_PORTS = """  input  logic [31:0] xfer_rdata,
++  output logic        state_rst,
++  output logic        state_claim_write,
++  output logic [11:0] state_offset,
++  output logic [1:0]  state_drops,
++  output logic [15:0] state_dropped
++);"""
++
++CHAIN_STATE = """  assign state_rst = rst;
++  assign state_claim_write = local_claim & west_write;
++  assign state_offset = offset;
++  assign state_drops = drops;
++  assign state_dropped = dropped;
++
++endmodule
++"""
++
++# the gated banks feed no counter, so the gate is a plain wire and its cell is never read
++CLOCK_GATE = """module clock_gate (
++  input  logic clk,
++  input  logic enable,
++  input  logic test_enable,
++  output logic gated_clk
++);
++
++  assign gated_clk = clk;
++
++endmodule
++"""
++
++CHAN_LOAD = "        chan_discard <= {15'd0, cnt_chan_discard};"
++ELEM_LOAD = "        elem_zero <= {15'd0, cnt_elem_zero};"
++DROPPED_LOAD = "      dropped <= {14'd0, drops};"
++CHAN_CLEAR = "      if (chan_discard_clear) begin"
++ELEM_CLEAR = "      if (elem_zero_clear) begin"
++DROPPED_CLEAR = "    end else if (dropped_clear) begin"
++
++# each bad copy: its file, the line it changes, the new line, and the assertions that must fail, no more and no fewer
++BAD = {
++    "b_chan_discard": ("core_regs.sv", CHAN_LOAD, "        chan_discard <= 16'd0;",
++                       {"chan_discard_clear", "chan_discard_clear_full"}),
++    "b_elem_zero": ("core_regs.sv", ELEM_LOAD, "        elem_zero <= 16'd0;",
++                    {"elem_zero_clear", "elem_zero_clear_full"}),
++    "c_chan_discard": ("core_regs.sv", CHAN_CLEAR, "      if (chan_discard_clear && chan_discard != 16'hffff) begin",
++                       {"chan_discard_clear_full"}),
++    "c_elem_zero": ("core_regs.sv", ELEM_CLEAR, "      if (elem_zero_clear && elem_zero != 16'hffff) begin",
++                    {"elem_zero_clear_full"}),
++    "c_dropped": ("reg_chain.sv", DROPPED_CLEAR, "    end else if (dropped_clear && dropped != 16'hffff) begin",
++                  {"dropped_clear_full"}),
++    "d_dropped": ("reg_chain.sv", DROPPED_LOAD, "      dropped <= 16'd0;", {"dropped_clear", "dropped_clear_full"}),
++}
++
++CLEARS = {"chan_discard_clear", "chan_discard_clear_full", "elem_zero_clear", "elem_zero_clear_full",
++          "dropped_clear", "dropped_clear_full"}
++
++
++def replace_once(text, old, new, what, source):
++    if text.count(old) != 1:
++        sys.exit(f"counter_clear: {what} not found once in {source}; the proof no longer matches the RTL")
++    return text.replace(old, new)
++
++
++def formal_copy(text, module, port_end, state, source):
++    text = replace_once(text, f"module {module} (", f"module {module}_formal (", "module name", source)
++    text = replace_once(text, port_end, state[0], "port list", source)
++    return replace_once(text, "endmodule", state[1], "end of module", source)
++
++
++def run(folder, rtl, change, depth, timeout):
++    """Writes and runs one check; returns the verdict and the assertions that failed."""
++    folder.mkdir(parents=True)
++    sources = {name: (rtl / name).read_text() for name in ["core_regs.sv", "reg_chain.sv"]}
++    if change:
++        name, old, new = change
++        sources[name] = replace_once(sources[name], old, new, "line of the bad copy", rtl / name)
++    (folder / "core_regs_formal.sv").write_text(
++        formal_copy(sources["core_regs.sv"], "core_regs", "  output logic [175:0] cfg_scale\n);",
++                    (CORE_PORTS, CORE_STATE), rtl / "core_regs.sv"))
++    (folder / "reg_chain_formal.sv").write_text(
++        formal_copy(sources["reg_chain.sv"], "reg_chain", "  input  logic [31:0] xfer_rdata\n);",
++                    (CHAIN_PORTS, CHAIN_STATE), rtl / "reg_chain.sv"))
++    (folder / "clock_gate_formal.sv").write_text(CLOCK_GATE)
++    for name in ["catshark_pkg.sv", *SUBMODULES]:
++        shutil.copy(rtl / name, folder / name)
++    shutil.copy(WRAPPER, folder / WRAPPER.name)
++    files = ["catshark_pkg.sv", *SUBMODULES, "clock_gate_formal.sv", "core_regs_formal.sv", "reg_chain_formal.sv",
++             WRAPPER.name]
++
++    # no initial values, so that the first step is any state of the registers and two steps cover every edge
++    listed = "\n".join(files)
++    (folder / "proof.sby").write_text(f"""[options]
++mode bmc
++depth {depth}
++
++[engines]
++smtbmc --keep-going yices
++
++[script]
++read_slang --top counter_clear_top --ignore-timing {" ".join(files)}
++prep -top counter_clear_top
++async2sync
++opt_clean
++
++[files]
++{listed}
++""")
++    try:
++        done = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True, text=True,
++                              timeout=timeout)
++    except subprocess.TimeoutExpired:
++        return "time-out", set()
++    except OSError as error:
++        return f"not run ({error})", set()
++    (folder / "sby.log").write_text(done.stdout + done.stderr)
++    verdict = re.findall(r"DONE \((\w+), rc=\d+\)", done.stdout)
++    failed = set(re.findall(r"Assert failed in counter_clear_top: (\w+)", done.stdout))
++    return (verdict[-1] if verdict else f"no verdict (exit {done.returncode})"), failed
++
++
++def main():
++    parser = argparse.ArgumentParser()
++    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "formal" / "counter_clear")
++    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl")
++    parser.add_argument("--depth", type=int, default=2, help="steps of the bounded check")
++    parser.add_argument("--expect-fail", action="store_true",
++                        help="the RTL clears nothing: every clear must fail, and no bad copy is run")
++    parser.add_argument("--timeout", type=int, default=600)
++    args = parser.parse_args()
++    if args.out.exists():
++        shutil.rmtree(args.out)
++
++    start = time.monotonic()
++    verdict, failed = run(args.out / "rtl", args.rtl, None, args.depth, args.timeout)
++    print(f"{args.rtl}, bounded check of {args.depth} steps from any state: {verdict}"
++          f"{' on ' + ', '.join(sorted(failed)) if failed else ''} ({time.monotonic() - start:.1f} s)")
++    if args.expect_fail:
++        ok = verdict == "FAIL" and failed == CLEARS
++        print("COUNTER CLEAR CHECK FAILS, AS IT MUST" if ok else "COUNTER CLEAR CHECK DID NOT FAIL ON EVERY CLEAR")
++        sys.exit(0 if ok else 1)
++    ok = verdict == "PASS"
++
++    for name, (source, old, new, catchers) in BAD.items():
++        start = time.monotonic()
++        bad_verdict, bad_failed = run(args.out / name, args.rtl, (source, old, new), args.depth, args.timeout)
++        caught = bad_verdict == "FAIL" and bad_failed == catchers
++        print(f"bad copy {name}: {bad_verdict}{' on ' + ', '.join(sorted(bad_failed)) if bad_failed else ''} "
++              f"({time.monotonic() - start:.1f} s, {'caught' if caught else 'MISSED'})")
++        ok = ok and caught
++
++    print("COUNTER CLEAR PROOF PASS" if ok else "COUNTER CLEAR PROOF FAIL")
++    sys.exit(0 if ok else 1)
++
++
++if __name__ == "__main__":
++    main()
+diff -ruN a/tb/formal/counter_clear_top.sv b/tb/formal/counter_clear_top.sv
+--- /dev/null
++++ b/tb/formal/counter_clear_top.sv
+@@ -0,0 +1,172 @@
++module counter_clear_top (
++  input logic         clk,
++  input logic         rst,
++  input logic         scan_en,
++  input logic         core_xfer_req,
++  input logic         core_xfer_write,
++  input logic [5:0]   core_xfer_addr,
++  input logic [30:0]  core_xfer_wdata,
++  input logic         cnt_chan_discard,
++  input logic         cnt_elem_zero,
++  input logic         reg_rst_n,
++  input logic         core_rst_n,
++  input logic         scan_mode,
++  input logic         chain_in_req,
++  input logic         chain_in_write,
++  input logic [15:0]  chain_in_addr,
++  input logic [31:0]  chain_in_wdata,
++  input logic         chain_ret_in_ack,
++  input logic [31:0]  chain_ret_in_rdata,
++  input logic         chain_xfer_ack,
++  input logic [31:0]  chain_xfer_rdata
++);
++
++  logic        take_write;
++  logic [5:0]  core_addr;
++  logic [15:0] chan_discard;
++  logic [15:0] elem_zero;
++  logic        chain_rst;
++  logic        claim_write;
++  logic [11:0] offset;
++  logic [1:0]  drops;
++  logic [15:0] dropped;
++
++  // both blocks on one clock, with every port free
++  core_regs_formal u_core_regs (
++    .core_clk           (clk),
++    .rst                (rst),
++    .scan_en            (scan_en),
++    .xfer_req           (core_xfer_req),
++    .xfer_write         (core_xfer_write),
++    .xfer_addr          (core_xfer_addr),
++    .xfer_wdata         (core_xfer_wdata),
++    .xfer_ack           (),
++    .xfer_rdata         (),
++    .cnt_chan_discard   (cnt_chan_discard),
++    .cnt_elem_zero      (cnt_elem_zero),
++    .cfg_two_codeword   (),
++    .cfg_cinit          (),
++    .cfg_scale          (),
++    .state_take_write   (take_write),
++    .state_addr         (core_addr),
++    .state_chan_discard (chan_discard),
++    .state_elem_zero    (elem_zero)
++  );
++
++  reg_chain_formal u_reg_chain (
++    .reg_clk             (clk),
++    .reg_rst_n           (reg_rst_n),
++    .core_rst_n          (core_rst_n),
++    .scan_mode           (scan_mode),
++    .chain_in_req        (chain_in_req),
++    .chain_in_write      (chain_in_write),
++    .chain_in_addr       (chain_in_addr),
++    .chain_in_wdata      (chain_in_wdata),
++    .chain_out_req       (),
++    .chain_out_write     (),
++    .chain_out_addr      (),
++    .chain_out_wdata     (),
++    .chain_ret_in_ack    (chain_ret_in_ack),
++    .chain_ret_in_rdata  (chain_ret_in_rdata),
++    .chain_ret_out_ack   (),
++    .chain_ret_out_rdata (),
++    .xfer_req            (),
++    .xfer_write          (),
++    .xfer_addr           (),
++    .xfer_wdata          (),
++    .xfer_ack            (chain_xfer_ack),
++    .xfer_rdata          (chain_xfer_rdata),
++    .state_rst           (chain_rst),
++    .state_claim_write   (claim_write),
++    .state_offset        (offset),
++    .state_drops         (drops),
++    .state_dropped       (dropped)
++  );
++
++  // clearing writes
++  logic chan_discard_write;
++  logic elem_zero_write;
++  logic dropped_write;
++
++  assign chan_discard_write = take_write && core_addr == 6'h30;
++  assign elem_zero_write = take_write && core_addr == 6'h31;
++  assign dropped_write = claim_write && offset == 12'h001;
++
++  // values of the edge before
++  logic        primed = 1'b0;
++  logic        rst_before;
++  logic        chan_discard_write_before;
++  logic        chan_discard_event_before;
++  logic [15:0] chan_discard_before;
++  logic        elem_zero_write_before;
++  logic        elem_zero_event_before;
++  logic [15:0] elem_zero_before;
++  logic        chain_rst_before;
++  logic        dropped_write_before;
++  logic [1:0]  drops_before;
++  logic [15:0] dropped_before;
++
++  always_ff @(posedge clk) begin
++    primed <= 1'b1;
++    rst_before <= rst;
++    chan_discard_write_before <= chan_discard_write;
++    chan_discard_event_before <= cnt_chan_discard;
++    chan_discard_before <= chan_discard;
++    elem_zero_write_before <= elem_zero_write;
++    elem_zero_event_before <= cnt_elem_zero;
++    elem_zero_before <= elem_zero;
++    chain_rst_before <= chain_rst;
++    dropped_write_before <= dropped_write;
++    drops_before <= drops;
++    dropped_before <= dropped;
++  end
++
++  // counts outside a clear
++  logic [15:0] chan_discard_counted;
++  logic [15:0] elem_zero_counted;
++  logic [16:0] dropped_sum;
++  logic [15:0] dropped_counted;
++
++  assign chan_discard_counted = (chan_discard_event_before && chan_discard_before != 16'hffff) ?
++                                chan_discard_before + 16'd1 : chan_discard_before;
++  assign elem_zero_counted = (elem_zero_event_before && elem_zero_before != 16'hffff) ?
++                             elem_zero_before + 16'd1 : elem_zero_before;
++  assign dropped_sum = 17'(dropped_before) + 17'(drops_before);
++  assign dropped_counted = dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
++
++  // each counter one edge later
++  always_comb begin
++    if (primed) begin
++      if (rst_before) begin
++        chan_discard_reset: assert (chan_discard == 16'd0);
++        elem_zero_reset: assert (elem_zero == 16'd0);
++      end else begin
++        if (chan_discard_write_before && chan_discard_before == 16'hffff) begin
++          chan_discard_clear_full: assert (chan_discard == 16'(chan_discard_event_before));
++        end else if (chan_discard_write_before) begin
++          chan_discard_clear: assert (chan_discard == 16'(chan_discard_event_before));
++        end else begin
++          chan_discard_count: assert (chan_discard == chan_discard_counted);
++        end
++        if (elem_zero_write_before && elem_zero_before == 16'hffff) begin
++          elem_zero_clear_full: assert (elem_zero == 16'(elem_zero_event_before));
++        end else if (elem_zero_write_before) begin
++          elem_zero_clear: assert (elem_zero == 16'(elem_zero_event_before));
++        end else begin
++          elem_zero_count: assert (elem_zero == elem_zero_counted);
++        end
++      end
++
++      if (chain_rst_before) begin
++        dropped_reset: assert (dropped == 16'd0);
++      end else if (dropped_write_before && dropped_before == 16'hffff) begin
++        dropped_clear_full: assert (dropped == 16'(drops_before));
++      end else if (dropped_write_before) begin
++        dropped_clear: assert (dropped == 16'(drops_before));
++      end else begin
++        dropped_count: assert (dropped == dropped_counted);
++      end
++    end
++  end
++
++endmodule

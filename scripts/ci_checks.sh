@@ -33,6 +33,7 @@ step eco-sources make eco-sources
 step function-eco signoff run signoff/catshark_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci_function_eco
 step eco-bench make eco-bench
 step eco-bench-old make eco-bench-old
+step eco-formal make eco-formal
 
 step tile-flow make tile-route tile-gds tile-views
 step tile-early make tile-early
