@@ -2,6 +2,29 @@ set failures 0
 set expected [expr {[info exists ::env(CHECK_EXPECTED)] ? $::env(CHECK_EXPECTED) : ""}]
 set seen_expected {}
 
+# a spare flip-flop stays off the chains: its name says so, and every input is held by a tie cell
+proc spare_flop {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach pin {CLK D SE SI} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set tied 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc pass {item text} {
   puts "pass $item: $text"
 }
@@ -354,10 +377,15 @@ proc check_scan {block domains} {
   set loose {}
   set plain {}
   set cleared 0
+  set spares 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match SDF* $name] && ![dict exists $on_chain $inst]} {
-      lappend loose [$inst getName]
+      if {[spare_flop $inst]} {
+        incr spares
+      } else {
+        lappend loose [$inst getName]
+      }
     } elseif {[regexp {^DFF(HQ|LQ)} $name]} {
       lappend plain [$inst getName]
     } elseif {[string match DFFASR* $name]} {
@@ -366,6 +394,9 @@ proc check_scan {block domains} {
   }
   if {$loose ne {}} {
     fail scan_chains "[llength $loose] scan flops on no chain, e.g. [lindex $loose 0]"
+  }
+  if {$spares > 0} {
+    pass spare_flops "$spares spare scan flops off the chains, every input tied"
   }
   set loose_tiles {}
   foreach inst [$block getInsts] {

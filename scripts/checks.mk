@@ -50,7 +50,7 @@ BAD_CASES := tile_outline:tile:outline tile_outline_147:tile:outline tile_utiliz
   top_channel_wide:top:channel top_tile_facing:top:tile_orient top_tile_grid:top:tile_grid \
   top_sram_rotated:top:sram_orient top_sram_outside:top:sram_place top_halo_cell:top:keepout \
   top_llr_north:top:pin_side top_clock_east:top:pin_side top_supply_m6:top:supply_pins \
-  top_scan_domain:top:scan_domain top_scan_cut:top:scan_chains top_scan_tile_skipped:top:scan_chains \
+  top_scan_domain:top:scan_domain top_scan_cut:top:scan_chains top_spare_clocked:top:scan_chains top_scan_tile_skipped:top:scan_chains \
   top_chain_shift:chain:chain_pins top_chain_layer:chain:chain_pins $(CASES)/slvt_heavy.v:vt:vt $(CASES)/vt_unknown.v:vt:vt \
   unstitched:unstitched:scan_stitched
 

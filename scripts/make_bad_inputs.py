@@ -73,6 +73,10 @@ def top_def():
         for stage in range(2):
             components.append(f"- scan_flop_{chain}_{stage} SDFHx1_ASAP7_75t_L + PLACED ( {300000 + stage * 2000} {70000 + chain * 1080} ) N ;")
 
+    # a spare flip-flop off the chains, every input on a tie cell
+    components.append("- spare_tie_0000 TIELOx1_ASAP7_75t_L + PLACED ( 320000 70000 ) N ;")
+    components.append("- spare_dff_0000 SDFHx1_ASAP7_75t_L + PLACED ( 322000 70000 ) N ;")
+
     pins = []
 
     def pin(name, direction, layer, x, y, use="SIGNAL"):
@@ -120,6 +124,8 @@ def top_def():
                     nets.append(f"- scan_tile_{tile}_{bit} {source} ( u_tile_{tile} scan_in[{bit}] ) + USE SIGNAL ;")
                     source = f"( u_tile_{tile} scan_out[{bit}] )"
         nets.append(f"- scan_out[{chain}] ( PIN scan_out[{chain}] ) {source} + USE SIGNAL ;")
+    nets.append("- spare_tie_lo_0000 ( spare_tie_0000 L ) ( spare_dff_0000 CLK ) ( spare_dff_0000 D ) "
+                "( spare_dff_0000 SE ) ( spare_dff_0000 SI ) + USE SIGNAL ;")
     for name, members in clocks.items():
         nets.append(f"- {name} {' '.join(members)} + USE CLOCK ;")
     nets.append(f"- scan_en {' '.join(enable)} + USE SIGNAL ;")
@@ -192,6 +198,8 @@ def top_cases(folder):
                                 "( PIN core_clk ) ( u_gate CLK ) ( scan_flop_8_1 CLK )"),
         "top_scan_tile_skipped": edit(edit(good, "- scan_tile_0_0 ( u_tile_1 scan_out[1] ) ( u_tile_0 scan_in[0] ) + USE SIGNAL ;\n", ""),
                                       "( PIN scan_out[0] ) ( u_tile_0 scan_out[1] )", "( PIN scan_out[0] ) ( u_tile_1 scan_out[1] )"),
+        "top_spare_clocked": edit(edit(good, "( spare_tie_0000 L ) ( spare_dff_0000 CLK )", "( spare_tie_0000 L )"),
+                                  "( PIN reg_clk )", "( PIN reg_clk ) ( spare_dff_0000 CLK )"),
         "top_scan_cut": edit(good, "- scan_link_5 ( scan_flop_5_0 QN ) ( scan_flop_5_1 SI )", "- scan_link_5 ( scan_flop_5_0 QN )"),
     }
     for name, text in cases.items():
