@@ -187,3 +187,15 @@ eco-except-bad:
 eco-formal: eco-sources
 	python3 $(ECO_SRC)/tb/formal/counter_clear.py --out build/eco_formal/counter_clear
 	python3 $(ECO_SRC)/tb/formal/counter_clear.py --rtl rtl --expect-fail --out build/eco_formal/release_1.0
+
+# picture of the spine with the ECO's cells and the spares highlighted, for the run records
+eco-picture: $(ECO)/eco_spine_small.png
+
+$(ECO)/eco_spine.png: $(ECO)/final.def flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=2000 MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	openroad -gui -no_splash flow/eco_picture.tcl > $(ECO)/picture.log 2>&1
+
+$(ECO)/eco_spine_small.png: $(ECO)/eco_spine.png
+	convert $< -resize 800x -colors 64 PNG8:$@
+
+.PHONY: eco-picture
