@@ -99,6 +99,17 @@ def trace_chains(module, blocks):
     return chains
 
 
+# a spare flip-flop stays off the chains: its name says so, and a tie cell holds every input
+def spare_flops(module):
+    tied = set()
+    for instance in module.instances:
+        if instance.cell.startswith("TIE"):
+            tied.update(instance.pins.values())
+    return sum(1 for instance in module.instances
+               if SCAN_FLOP.match(instance.cell) and instance.name.lstrip("\\").startswith("spare_")
+               and all(instance.pins.get(pin) in tied for pin in ("CLK", "D", "SE", "SI")))
+
+
 def describe(end):
     kind, item, _ = end
     if kind == "port":
@@ -346,16 +357,17 @@ def main():
         else:
             report.append(line + ("" if stitched is None else ", as stitched"))
 
-    # every scan flop sits on some chain
+    # every scan flop sits on some chain, spares aside
     flops = sum(1 for instance in top.instances if SCAN_FLOP.match(instance.cell))
+    spares = spare_flops(top)
     chained = sum(chain["flops"] for chain in chains.values())
     if any(chain["error"] for chain in chains.values()):
         report.append("scan flops: %d, not all chains traced" % flops)
-    elif chained != flops:
+    elif chained != flops - spares:
         failures += 1
-        report.append("FAIL scan flops: %d, of which %d on chains" % (flops, chained))
+        report.append("FAIL scan flops: %d, of which %d on chains and %d spares" % (flops, chained, spares))
     else:
-        report.append("scan flops: %d, all on chains" % flops)
+        report.append("scan flops: %d, all on chains but %d spares with every input tied" % (flops, spares))
 
     resets = dict(option.split("=") for option in arguments.reset)
     bench(top, chains, parse_clocks(arguments.clock), resets, arguments.bench)
