@@ -158,6 +158,7 @@ own-checks-eco:
 	  SIM_TOP_RTL="$(ECO_SRC)/rtl/catshark_pkg.sv $(ECO_RTL) $(SIM_MACROS) $(SIM_ICG)"
 	$(MAKE) flat-timing clock-check-top model-check-top TIMING=$(ECO_TIMING) TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
 	  TOP_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef TOP_VIEWS=$(ECO)/catshark_VIEW.lib
+	$(MAKE) eco-bench eco-bench-old eco-formal equiv-eco
 
 # revision 2 from 1.0's final database: the ECO, its whole sign-off run, the hand-off set and the own checks
 signoff-eco: eco
