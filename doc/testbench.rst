@@ -852,6 +852,19 @@ fail every clear assertion. A check that ends in an error, a time-out (600 s) or
 On commit 5d8d301 with this change's files the target passed in 12.6 s, with ``make eco-sources`` remaking
 the copies, and each check took 0.6 to 0.8 s.
 
+Start of a run
+~~~~~~~~~~~~~~
+
+The patched bench holds ``llr_ready`` low until ``core_armed`` is set on the fifth ``core_clk`` edge after
+``core_rst_n`` first falls, while its draws for ``llr_ready`` run as before, so no word is taken before the
+first reset has closed the LLR port and the stalls after that reset are unchanged. It was changed because the
+sign-off command's gate-level runs of the synthesized patched netlist from random start ``seed2`` found
+``llr_valid`` high on the second edge after the pin fell, before the port closes (Catshark-MLD interface,
+section Resets), and the ``workload``, ``core_reset``, ``reg_reset`` and ``both_resets`` runs counted it as an
+extra word at 1.017 ns. With the change on commit 79913e6, ``signoff run signoff/catshark_eco.toml --only
+design,bench,gatesim -j 3`` passed all 48 gate-level runs of each netlist, and every run printed the counts
+and figures of the earlier run except that those four no longer counted the extra word.
+
 Limits
 ~~~~~~
 
@@ -866,3 +879,9 @@ Limits
   as well. A core-register clear dropped in a core reset shows only if it reaches the core after the reset,
   since the core reset clears the core counters.
 * The counter checks run at seed 1 only, in one run, with light stalls.
+* The modelled chain neighbour is not held off before the first register reset. In random starts 4 to 23 of
+  the twelve runs on the synthesized patched netlist, every run of start 22 fails at 6.228 ns ("chain
+  neighbour: second request before the first was answered"), because the neighbour takes the random
+  ``chain_out_req`` as requests before ``reg_rst_n`` has closed the chain. The bench before the change of
+  `Start of a run`_ failed that start in the same way, and the sign-off starts (all ones and seeds 1 to 3)
+  pass.

@@ -51,7 +51,20 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
    localparam int SCENARIO_NONE = 0;
    localparam int SCENARIO_CORE = 1;
    localparam int SCENARIO_REG = 2;
-@@ -685,21 +708,160 @@
+@@ -616,6 +639,12 @@
+         llr_hold = random_range(llr_random, 0, llr_profile == 1 ? 6 : 40);
+       end
+     end
++
++    // llr_valid holds its random start until the first core reset has closed the port, so ready stays low
++    // and no word is taken before then. The draws above still run, so the stalls after the reset are unchanged.
++    if (!core_armed) begin
++      llr_ready <= 1'b0;
++    end
+   endfunction
+ 
+   // chan_ready may stay low for a colliding write only while no element holds its region
+@@ -685,21 +714,160 @@
      end
  
      // words leave before new elements count
@@ -223,7 +236,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
  
    always @(posedge reg_clk) begin
      reg_edge++;
-@@ -750,6 +912,7 @@
+@@ -750,6 +918,7 @@
    int             chain_entered = 0;
    int             chain_issued = 0;
    realtime        chain_entry_time = 0.0;
@@ -231,7 +244,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
  
    always @(posedge reg_clk) begin
      chain_result_t result;
-@@ -769,6 +932,7 @@
+@@ -769,6 +938,7 @@
          if (master_command.keep_result) begin
            chain_results.push_back(result);
          end
@@ -239,7 +252,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
          master_busy = 0;
        end
      end
-@@ -791,8 +955,9 @@
+@@ -791,8 +961,9 @@
      end
    end
  
@@ -251,7 +264,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
      chain_command_t command;
      command.write = write;
      command.addr = addr;
-@@ -802,9 +967,16 @@
+@@ -802,9 +973,16 @@
      chain_issued++;
      command.number = chain_issued;
      chain_commands.push_back(command);
@@ -269,7 +282,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
        @(chain_entered);
      end
    endtask
-@@ -903,6 +1075,9 @@
+@@ -903,6 +1081,9 @@
          fail($sformatf("%s: write to %h returned read data %h", where, addr, rdata));
        end
        check_latency(addr, latency, where);
@@ -279,7 +292,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
      end
      note_write(addr, value);
    endtask
-@@ -1556,7 +1731,365 @@
+@@ -1556,7 +1737,365 @@
      if (!core_kind && write && acked && readback !== second_value) begin
        fail($sformatf("%s: acknowledged write lost, register reads %h", where, readback));
      end
@@ -646,7 +659,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
    endtask
  
    // runs
-@@ -1624,7 +2157,7 @@
+@@ -1624,7 +2163,7 @@
        chain_read({4'd0, address}, expected_read({4'd0, address}), "chain: kept");
      end
  
@@ -655,7 +668,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
      chain_write({4'd0, ADDR_CHAN_DISCARD}, 32'h0000_FFFF, "chain: write CHAN_DISCARD");
      chain_read({4'd0, ADDR_CHAN_DISCARD}, '0, "chain: CHAN_DISCARD");
      chain_write({4'd0, ADDR_ELEM_ZERO}, 32'h0000_FFFF, "chain: write ELEM_ZERO");
-@@ -1773,6 +2306,7 @@
+@@ -1773,6 +2312,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("case_dir=%s", case_dir));
@@ -663,7 +676,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
      chan_random = seed_stream(seed, 1);
      elem_random = seed_stream(seed, 2);
      llr_random = seed_stream(seed, 3);
-@@ -1802,16 +2336,19 @@
+@@ -1802,16 +2342,19 @@
          llr_profile = 0;
          use_probe = 1;
        end
@@ -687,7 +700,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
      if (error_count > 0) begin
        finish_run();
      end
-@@ -1820,8 +2357,13 @@
+@@ -1820,8 +2363,13 @@
      if (use_probe) begin
        watchdog_ns = watchdog_ns * 4.0 + 400000.0;
      end
@@ -703,7 +716,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
      end
      last_progress = $realtime;
  
-@@ -1831,8 +2373,12 @@
+@@ -1831,8 +2379,12 @@
      case (test_name)
        "chain": begin
          chain_checks();
