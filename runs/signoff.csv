@@ -15,6 +15,22 @@ catshark,setup_slack_ns,0.014097
 catshark,synth_cells,66203
 catshark,timed_endpoints,83006
 catshark,wire_length_um,1.19093e+06
+catshark_eco,bench_cycles_per_element,16
+catshark_eco,bench_slices,2
+catshark_eco,cell_area_um2,15897.5
+catshark_eco,core_area_um2,142319
+catshark_eco,cycles_per_element_times_slices,32
+catshark_eco,die_area_um2,145800
+catshark_eco,excepted_endpoints,30400
+catshark_eco,exceptions,14
+catshark_eco,hold_slack_ns,0.008485
+catshark_eco,max_delays_ns,5.67817
+catshark_eco,period_ns,0.67817
+catshark_eco,power_mw,303.926
+catshark_eco,setup_slack_ns,0.014479
+catshark_eco,synth_cells,63993
+catshark_eco,timed_endpoints,83006
+catshark_eco,wire_length_um,1.19364e+06
 catshark_tile,bench_cycles_per_element,16
 catshark_tile,bench_slices,2
 catshark_tile,cell_area_um2,3002.98
