@@ -287,6 +287,13 @@ sign-off runs on the routed top"). ``write_sdc`` names the slow corner's library
 so that the file also reads at TT and FF. The port drivers and loads are those of the port budgets above,
 and the clocks are propagated.
 
+Release 1.1 has a set of its own. ``make eco-handoff`` builds the same 16 files from the ECO layout of
+revision 2 into ``build/handoff_eco/``, with the same checks and a manifest. The block's GDS, LEF, Liberty
+views, netlist, SPEF and SDC are the ECO's, and the tile's netlist and SPEF are 1.0's, since the tile is
+unchanged. The pins, the outline, the port budgets and the pin order table are those of 1.0, which the ECO
+configuration's frozen check holds, so a row built with 1.0 takes 1.1 in its place. The register map differs
+only as the interface's section Revisions gives, and a driver can tell the revisions apart by ``ID``.
+
 The hand-off rule fails when the committed pin order table is not that of the final layout, in which case
 ``make top-pins`` writes it again from the placed layout. ``make handoff-bad`` runs the manifest on a set of
 two small files and passes only if a missing, an empty, a changed and an unlisted file each make it fail.
