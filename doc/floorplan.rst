@@ -587,7 +587,10 @@ detailed routing route only those nets. Fill is placed again in the gaps that ar
 extraction, the GDS, the block's views at SS, TT and FF from that extraction and the hand-off set follow, as
 for 1.0.
 
-The ECO's own sign-off configuration compares the result with 1.0's final layout: ports, pin shapes, pin
+``make eco-cone-check`` compares the ECO's final netlist with 1.0's: every register of 1.0 keeps its
+instance name, and each of the 14,941 registers outside the plan keeps the structure of its fan-in down to
+register outputs, while the 50 planned ones take a new one. The same check with ``DROPPED`` left out of the
+plan fails on its 16 bits. The ECO's own sign-off configuration compares the result with 1.0's final layout: ports, pin shapes, pin
 order, outline, clock tree and placement must be unchanged, except for the removed gates, which it lists by
 name. Its goals bound the cells added, removed and moved and the nets routed again by the figures of the
 plan below.

@@ -158,7 +158,7 @@ own-checks-eco:
 	  SIM_TOP_RTL="$(ECO_SRC)/rtl/catshark_pkg.sv $(ECO_RTL) $(SIM_MACROS) $(SIM_ICG)"
 	$(MAKE) flat-timing clock-check-top model-check-top TIMING=$(ECO_TIMING) TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
 	  TOP_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef TOP_VIEWS=$(ECO)/catshark_VIEW.lib
-	$(MAKE) eco-bench eco-bench-old eco-formal equiv-eco
+	$(MAKE) eco-bench eco-bench-old eco-formal equiv-eco eco-cone-check
 
 # revision 2 from 1.0's final database: the ECO, its whole sign-off run, the hand-off set and the own checks
 signoff-eco: eco
@@ -200,3 +200,15 @@ $(ECO)/eco_spine_small.png: $(ECO)/eco_spine.png
 	convert $< -resize 800x -colors 64 PNG8:$@
 
 .PHONY: eco-picture
+
+# every 1.0 register keeps its name in the ECO netlist and, outside the plan, its fan-in; the same check with
+# the plan short of DROPPED must fail
+eco_cone_check = $(PYTHON) scripts/eco_cone_check.py --before $(TOP)/final.v --after $(ECO)/final.v \
+  --lef $(CELL_LEFS) $(SRAM_LEFS) $(TILE)/catshark_tile.lef --registers $(1)
+
+.PHONY: eco-cone-check
+eco-cone-check: $(TOP)/final.v $(ECO)/final.v scripts/eco_cone_check.py
+	$(call eco_cone_check,$(ECO_REGISTERS))
+	@if $(call eco_cone_check,$(filter-out u_reg_chain.dropped,$(ECO_REGISTERS))) > $(ECO)/cone_check_bad.log 2>&1; \
+	then echo "MISSED: the check passed with DROPPED left out of the plan"; exit 1; \
+	else echo "caught: $$(grep -m 1 '^FAIL' $(ECO)/cone_check_bad.log)"; fi

@@ -58,6 +58,7 @@ step eco-flow make eco-route eco-gds
 step eco-results python3 scripts/check_flow.py catshark_eco build/catshark_eco
 step eco-frozen signoff run signoff/catshark_eco.toml --only frozen -j 4 --out build/signoff/ci_frozen_eco
 step eco-except-bad make eco-except-bad
+step eco-cone-check make eco-cone-check
 step pair-bench make pair-bench
 step pair-bench-bad make pair-bench-bad
 step gating-bench make gating-bench
