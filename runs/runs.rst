@@ -411,6 +411,19 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      -
      - seam-deck
 
+   * - revision 2 ECO
+     - top
+     - ECO on 1.0's final database: 243 cone cells and 1,190 spares and ties added, 177 gates removed,
+       457 nets routed again
+     - +14.5 ps (sign-off)
+     - 0
+     - +8.5 ps (FF)
+     -
+     - 0 router violations; deck 0 (samples)
+     - 112,096 placed cells; frozen check PASS, 0 moved; 29 of 30 checks on the first whole run (gatesim
+       from one random start), then PASS
+     - eco
+
 The top's placement runs use the working tree on top of commit 41e4886.
 The equivalence runs use the working tree on top of commit 1289afa.
 The top's fifth placement, clock tree and routing runs use the working tree on top of commit db910a0.
@@ -422,3 +435,4 @@ The runs on the 1.5:1 outline use the files of commit bd9cf7b (layouts and both 
 top's with the functional constraints of commit cf67ec7, whose change is in the views' session only);
 the third timing checks use commits bd9cf7b to ad05d14.
 The release runs use a clean clone of commit 37e2747 (the earlier ones, and the CI run, of commit ce42c02).
+The revision 2 runs use the files of commits c5e07f0 to e644dc7, and release 1.1's a clean clone of e644dc7.
