@@ -151,7 +151,11 @@ passing buffers and inverters. At the top, a chain also passes through a tile fr
      -
    * - ``scan_chains``
      - tile: 2 chains, top: 9 chains, each ending on its own ``scan_out[i]``, with no fork or loop; every scan
-       flip-flop and every tile chain on exactly one chain, and no plain flip-flop left
+       flip-flop and every tile chain on exactly one chain, spares aside, and no plain flip-flop left
+     -
+   * - ``spare_flops``
+     - a scan flip-flop on no chain is a spare only if its name starts with ``spare_`` and its clock, data,
+       enable and scan inputs are all driven by a tie cell
      -
    * - ``scan_domain``
      - chains 0 to 7 (the tile's 0 and 1) on ``core_clk`` alone, chain 8 of the top on ``reg_clk`` alone
@@ -230,6 +234,32 @@ same layout differ in bytes. ``gds_compare.py A B`` reads both files record by r
 only when every record is equal with the dates of ``BGNLIB`` and ``BGNSTR`` left out and both end at the same
 ``ENDLIB``. A record that is cut short or a file without ``ENDLIB`` fails. Its bad input moves the last x of
 one shape of the tile by one database unit; CI runs it after the tile's flow.
+
+Revision 2 ECO
+--------------
+
+Three checks hold the ECO of revision 2 to its plan (Catshark-MLD floorplan, section "Functional ECO"), beside
+the checks above, which run on the ECO layout too (``make own-checks-eco``). The scan trace counts a spare
+flip-flop off the chains by the same rule as ``spare_flops`` above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - rule
+     - bad inputs
+   * - ``eco_except.py --check``
+     - the ECO configuration's ``frozen.except`` lists exactly the cells that the ECO stage removed
+       (``eco_changes.txt``)
+     - a record with one cell fewer, and a record whose count disagrees with its list (``make eco-except-bad``)
+   * - ``make eco-cone-check``
+     - every register of 1.0's final netlist keeps its instance name in the ECO's, and every one outside the
+       plan keeps the structure of its fan-in down to register outputs, ports and macro pins
+     - the plan without ``DROPPED``, which fails on its 16 bits
+   * - ``make eco-formal``
+     - the clear rules of the three counters, proved on the patched RTL (Testbench, section "Revision 2
+       counters")
+     - three bad RTL copies and release 1.0's RTL
 
 Left to the sign-off command
 ----------------------------
