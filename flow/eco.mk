@@ -160,8 +160,14 @@ own-checks-eco:
 	  TOP_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef TOP_VIEWS=$(ECO)/catshark_VIEW.lib
 	$(MAKE) eco-bench eco-bench-old eco-formal equiv-eco eco-cone-check
 
+# the block's levels check and its power read the tile's own sign-off run, which make signoff has made
+# already; a build of revision 2 alone makes it first
+TILE_SIGNOFF_REPORT := build/signoff/catshark_tile/report.json
+$(TILE_SIGNOFF_REPORT): | $(TILE)/final.gds $(TILE)/catshark_tile_slow.lib
+	signoff run signoff/catshark_tile.toml -j $(SIGNOFF_JOBS)
+
 # revision 2 from 1.0's final database: the ECO, its whole sign-off run, the hand-off set and the own checks
-signoff-eco: eco
+signoff-eco: eco | $(TILE_SIGNOFF_REPORT)
 	signoff run signoff/catshark_eco.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) -k own-checks-eco
 
