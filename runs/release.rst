@@ -124,6 +124,79 @@ Both runs passed every check with ``release: true`` in their reports, the lock a
 included; the tile's took 28 minutes and the block's 65 minutes (13.4 GB), beside further drc seeds. The
 block's figures and its mutants (28 of 30 caught) are those of its ``make signoff`` run.
 
+Release 1.1
+-----------
+
+Release 1.1 is built from commit e644dc7. A fresh clone of that commit, beside the locked limits and with an
+empty build folder, built 1.0's layouts of both levels and then revision 2 (``make eco``), and the sign-off
+command ran on the ECO configuration with the release bars. A second fresh clone, of commit ac4c643, rebuilt
+release 1.0 and ran its sign-off runs. The commits after e644dc7 add a check (``make eco-cone-check``), the
+tile's sign-off run to ``make signoff-eco`` (below), run records and documents, and change no input of the
+layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clone of e644dc7
+     - clone of ac4c643
+   * - 1.0's tile and top from RTL to GDS
+     - 16 min, exit 0
+     - 15 min, exit 0
+   * - final DEFs of 1.0
+     - ``fc1bb61476b238c861eb...`` and ``d5ddffa66632e6e02090...``, as recorded
+     - the same
+   * - ``make eco``
+     - 13 min, exit 0; final DEF ``0b92b8822021107ee453...``, as in the working build
+     -
+   * - ``signoff run signoff/catshark_tile.toml``
+     - SIGNOFF PASS, 28 checks (22 min), run by hand after the first release run
+     - SIGNOFF PASS, 28 checks (25 min)
+   * - ``signoff run signoff/catshark.toml``
+     -
+     - RUN10_TOP
+   * - ``signoff run signoff/catshark_eco.toml --release``
+     - first run FAIL (levels, record); second run killed by the out-of-memory killer after 23 min
+     -
+
+The first release run of revision 2 passed 29 checks and failed two:
+
+::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail catshark_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       17 of 18 items passed, 0 s
+           fail power_mw: 127.91, recorded as 303.93 (within 6.08)
+
+Both come from the clone's build of revision 2 alone, which had not run the tile's sign-off: the levels check
+wants the tile's own run on this GDS, and the block's power counts each tile with the power of that run, so
+the 16 tiles were left out of it. ``make signoff`` runs the tile's sign-off before the ECO, and
+``make signoff-eco`` now runs it first when it has not run (commit c968337). In the clone the tile's sign-off
+was then run by hand and the release run repeated. That second run had passed 17 checks, the frozen check,
+equivalence, slack, bench and coverage among them, when the out-of-memory killer stopped it (11.1 GB),
+while the CI run below and the second clone's block sign-off shared the machine. No release run of revision
+2 has completed since, so release 1.1 has not yet passed the release bars in a clean checkout. The first
+release run's figures other than power are those of the working build.
+
+The own checks of ``make own-checks-eco`` began in the clone of e644dc7 after the first release run, on its
+netlist and extraction. Floorplan, Vt and chain pins, abutment, the deck across the seam, the scan shift
+through every chain (14,985 flops and 170 spares) and the four-state checks passed; the timing checks were
+stopped unfinished to leave the machine to the second release run. They had passed on the same layout in the
+working build (record Revision 2 ECO).
+
+In the working build, ``signoff run signoff/catshark_eco.toml -j 4 --record`` on the files of commit e644dc7
+said SIGNOFF PASS with 30 checks, and wrote the same 16 figures as the first whole run:
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 3069 s
+   PASS  mutants      2 of 2 items passed, 4521 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   figures: ... synth_cells=63993 ... power_mw=303.93 period_ns=0.67817 setup_slack_ns=0.014479
+            hold_slack_ns=0.008485 ...
+   SIGNOFF PASS catshark_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 Earlier release runs
 --------------------
 
@@ -147,3 +220,10 @@ steps in 31 min 31 s (the function groups with mutants at both levels 103 s and 
 the block's flow through the ECO and GDS 619 s, ``make formal`` 174 s). A fresh clone of commit b677327, which adds the deck
 across the seam on the block and its bad inputs, passed all 32 steps in 36 min 2 s (the deck across the
 block's seam 112 s, its bad inputs 13 s). The later commits change only run records and documents.
+
+A fresh clone of commit c968337, which adds the revision 2 steps, passed all 43 steps in 46 min 0 s, beside
+the two clean builds above. The new steps took: the ECO configuration's lock, design and bench groups 190 s,
+the clear runs on both RTLs 26 s, the proof 8 s, the ECO on the routed top with its GDS 38 s, its frozen
+check 176 s, the cone check 18 s and the equivalence of the patched netlist 18 s. The run is longer than the
+30 minutes aimed at, and most of it is 1.0's function groups (778 s) and the block's flow (705 s).
+
