@@ -154,7 +154,8 @@ layouts.
      - SIGNOFF PASS, 28 checks (25 min)
    * - ``signoff run signoff/catshark.toml``
      -
-     - RUN10_TOP
+     - first run killed by the out-of-memory killer (14.4 GB) beside the other runs; second run SIGNOFF PASS,
+       30 checks, record of figures included (113 min, ``-j 3``)
    * - ``signoff run signoff/catshark_eco.toml --release``
      - first run FAIL (levels, record); second run killed by the out-of-memory killer after 23 min
      -
