@@ -865,6 +865,14 @@ extra word at 1.017 ns. With the change on commit 79913e6, ``signoff run signoff
 design,bench,gatesim -j 3`` passed all 48 gate-level runs of each netlist, and every run printed the counts
 and figures of the earlier run except that those four no longer counted the extra word.
 
+The patched bench also holds the modelled chain neighbour off until ``reg_armed`` is set in the first register
+reset, so that it takes no request before the reset has closed the chain, as a neighbour in the same reset
+would not. Without that, every run from random start 22 (``+verilator+rand+reset+2 +verilator+seed+22``) of
+the synthesized patched netlist failed at 6.228 ns ("chain neighbour: second request before the first was
+answered"), because the random ``chain_out_req`` of the first nanoseconds read as two requests. With the
+change, the twelve runs passed from each of the random starts 4 to 23 (240 runs) on that netlist, start 22
+among them.
+
 Limits
 ~~~~~~
 
@@ -879,9 +887,5 @@ Limits
   as well. A core-register clear dropped in a core reset shows only if it reaches the core after the reset,
   since the core reset clears the core counters.
 * The counter checks run at seed 1 only, in one run, with light stalls.
-* The modelled chain neighbour is not held off before the first register reset. In random starts 4 to 23 of
-  the twelve runs on the synthesized patched netlist, every run of start 22 fails at 6.228 ns ("chain
-  neighbour: second request before the first was answered"), because the neighbour takes the random
-  ``chain_out_req`` as requests before ``reg_rst_n`` has closed the chain. The bench before the change of
-  `Start of a run`_ failed that start in the same way, and the sign-off starts (all ones and seeds 1 to 3)
-  pass.
+* Release 1.0's bench is locked and keeps its neighbour as it was (`Start of a run`_). Its gate-level runs were
+  not tried from random start 22.

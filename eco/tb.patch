@@ -22,7 +22,21 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
    real core_period = 0.67817;
    real reg_period = 4.06902;
  
-@@ -338,6 +339,28 @@
+@@ -225,10 +226,12 @@
+ 
+   logic [31:0] neighbour_seed = '0;
+ 
++  // a neighbour in the same register reset takes no request before that reset has closed the chain, and
++  // chain_out_req starts random at gate level
+   chain_neighbour u_east (
+     .reg_clk (reg_clk),
+     .seed    (neighbour_seed),
+-    .req     (chain_out_req),
++    .req     (chain_out_req && reg_armed),
+     .write   (chain_out_write),
+     .addr    (chain_out_addr),
+     .wdata   (chain_out_wdata),
+@@ -338,6 +341,28 @@
    bit   scenario_done = 0;
    bit   scenario_request_sent = 0;
  
@@ -51,7 +65,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
    localparam int SCENARIO_NONE = 0;
    localparam int SCENARIO_CORE = 1;
    localparam int SCENARIO_REG = 2;
-@@ -616,6 +639,12 @@
+@@ -616,6 +641,12 @@
          llr_hold = random_range(llr_random, 0, llr_profile == 1 ? 6 : 40);
        end
      end
@@ -64,7 +78,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
    endfunction
  
    // chan_ready may stay low for a colliding write only while no element holds its region
-@@ -685,21 +714,160 @@
+@@ -685,21 +716,160 @@
      end
  
      // words leave before new elements count
@@ -236,7 +250,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
  
    always @(posedge reg_clk) begin
      reg_edge++;
-@@ -750,6 +918,7 @@
+@@ -750,6 +920,7 @@
    int             chain_entered = 0;
    int             chain_issued = 0;
    realtime        chain_entry_time = 0.0;
@@ -244,7 +258,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
  
    always @(posedge reg_clk) begin
      chain_result_t result;
-@@ -769,6 +938,7 @@
+@@ -769,6 +940,7 @@
          if (master_command.keep_result) begin
            chain_results.push_back(result);
          end
@@ -252,7 +266,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
          master_busy = 0;
        end
      end
-@@ -791,8 +961,9 @@
+@@ -791,8 +963,9 @@
      end
    end
  
@@ -264,7 +278,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
      chain_command_t command;
      command.write = write;
      command.addr = addr;
-@@ -802,9 +973,16 @@
+@@ -802,9 +975,16 @@
      chain_issued++;
      command.number = chain_issued;
      chain_commands.push_back(command);
@@ -282,7 +296,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
        @(chain_entered);
      end
    endtask
-@@ -903,6 +1081,9 @@
+@@ -903,6 +1083,9 @@
          fail($sformatf("%s: write to %h returned read data %h", where, addr, rdata));
        end
        check_latency(addr, latency, where);
@@ -292,7 +306,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
      end
      note_write(addr, value);
    endtask
-@@ -1556,7 +1737,365 @@
+@@ -1556,7 +1739,365 @@
      if (!core_kind && write && acked && readback !== second_value) begin
        fail($sformatf("%s: acknowledged write lost, register reads %h", where, readback));
      end
@@ -659,7 +673,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
    endtask
  
    // runs
-@@ -1624,7 +2163,7 @@
+@@ -1624,7 +2165,7 @@
        chain_read({4'd0, address}, expected_read({4'd0, address}), "chain: kept");
      end
  
@@ -668,7 +682,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
      chain_write({4'd0, ADDR_CHAN_DISCARD}, 32'h0000_FFFF, "chain: write CHAN_DISCARD");
      chain_read({4'd0, ADDR_CHAN_DISCARD}, '0, "chain: CHAN_DISCARD");
      chain_write({4'd0, ADDR_ELEM_ZERO}, 32'h0000_FFFF, "chain: write ELEM_ZERO");
-@@ -1773,6 +2312,7 @@
+@@ -1773,6 +2314,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("case_dir=%s", case_dir));
@@ -676,7 +690,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
      chan_random = seed_stream(seed, 1);
      elem_random = seed_stream(seed, 2);
      llr_random = seed_stream(seed, 3);
-@@ -1802,16 +2342,19 @@
+@@ -1802,16 +2344,19 @@
          llr_profile = 0;
          use_probe = 1;
        end
@@ -700,7 +714,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
      if (error_count > 0) begin
        finish_run();
      end
-@@ -1820,8 +2363,13 @@
+@@ -1820,8 +2365,13 @@
      if (use_probe) begin
        watchdog_ns = watchdog_ns * 4.0 + 400000.0;
      end
@@ -716,7 +730,7 @@ diff -ru a/tb/catshark_tb.sv b/tb/catshark_tb.sv
      end
      last_progress = $realtime;
  
-@@ -1831,8 +2379,12 @@
+@@ -1831,8 +2381,12 @@
      case (test_name)
        "chain": begin
          chain_checks();
