@@ -5,9 +5,6 @@ set -u
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failed_names=()
 
 step() {
   local name=$1
@@ -15,64 +12,92 @@ step() {
   local log="build/ci/${name}.log"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
     echo "PASS  $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failed_names+=("$name")
     echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
     tail -n 15 "$log" | sed 's/^/      /'
   fi
 }
 
-step model python3 model/test_model.py
-step function-tile signoff run signoff/catshark_tile.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function_tile
-step function-top signoff run signoff/catshark.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function_top
+# RTL, bench and proofs; they read no layout, so they run beside the layout lane. The sign-off groups take
+# 6 cores and the flow 8, to keep within the machine's 15
+function_lane() {
+  step function-tile signoff run signoff/catshark_tile.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_tile
+  step function-top signoff run signoff/catshark.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_top
+  step function-eco signoff run signoff/catshark_eco.toml --only lock,design,bench -j 6 --out build/signoff/ci_function_eco
+  step eco-bench make eco-bench
+  step eco-bench-old make eco-bench-old
+  step eco-formal make eco-formal
+  step pair-bench make pair-bench
+  step pair-bench-bad make pair-bench-bad
+  step gating-bench make gating-bench
+  step gating-bench-bad make gating-bench-bad
+  step formal make formal
+  echo "lane done"
+}
 
-step eco-sources make eco-sources
-step function-eco signoff run signoff/catshark_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci_function_eco
-step eco-bench make eco-bench
-step eco-bench-old make eco-bench-old
-step eco-formal make eco-formal
+layout_lane() {
+  step tile-flow make tile-route tile-gds tile-views
+  step tile-early make tile-early
+  step tile-floorplan make -f scripts/checks.mk check-floorplan-tile
+  step tile-vt make -f scripts/checks.mk check-vt-tile
+  step tile-results python3 scripts/check_flow.py catshark_tile build/catshark_tile
+  step tile-scan make scan-shift-tile
+  step tile-xcheck make xcheck-tile
+  step gds-same-bad make -f scripts/checks.mk check-gds-same-bad
 
-step tile-flow make tile-route tile-gds tile-views
-step tile-early make tile-early
-step tile-floorplan make -f scripts/checks.mk check-floorplan-tile
-step tile-vt make -f scripts/checks.mk check-vt-tile
-step tile-results python3 scripts/check_flow.py catshark_tile build/catshark_tile
-step tile-scan make scan-shift-tile
-step tile-xcheck make xcheck-tile
-step gds-same-bad make -f scripts/checks.mk check-gds-same-bad
+  step top-flow make top-route top-gds
+  step top-early make top-early
+  step top-floorplan make -f scripts/checks.mk check-floorplan-top
+  step top-vt make -f scripts/checks.mk check-vt-top
+  step top-chain-pins make -f scripts/checks.mk check-chain-pins
+  step top-seam-deck make -f scripts/checks.mk check-seam-deck
+  step top-results python3 scripts/check_flow.py catshark build/catshark
+  step top-scan make scan-shift-top
+  step top-xcheck make xcheck-top
 
-step top-flow make top-route top-gds
-step top-early make top-early
-step top-floorplan make -f scripts/checks.mk check-floorplan-top
-step top-vt make -f scripts/checks.mk check-vt-top
-step top-chain-pins make -f scripts/checks.mk check-chain-pins
-step top-seam-deck make -f scripts/checks.mk check-seam-deck
-step top-results python3 scripts/check_flow.py catshark build/catshark
-step top-scan make scan-shift-top
-step top-xcheck make xcheck-top
+  step eco-flow make eco-route eco-gds
+  step eco-results python3 scripts/check_flow.py catshark_eco build/catshark_eco
+  step eco-frozen signoff run signoff/catshark_eco.toml --only frozen -j 4 --out build/signoff/ci_frozen_eco
+  step eco-except-bad make eco-except-bad
+  step eco-cone-check make eco-cone-check
+  step own-bad-inputs make -f scripts/checks.mk check-flow-bad-inputs
+  step abutment-bad-inputs make -f scripts/checks.mk check-abutment-bad-inputs
+  step seam-deck-bad-inputs make -f scripts/checks.mk check-seam-deck-bad-inputs
+  step chain-hop-bad-inputs make chain-hop-bad-inputs
+  step handoff-bad-inputs make handoff-bad
 
-step eco-flow make eco-route eco-gds
-step eco-results python3 scripts/check_flow.py catshark_eco build/catshark_eco
-step eco-frozen signoff run signoff/catshark_eco.toml --only frozen -j 4 --out build/signoff/ci_frozen_eco
-step eco-except-bad make eco-except-bad
-step eco-cone-check make eco-cone-check
-step pair-bench make pair-bench
-step pair-bench-bad make pair-bench-bad
-step gating-bench make gating-bench
-step gating-bench-bad make gating-bench-bad
-step formal make formal
-step own-bad-inputs make -f scripts/checks.mk check-flow-bad-inputs
-step abutment-bad-inputs make -f scripts/checks.mk check-abutment-bad-inputs
-step seam-deck-bad-inputs make -f scripts/checks.mk check-seam-deck-bad-inputs
-step chain-hop-bad-inputs make chain-hop-bad-inputs
-step handoff-bad-inputs make handoff-bad
+  step equiv-tile make equiv-tile
+  step equiv-top make equiv-top
+  step equiv-eco make equiv-eco
+  echo "lane done"
+}
 
-step equiv-tile make equiv-tile
-step equiv-top make equiv-top
-step equiv-eco make equiv-eco
+# both lanes read the patched copies, so they are made once ahead of them
+{
+  step model python3 model/test_model.py
+  step eco-sources make eco-sources
+  echo "lane done"
+} > build/ci/lane_start.txt
+cat build/ci/lane_start.txt
+
+function_lane > build/ci/lane_function.txt &
+function_pid=$!
+layout_lane | tee build/ci/lane_layout.txt
+wait "$function_pid"
+cat build/ci/lane_function.txt
+
+# a lane that stopped before its last step counts as a failed step
+failed_names=()
+for lane in start function layout; do
+  file=build/ci/lane_${lane}.txt
+  if [ "$(tail -n 1 "$file")" != "lane done" ]; then
+    failed_names+=("lane-$lane")
+  fi
+  failed_names+=($(sed -n 's/^FAIL  \([^ ]*\) .*/\1/p' "$file"))
+done
+passed=$(cat build/ci/lane_*.txt | grep -c '^PASS  ')
+failed=${#failed_names[@]}
 
 echo
 if [ "$failed" -gt 0 ]; then
