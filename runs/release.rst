@@ -127,12 +127,59 @@ block's figures and its mutants (28 of 30 caught) are those of its ``make signof
 Release 1.1
 -----------
 
-Release 1.1 is built from commit e644dc7. A fresh clone of that commit, beside the locked limits and with an
-empty build folder, built 1.0's layouts of both levels and then revision 2 (``make eco``), and the sign-off
+Release 1.1 passed the release bars in a fresh clone of commit 1c7b7d7, made beside the locked limits with an
+empty build folder and nothing else on the machine but the CI run below, which ran at lower priority. The
+clone built 1.0's layouts of both levels, ran the tile's sign-off, built revision 2 (``make eco``), ran the
+sign-off command on the ECO configuration with the release bars, and then ``make own-checks-eco``. These are
+the steps of ``make signoff-eco``, with ``--release`` added to the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clone of 1c7b7d7
+   * - 1.0's tile and top from RTL to GDS
+     - 12 min, exit 0; final DEFs ``fc1bb61476b238c861eb...`` and ``d5ddffa66632e6e02090...``, as recorded
+   * - ``signoff run signoff/catshark_tile.toml -j 8``
+     - SIGNOFF PASS, 28 checks (12 min)
+   * - ``make eco``
+     - 10 min, exit 0; final DEF ``0b92b8822021107ee453...``, as in the working build; the GDS equal to the
+       working build's, dates aside (``scripts/gds_compare.py``, 19,333,775 records)
+   * - ``signoff run signoff/catshark_eco.toml --release -j 8``
+     - SIGNOFF PASS, 31 checks, lock and record included (43 min)
+   * - ``make -k own-checks-eco``
+     - exit 0 (58 min): flat setup +12.89 ps (SS) and hold +8.49 ps (FF) in func, scan_en +1839.34 ps setup
+       (SS); insertion delay 605.53 ps and skew 70.82 ps at SS; the block's views within 9.61 ps at SS, TT
+       and FF; floorplan, Vt, chain pins, abutment, the deck across the seam, scan shift through all nine
+       chains, the four-state check, the removed-cell list, the clear run on both RTLs, the clear proof,
+       equivalence of the patched netlist and the cone check (14,941 registers keep their fan-in)
+
+::
+
+   PASS  frozen       7 of 7 items passed, 306 s
+           note: clock_tree: frozen.except allows 170 changes
+           note: placement: frozen.except allows 177 changes
+   PASS  mutants      2 of 2 items passed, 2231 s
+   PASS  drc          3 of 3 items passed, 2563 s
+           note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... synth_cells=63993 ... power_mw=303.93 period_ns=0.67817 setup_slack_ns=0.014479
+            hold_slack_ns=0.008485 timed_endpoints=83006 ...
+   SIGNOFF PASS catshark_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The goals read 1,433 cells added, 177 removed, 0 moved, 0 resized and 817 nets routed again; the mutants 28
+of 30 caught (one other proved equivalent) and 19 of 20 in control logic, with the survivors of release 1.0.
+Commit 1c7b7d7 differs from e644dc7 in the bench patch (the chain neighbour is held off until the first
+register reset; Testbench, section "Start of a run"), ``make signoff-eco``'s tile run, a check, the CI script,
+run records and documents, and in no input of the layouts.
+
+Earlier attempts
+~~~~~~~~~~~~~~~~
+
+A fresh clone of commit e644dc7 had built 1.0's layouts of both levels and then revision 2, and the sign-off
 command ran on the ECO configuration with the release bars. A second fresh clone, of commit ac4c643, rebuilt
-release 1.0 and ran its sign-off runs. The commits after e644dc7 add a check (``make eco-cone-check``), the
-tile's sign-off run to ``make signoff-eco`` (below), run records and documents, and change no input of the
-layouts.
+release 1.0 and ran its sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +223,7 @@ the 16 tiles were left out of it. ``make signoff`` runs the tile's sign-off befo
 was then run by hand and the release run repeated. That second run had passed 17 checks, the frozen check,
 equivalence, slack, bench and coverage among them, when the out-of-memory killer stopped it (11.1 GB),
 while the CI run below and the second clone's block sign-off shared the machine. No release run of revision
-2 has completed since, so release 1.1 has not yet passed the release bars in a clean checkout. The first
-release run's figures other than power are those of the working build.
+2 completed in that clone. The first release run's figures other than power are those of the working build.
 
 The own checks of ``make own-checks-eco`` began in the clone of e644dc7 after the first release run, on its
 netlist and extraction. Floorplan, Vt and chain pins, abutment, the deck across the seam, the scan shift
@@ -228,3 +274,11 @@ the clear runs on both RTLs 26 s, the proof 8 s, the ECO on the routed top with 
 check 176 s, the cone check 18 s and the equivalence of the patched netlist 18 s. The run is longer than the
 30 minutes aimed at, and most of it is 1.0's function groups (778 s) and the block's flow (705 s).
 
+From commit 1c7b7d7, CI runs its steps in two lanes after the model and the patched copies: the RTL, bench
+and proof steps (the sign-off function groups at ``-j 6``) beside the layout steps (the flow at 8 threads).
+A lane that stops before its last step counts as a failed step; a copy of the script with every step stubbed
+and one lane ended early reported that lane and exited 1. A fresh clone of commit 1c7b7d7, run with an empty
+environment apart from ``PATH`` and an empty ``HOME`` at lower priority beside the clean build of release 1.1
+(section "Release 1.1"), passed all 43 steps in 1,558 s (26 min). The layout lane was the longer; its largest steps were the
+block's flow (688 s), the ECO's frozen check (171 s) and the block's early check (170 s), and the function
+lane's were the block's function groups (685 s) and ``make formal`` (211 s).
