@@ -424,6 +424,17 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
        from one random start), then PASS
      - eco
 
+   * - release 1.1 from a clean checkout
+     - top
+     - 1.0's layouts, the tile's sign-off, ``make eco`` (same final DEF), ``--release`` on the ECO configuration
+     - +14.5 ps
+     - 0
+     - +8.5 ps (FF)
+     -
+     - 0 (deck samples)
+     - SIGNOFF PASS with the release bars, 31 checks; own checks pass on that build
+     - release
+
 The top's placement runs use the working tree on top of commit 41e4886.
 The equivalence runs use the working tree on top of commit 1289afa.
 The top's fifth placement, clock tree and routing runs use the working tree on top of commit db910a0.
@@ -435,4 +446,5 @@ The runs on the 1.5:1 outline use the files of commit bd9cf7b (layouts and both 
 top's with the functional constraints of commit cf67ec7, whose change is in the views' session only);
 the third timing checks use commits bd9cf7b to ad05d14.
 The release runs use a clean clone of commit 37e2747 (the earlier ones, and the CI run, of commit ce42c02).
-The revision 2 runs use the files of commits c5e07f0 to e644dc7, and release 1.1's a clean clone of e644dc7.
+The revision 2 runs use the files of commits c5e07f0 to e644dc7, and release 1.1's a clean clone of commit
+1c7b7d7 (the earlier attempts, of e644dc7).
