@@ -156,3 +156,73 @@ not. The covered windows of the block, north at the top:
    .#######.##..#.#########.#..#.#########.#####..###..##
    #....#.###.#####.############.#########.######.#.####.
    ###.##.#####.#######################.###.##.#...##.##.
+
+ECO layout of revision 2
+------------------------
+
+Revision 2 changes the block's base layers where its cone cells, spares, ties and fill went, and its wiring
+on the nets routed again, so the windows that it changed were counted and checked apart from 1.0's.
+``scripts/eco_windows.py`` compares 1.0's final DEF with the ECO's: 4,921 cells added, removed or moved
+(the fill that the ECO placed again included) and the routing of 817 nets, both old and new, fall in 205 of
+the block's 1,458 windows. It fails on a DEF that it cannot read, and a DEF cut short after 50 MB failed
+("NETS is not closed").
+
+The drc check was run on the ECO layout of the working build (final DEF ``0b92b8822021107ee453...``, the
+clean checkout's of commit 1c7b7d7) with seeds 2 to 8, each alone with ``-j 3``, three or four at a time
+(56 to 58 minutes each):
+
+::
+
+   signoff run signoff/catshark_eco.toml --only drc --seed N -j 3 --out build/signoff/eco_drc_seedN
+
+Each passed with no marker outside the rules that stock blocks break. ``scripts/drc_windows.py`` counted the
+windows of the whole run and of each seed, and ``runs/drc-windows-eco.map`` holds the map after seed 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - block, windows covered so far
+     - windows that the ECO changed, covered so far
+   * - whole sign-off run (the same windows in the release run)
+     - 289
+     - 152 of 205
+   * - seeds 2 to 4
+     - 499
+     - 186 of 205
+   * - seeds 5 to 8
+     - 655
+     - 193 of 205 (94.1%)
+
+The 12 changed windows never checked lie in the spine, between 180 and 390 um from the west edge, the ``o``
+marks of the map below (``#`` changed and checked, ``+`` checked only, north at the top):
+
+::
+
+   .+...+++.+..+..+.+++++++++++++++++++++++.++.+....+....
+   ..+..++.+...+.....++.+.++#####+.+.++++.......+..+.++.+
+   +..+..............+..+...#####o.+..+.+...+........++..
+   .....++..+.....++....+...######.+..+........+..+....+.
+   ...+.+++.+...+.......+...###+++.+...+...+...+......+..
+   .+..+....+..+.+...#o.#...++#+++.#..#........+.........
+   ........++.+...+++++.+...++##++.+...+.+.++...+..+.....
+   .+.......++...++.+++.#o.o#####+.+..+++++.+..++.+.+.+.+
+   ++......+++..+..+.+..#...######.+..+.......++....+.+..
+   ...++....++...+.+++..+...+####+.+..+.++++...++........
+   .........+.....+.++..+...######.#..+......+.+...++....
+   +.......++....++.++..+...#####+.+..+++.....+......+..+
+   .........+.+....+.#..+...+#####.#..+.+.+.++.....++....
+   ++++..+++++++...++#o.#...#####+.#.+##.++.+.+++++.++...
+   ....+......++.+..+o..+...#####+.+..++.......+..+.+...+
+   +.+......++.....+.+..+...######.+..+.+...++++.++.+....
+   ..+....+++..+.+++.+..+...######o+..+.......+..+.......
+   ..+++..+++..+...++#+.++..###+#++++++.....+.+++.......+
+   ...+....++......+.##################+.+.....+.........
+   ...++++.++.+++++.+##################ooo+....++++.+++..
+   .+..+.+..+.......+##################..+...+..+.+......
+   .....+...+.+....++###++++##++++####+........+..+...++.
+   .+.......+++.+....#####+.#o.#.+#####+..++......++...+.
+   +..+..++.++.+..+..+#++#+.+..#.+#+++++.......+.+++...++
+   ...+++++.+......++######.#o.#.######.......+........++
+   +........+.+.....+++++++..++#.##+#+++........+....+.+.
+   +.+..+.+.+++.++.++++++++++##++++++++..+..++.+.........

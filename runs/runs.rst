@@ -435,6 +435,17 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - SIGNOFF PASS with the release bars, 31 checks; own checks pass on that build
      - release
 
+   * - deck on the ECO layout, seeds 2 to 8
+     - top
+     - ``--only drc --seed N`` on the ECO layout
+     -
+     -
+     -
+     -
+     - 0 in every run; 193 of the 205 windows that the ECO changed, 655 of 1,458 in all
+     -
+     - drc-windows
+
 The top's placement runs use the working tree on top of commit 41e4886.
 The equivalence runs use the working tree on top of commit 1289afa.
 The top's fifth placement, clock tree and routing runs use the working tree on top of commit db910a0.
