@@ -179,3 +179,4 @@ include scripts/timing.mk
 include tools/equiv.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/k4.mk

@@ -3,7 +3,9 @@ source flow/scan.tcl
 set results $::env(RESULTS)
 
 read_verilog $::env(NETLIST)
-link_design catshark_tile
+# the tile of 1.0 unless DESIGN names the derivative's
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "catshark_tile"}]
+link_design $design
 
 # scan flops
 set swapped [swap_scan_flops scan_en]

@@ -1,6 +1,7 @@
 source flow/platform.tcl
 set results $::env(RESULTS)
 set stage $::env(STAGE)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "catshark_tile"}]
 
 read_db $results/$stage.odb
 set ::flow_scan_free 1
@@ -32,7 +33,7 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -corner $corner -library_name catshark_tile_$corner $results/catshark_tile_$corner.lib
+write_timing_model -corner $corner -library_name ${design}_$corner $results/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/catshark_tile.lef
+  write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }
