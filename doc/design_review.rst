@@ -369,7 +369,7 @@ RTL patch. A reading of release 1.0 gave the last two rows.
        66,203 synthesized cells (47%), 13,455 of them timing repair of its own logic, and that the
        spine-to-tile buses are repeated by the repair step and not at planned points (specification, section
        Size).
-     - listed among the README's known weaknesses with these figures
+     - listed among the known weaknesses with these figures (Verification, section "Known weaknesses")
      - none; a statement
      - listed
    * - F10

@@ -348,3 +348,82 @@ Regeneration
 ``python3 model/gen_cases.py`` rewrites every case, and ``python3 model/gen_cases.py NAME`` one of them.
 ``--out DIR`` writes elsewhere. The output is the same for every run, so a changed case file in the repository
 shows a changed model or generator, and the ``case_files`` check fails until the cases are written again.
+
+Known weaknesses
+----------------
+
+The releases meet every target of the requirements, and the weaknesses below are left that no target
+catches. Each is given with its figure and the run or document that gives it. The first group holds for
+releases 1.0 and 1.1, the second for revision 2 alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - weakness
+     - figure
+     - source
+   * - The sign-off rtl check rests some compare points on random cycles, not on a proof.
+     - block 803 of 49,026, tile 320 of 8,533, each on 20,000 random cycles
+     - block, second whole run (record Top sign-off runs), tile, third and fourth runs (record Tile sign-off
+       run on the routed tile)
+   * - The sign-off deck samples windows on each run, and some of the block's windows were never checked.
+       Most lie over the wings, where the tile's own layout was checked in full, but the top's wiring over
+       the tiles and the seams between them were not.
+     - 402 of 1,458 never checked, 1,056 (72.4%) checked clean over the whole run and 28 further seeds
+     - record Deck windows over several seeds
+   * - The SRAMs have no layout in the platform, so their cells stay empty in the GDS and their power and
+       timing are estimates from typical views.
+     - 14 SRAMs at 2.5 mW each in the drop analysis
+     - record Top sign-off runs on the routed top, section "Not covered", and Integration notes, section
+       "Power"
+   * - The block's ``core_clk`` tree is uneven behind the collect unit's per-tile clock gates, which the tree
+       builder balances against the free branches only coarsely.
+     - skew 68.4 ps over the block's own flip-flops (70.8 ps flat) against 120 ps, insertion delay 605.5 ps
+       at SS against 640 ps
+     - third whole run (record Top sign-off runs on the routed top), record Timing checks, third run
+   * - The two clock-gate enables held at 1 change no port and survive the sign-off mutant draw. Only the
+       gated-clock run (``make gating-bench``) catches them.
+     - 28 of 30 drawn mutants caught at the block, both enable copies caught by the gated-clock run at
+       54.6 ns
+     - record Release runs, Catshark-MLD testbench, section "Gated clocks"
+   * - The round robin's bound is proved in grants, not in elements, so the tile before a waiting one may
+       take more than one element under one grant (Catshark-MLD testbench, sections "Mutants" and "Grant
+       bound").
+     - 15 grants, and at most two elements a grant by an argument from the credits that no run has checked
+     - ``make formal``
+   * - The block's views carry the setup of ``scan_en`` against the functional clock, which is pessimistic
+       at the shift rate.
+     - 1,339 ps of setup at SS
+     - record Timing checks, third run
+   * - The abutment check's seam distances are its own reading of the rules of the technology LEF, and the
+       deck across the seam runs on a strip of the pair, not on a whole pair's GDS.
+     - strip 6 um wide, 3 um each side of the seam
+     - record Deck across the seam
+   * - The top meets timing only with the repair cells that placement adds, and the buses between the spine
+       and the tiles are repeated by that repair, not at planned points on planned layers (Catshark-MLD
+       specification, section "Size").
+     - 31,378 repair cells on 66,203 synthesized cells (47%), 13,455 of them timing repair of the top's
+       own logic
+     - route run 5 (record Top routing), counted in Catshark-MLD specification, section "Size"
+   * - Revision 2: the bench cannot tell a clear that keeps the event of its own edge from one that loses
+       it and lands an edge later, so that rule rests on the proof (``make eco-formal``).
+     - the copies "same edge lost" and "``DROPPED`` edge lost" pass all 12 sign-off runs and the
+       ``make eco-bench`` run
+     - Catshark-MLD testbench, section "Bad copies"
+   * - Revision 2: the clears at saturation run only in ``make eco-bench``, not in the sign-off runs, whose
+       gate-level copies they would hold up.
+     - about 17 minutes a gate-level run
+     - Catshark-MLD testbench, section "Runs and targets"
+   * - Revision 2: the spare flip-flops have their clocks tied low, so a fix that uses one must connect its
+       clock too, and must clear the dont_touch of the spare and of its tie net first.
+     - 170 spare flip-flops of 1,105 spares
+     - record Revision 2 ECO
+   * - Revision 2: the model counts ``ELEM_ZERO`` when an element is accepted, the RTL when it leaves the
+       element input stage. The interface states this, and no case exercises it (Design review, row V2).
+     - none
+     - Design review, section "Revision 2 review"
+   * - Revision 2: the deck samples windows on the ECO layout as on 1.0's, and some windows that the ECO
+       changed were never checked.
+     - 193 of the 205 changed windows (94.1%) and 655 of the block's 1,458 checked over the whole run and
+       seeds 2 to 8
+     - record Deck windows over several seeds, section "ECO layout of revision 2"

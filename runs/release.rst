@@ -6,6 +6,11 @@ empty build folder, ran ``make signoff`` in the background, and the sign-off com
 bars at both levels on that build. The commits after 37e2747 add proofs, bench runs, checks and documents, and
 change no input of the flow or of the sign-off runs.
 
+RTL freeze was declared at commit 78b7f40 (Catshark-MLD specification, section "RTL freeze"). In release 1.0
+the tile is laid out at 1.5:1 (81.000 x 54.000 um) and the block from it at 2:1 (540.000 x 270.000 um), both
+with ``scan_en`` timed, and the block carries a scripted hold ECO on the sign-off extraction of its routed
+database. ``signoff/pending`` lists no item.
+
 make signoff from a clean checkout
 ----------------------------------
 
@@ -124,8 +129,38 @@ Both runs passed every check with ``release: true`` in their reports, the lock a
 included; the tile's took 28 minutes and the block's 65 minutes (13.4 GB), beside further drc seeds. The
 block's figures and its mutants (28 of 30 caught) are those of its ``make signoff`` run.
 
+What release 1.0 closes
+-----------------------
+
+Release 1.0 meets every target of the requirements at both levels, by the sign-off command and by the own
+checks on the same layouts. Beside the runs above, it rests on these checks:
+
+* the abutment check of a pair and a row of four and the chain hop across the seam (record Timing checks,
+  third run), and the flow's deck across the seam of a pair (record Deck across the seam)
+* the two-instance bench run with its port gate sweep of both instances, and the gated-clock run
+  (``make gating-bench``), which alone catches the two clock-gate enables that survive the mutant draw
+* the proofs of the pending slot and of the round robin's 15-grant bound (``make formal``)
+* equivalence of both levels' netlists with the RTL (``make equiv-tile equiv-top``)
+
+The last three run in CI, which passed them (section "CI").
+
+The sign-off deck samples windows on each run. Over the whole run and 28 further seeds it has checked every
+window of the tile and 1,056 of the block's 1,458 (72.4%), all clean, of which 882 (60.5%) were covered at
+the release (record Deck windows over several seeds).
+
 Release 1.1
 -----------
+
+Release 1.1 is revision 2 of ``catshark``: release 1.0 with three status counters that a write clears and
+``ID`` at revision 2 (Catshark-MLD specification, section "Revision 2"). It is made as an ECO on 1.0's final
+routed database. The new fan-in of the changed registers (243 cells) is copied in, 177 dead gates are
+removed, and 1,105 spare cells and 85 tie cells are added in free sites for later metal-only fixes. No 1.0
+cell moves, and only the touched nets are routed again (Catshark-MLD floorplan, sections "Functional ECO"
+and "Spare cells", and record Revision 2 ECO). The tile is 1.0's.
+
+Release 1.0 stays declared at commit 37e2747 and is built as before. Its RTL, testbench and constraints are
+unchanged, because revision 2's changes to the RTL, the bench and the model are patches in ``eco/`` that the
+build applies to copies.
 
 Release 1.1 passed the release bars in a fresh clone of commit 1c7b7d7, made beside the locked limits with an
 empty build folder and nothing else on the machine but the CI run below, which ran at lower priority. The
@@ -170,6 +205,12 @@ the steps of ``make signoff-eco``, with ``--release`` added to the sign-off run:
 
 The goals read 1,433 cells added, 177 removed, 0 moved, 0 resized and 817 nets routed again; the mutants 28
 of 30 caught (one other proved equivalent) and 19 of 20 in control logic, with the survivors of release 1.0.
+
+The ECO configuration's run closes what 1.1 adds to 1.0's checks. Its frozen check holds the ports, pins,
+pin order, outline, clock tree and placement to 1.0's, and its goals count the cells added, removed, moved
+and resized and the nets routed again. ``make eco`` built the hand-off set of 1.1 into ``build/handoff_eco``
+with its hand-off SDC checks, and the clear run of ``make eco-bench-old`` failed on 1.0's RTL as it must.
+
 Commit 1c7b7d7 differs from e644dc7 in the bench patch (the chain neighbour is held off until the first
 register reset; Testbench, section "Start of a run"), ``make signoff-eco``'s tile run, a check, the CI script,
 run records and documents, and in no input of the layouts.
