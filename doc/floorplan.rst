@@ -623,3 +623,64 @@ setup slack through a new cell is +59.9 ps (``chan_discard[2]`` to ``chan_discar
 slack +17.0 ps (``chan_discard[0]`` to ``chan_discard[1]``), and the block's worst slacks are those of 1.0
 (+7.94 ps setup, +9.28 ps hold). The legalizer moved 66 spares more than 12 rows from their targets, by 13.4
 um at most.
+
+Derivative catshark_k4
+----------------------
+
+``catshark_k4`` is laid out by the same scripts as ``catshark``, which take every size from the masters'
+LEF and the netlists (``make k4-tile`` and ``make k4-place`` and the later stages of ``flow/k4.mk``). Its
+tile ``catshark_k4_tile`` holds four slices, so the tile and with it the block grow, while the arrangement
+of wings, spine, SRAM rows, logic column and pins stays as described above. The figures below are those
+of the derivative's first layout of tile and block on the derived netlists (tile at its own synthesis,
+block at the top's synthesis with the tile's views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - tile cell area
+     - tile synthesis at four slices (30,545 cells), every flip-flop replaced by its scan twin (3,749)
+     - 4,448.7 um2
+   * - tile core area
+     - 4,448.7 / 0.68
+     - 6,542.2 um2
+   * - tile die height
+     - (1.5 h - 2.16) (h - 2.16) = 6,542.2 gives h = 67.84 um, rounded to 63 steps of 1.08 um
+     - 68.040 um
+   * - tile die
+     - 1.5 x 68.040 by 68.040
+     - 102.060 x 68.040 um (6,944.2 um2)
+   * - tile core and utilization
+     - die less 1.08 um on every side, 4,448.7 / (99.900 x 65.880)
+     - 67.6%
+   * - bus edge needed
+     - (214 bus pins + 4) x 0.192 um
+     - 41.9 um, under the height
+   * - column pitch
+     - 102.060 + 10 on the 0.108 um grid
+     - 112.104 um (channel 10.044 um)
+   * - row pitch
+     - 68.040 + 10 on the 2.16 um grid
+     - 77.760 um (channel 9.720 um)
+   * - wing
+     - 112.104 + 102.060 by 3 x 77.760 + 68.040
+     - 214.164 x 301.320 um
+   * - die
+     - 301.320 + 2 x 10.800 high, twice that wide
+     - 645.840 x 322.920 um (208,557 um2)
+   * - spine
+     - 645.840 - 2 x (10.044 + 214.164)
+     - 197.424 um, placed from x = 224.226 to 421.632 um
+   * - logic column
+     - spine less the SRAM rows (123.600 um)
+     - 73.824 um, placed from x = 294.412 to 368.182 um
+   * - spine utilization
+     - (10,841 um2 of scan netlist + 588 um2 of hold buffers) / 46,748 um2 free
+     - 24.4%
+
+Both outlines lie within the specification's goals (7,000 um2 for the tile, 211,700 um2 for the block). The
+spine keeps the width of ``catshark``'s SRAM rows, so the logic column and the free room grow by the wings'
+extra height and the wider die. The farthest tile's bus pins then lie further from the logic column than in
+``catshark``, which the bus plan below takes up.

@@ -42,7 +42,7 @@ $(K4_TILE)/synth.v: $(K4_SRC)/applied $(K4_TILE_SDC) $(SYNTH_SCRIPT)
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH) $(SYNTH_SCRIPT) > $(K4_TILE)/synth.log 2>&1
 
 $(K4_TILE)/floorplan.def: $(K4_TILE)/synth.v flow/tile_floorplan.tcl flow/tile_grid.tcl flow/platform.tcl flow/scan.tcl
-	DESIGN=catshark_k4_tile RESULTS=$(K4_TILE) NETLIST=$(K4_TILE)/synth.v SDC=$(K4_TILE_SDC) \
+	TILE_DESIGN=catshark_k4_tile RESULTS=$(K4_TILE) NETLIST=$(K4_TILE)/synth.v SDC=$(K4_TILE_SDC) \
 	$(PNR) flow/tile_floorplan.tcl > $(K4_TILE)/floorplan.log 2>&1
 
 $(K4_TILE)/placed.def: $(K4_TILE)/floorplan.def flow/tile_place.tcl
@@ -66,3 +66,84 @@ $(K4_TILE)/final.v: $(K4_TILE)/final.def flow/tile_netlist.tcl
 
 k4-tile-early: $(K4_TILE)/placed.def
 	signoff run signoff/catshark_k4_tile.toml --early $(K4_TILE)/placed.def --out build/signoff/catshark_k4_tile_early
+
+# tile views from the tree stage, for the top's synthesis and placement until the tile is routed
+K4_TILE_VIEW_STAGE ?= cts
+.PHONY: k4-tile-views
+k4-tile-views: $(foreach corner,slow typical fast,$(K4_TILE)/catshark_k4_tile_$(corner).lib)
+
+$(K4_TILE)/catshark_k4_tile.lef: $(K4_TILE)/catshark_k4_tile_slow.lib
+
+$(K4_TILE)/catshark_k4_tile_%.lib: $(K4_TILE)/$(K4_TILE_VIEW_STAGE).def flow/tile_views.tcl
+	CORNERS=$* STAGE=$(K4_TILE_VIEW_STAGE) TILE_DESIGN=catshark_k4_tile RESULTS=$(K4_TILE) SDC=$(K4_TILE_SDC) \
+	$(PNR) flow/tile_views.tcl > $(K4_TILE)/views_$*.log 2>&1
+
+# top
+K4_MACRO_LEFS = $(SRAM_LEFS) $(K4_TILE)/catshark_k4_tile.lef
+K4_EARLY_LIBS_SS = $(SRAM_LIBS) $(K4_TILE)/catshark_k4_tile_slow.lib
+K4_EARLY_LIBS_FF = $(SRAM_LIBS) $(K4_TILE)/catshark_k4_tile_fast.lib
+K4_NAMES = TOP_DESIGN=catshark_k4 TILE_DESIGN=catshark_k4_tile
+
+.PHONY: k4-synth k4-floorplan k4-place k4-picture
+k4-synth: $(K4)/synth.v
+k4-floorplan: $(K4)/floorplan.def
+k4-place: $(K4)/placed.def
+
+$(K4)/synth.v: $(K4_SRC)/applied $(K4_SDC) $(SYNTH_SCRIPT) $(K4_TILE)/catshark_k4_tile_slow.lib
+	mkdir -p $(K4)
+	SYNTH_OUT=$(K4) SYNTH_TOP=catshark_k4 SYNTH_FILES="$(K4_SRC)/rtl/catshark_pkg.sv $(K4_RTL)" \
+	SYNTH_BLACKBOX=catshark_k4_tile SYNTH_SDC=$(K4_SDC) \
+	SYNTH_LIBS="$(call corner_libs,SS,$(SYNTH_VTS)) $(SRAM_LIBS) $(K4_TILE)/catshark_k4_tile_slow.lib" \
+	SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(K4_TILE)/catshark_k4_tile.lef" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(K4)/synth.log 2>&1
+
+$(K4)/floorplan.def: $(K4)/synth.v $(K4_TILE)/catshark_k4_tile.lef $(K4_TILE)/catshark_k4_tile_fast.lib \
+  flow/top_floorplan.tcl flow/top_macros.tcl flow/top_pins.tcl flow/top_grid.tcl flow/platform.tcl flow/scan.tcl
+	$(K4_NAMES) RESULTS=$(K4) NETLIST=$(K4)/synth.v SDC=$(K4_SDC) MACRO_LEFS="$(K4_MACRO_LEFS)" \
+	MACRO_LIBS_SS="$(K4_EARLY_LIBS_SS)" MACRO_LIBS_FF="$(K4_EARLY_LIBS_FF)" \
+	$(PNR) flow/top_floorplan.tcl > $(K4)/floorplan.log 2>&1
+
+$(K4)/placed.def: $(K4)/floorplan.def flow/top_place.tcl flow/top_scan.tcl flow/platform.tcl flow/scan.tcl
+	$(K4_NAMES) RESULTS=$(K4) SDC=$(K4_SDC) MACRO_LEFS="$(K4_MACRO_LEFS)" \
+	MACRO_LIBS_SS="$(K4_EARLY_LIBS_SS)" MACRO_LIBS_FF="$(K4_EARLY_LIBS_FF)" \
+	$(PNR) flow/top_place.tcl > $(K4)/place.log 2>&1
+
+k4-picture: $(K4)/placed_small.png
+
+$(K4)/placed.png: $(K4)/placed.def flow/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=2400 MACRO_LEFS="$(K4_MACRO_LEFS)" \
+	openroad -no_splash -exit flow/top_picture.tcl > $(K4)/picture.log 2>&1
+
+$(K4)/placed_small.png: $(K4)/placed.png
+	convert $< -resize 1000x -colors 64 PNG8:$@
+
+# views of the routed tile from its sign-off extraction, one session a corner; the tree and every later
+# stage of the top time the tiles by these
+K4_TILE_VIEWS := $(K4)/tile_views
+K4_TILE_RC := build/signoff/k4_tile_parasitics
+K4_ROUTED_LIBS_SS = $(SRAM_LIBS) $(K4_TILE_VIEWS)/catshark_k4_tile_slow.lib
+K4_ROUTED_LIBS_FF = $(SRAM_LIBS) $(K4_TILE_VIEWS)/catshark_k4_tile_fast.lib
+.PHONY: k4-top-tile-views
+k4-top-tile-views: $(foreach corner,slow typical fast,$(K4_TILE_VIEWS)/catshark_k4_tile_$(corner).lib)
+
+$(K4_TILE_RC)/parasitics/SS.spef: $(K4_TILE)/final.def
+	signoff run signoff/catshark_k4_tile.toml --only parasitics -j 4 --out $(K4_TILE_RC)
+	test -s $(K4_TILE_RC)/parasitics/TT.spef && test -s $(K4_TILE_RC)/parasitics/FF.spef && test -s $@
+
+$(K4_TILE_VIEWS)/catshark_k4_tile_%.lib: $(K4_TILE)/final.def $(K4_TILE_RC)/parasitics/SS.spef flow/tile_views.tcl
+	mkdir -p $(K4_TILE_VIEWS)
+	ln -sf $(abspath $(K4_TILE)/final.odb) $(K4_TILE_VIEWS)/final.odb
+	CORNERS=$* STAGE=final TILE_DESIGN=catshark_k4_tile RESULTS=$(K4_TILE_VIEWS) SDC=$(K4_TILE_SDC) \
+	VIEW_SPEF=$(K4_TILE_RC)/parasitics/CORNER.spef \
+	$(PNR) flow/tile_views.tcl > $(K4_TILE_VIEWS)/views_$*.log 2>&1
+
+K4_STAGE_ENV = $(K4_NAMES) RESULTS=$(K4) SDC=$(K4_SDC) MACRO_LEFS="$(K4_MACRO_LEFS)" \
+  MACRO_LIBS_SS="$(K4_ROUTED_LIBS_SS)" MACRO_LIBS_FF="$(K4_ROUTED_LIBS_FF)"
+
+.PHONY: k4-cts
+k4-cts: $(K4)/cts.def
+
+$(K4)/cts.def: $(K4)/placed.def $(K4_TILE_VIEWS)/catshark_k4_tile_slow.lib $(K4_TILE_VIEWS)/catshark_k4_tile_fast.lib \
+  flow/top_cts.tcl flow/top_clock.tcl
+	$(K4_STAGE_ENV) $(PNR) flow/top_cts.tcl > $(K4)/cts.log 2>&1

@@ -1,4 +1,8 @@
 set platform $::env(PLATFORM_DIR)
+
+# level names, release 1.0's unless the derivative's are given
+set top_design [expr {[info exists ::env(TOP_DESIGN)] ? $::env(TOP_DESIGN) : "catshark"}]
+set tile_master [expr {[info exists ::env(TILE_DESIGN)] ? $::env(TILE_DESIGN) : "catshark_tile"}]
 set libraries $platform/lib/NLDM
 
 # technology and cells

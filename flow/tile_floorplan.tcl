@@ -3,9 +3,7 @@ source flow/scan.tcl
 set results $::env(RESULTS)
 
 read_verilog $::env(NETLIST)
-# the tile of 1.0 unless DESIGN names the derivative's
-set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "catshark_tile"}]
-link_design $design
+link_design $tile_master
 
 # scan flops
 set swapped [swap_scan_flops scan_en]

@@ -1,7 +1,6 @@
 source flow/platform.tcl
 set results $::env(RESULTS)
 set stage $::env(STAGE)
-set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "catshark_tile"}]
 
 read_db $results/$stage.odb
 set ::flow_scan_free 1
@@ -33,7 +32,7 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -corner $corner -library_name ${design}_$corner $results/${design}_$corner.lib
+write_timing_model -corner $corner -library_name ${tile_master}_$corner $results/${tile_master}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/$design.lef
+  write_abstract_lef -bloat_occupied_layers $results/$tile_master.lef
 }

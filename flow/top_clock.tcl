@@ -13,7 +13,7 @@ proc sram_instances {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] ne "catshark_tile"} {
+    if {[$master isBlock] && [$master getName] ne $::tile_master} {
       lappend found $inst
     }
   }
@@ -23,7 +23,7 @@ proc sram_instances {} {
 proc tile_instances {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "catshark_tile"} {
+    if {[[$inst getMaster] getName] eq $::tile_master} {
       lappend found $inst
     }
   }

@@ -3,7 +3,7 @@ source flow/scan.tcl
 set results $::env(RESULTS)
 
 read_verilog $::env(NETLIST)
-link_design catshark
+link_design $::top_design
 
 # scan flops
 set swapped [swap_scan_flops scan_en]
@@ -20,7 +20,7 @@ proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
   list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
-lassign [master_size catshark_tile] tile_width tile_height
+lassign [master_size $::tile_master] tile_width tile_height
 lassign [master_size fakeram_256x128] ram_width ram_height
 
 set logic_area 0.0
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {![$master isBlock]} {
     set logic_area [expr {$logic_area + $area}]
-  } elseif {[$master getName] ne "catshark_tile"} {
+  } elseif {[$master getName] ne $::tile_master} {
     set sram_area [expr {$sram_area + $area}]
   }
 }
@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 # hold buffers to come at the SRAM inputs, about five a pin
 set hold_pins 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "catshark_tile"} {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::tile_master} {
     foreach term [$inst getITerms] {
       if {[$term isInputSignal] && [[$term getMTerm] getName] ne "clk"} {
         incr hold_pins

@@ -20,7 +20,7 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # tiles
 # the core grid stays off the tiles up to M5, and the M6 straps join the tiles' M5 supply pins
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells catshark_tile -orient {R0 MY} \
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $::tile_master -orient {R0 MY} \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid tiles -layers {M5 M6}
 

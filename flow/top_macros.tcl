@@ -16,14 +16,14 @@ set wing_bottom [snap [expr {($die_height - $wing_height) / 2}] $y_grid]
 # a mirrored tile's south pins meet the top's M3 tracks (0.009 um + n 0.036 um) only if its east edge
 # lies 0.018 um off that pitch, so the west wing moves by what the tile's width leaves over
 set m3_pitch [ord::microns_to_dbu 0.036]
-set tile_width_dbu [[[ord::get_db] findMaster catshark_tile] getWidth]
+set tile_width_dbu [[[ord::get_db] findMaster $::tile_master] getWidth]
 set shift_dbu [expr {(([ord::microns_to_dbu 0.018] - $tile_width_dbu % $m3_pitch) % $m3_pitch + $m3_pitch) % $m3_pitch}]
 set mirror_shift [ord::dbu_to_microns $shift_dbu]
 set west_outer [expr {$edge_x + $mirror_shift}]
 set west_inner [expr {$west_outer + $column_pitch}]
 set east_outer [snap_down [expr {$die_width - $edge_x - $tile_width}] $x_grid]
 set east_inner [expr {$east_outer - $column_pitch}]
-foreach name [instances_of catshark_tile] {
+foreach name [instances_of $::tile_master] {
   regexp {(\d+)$} $name -> tile
   set row [expr {$tile % 4}]
   set inner [expr {($tile % 8) < 4}]

@@ -143,7 +143,7 @@ proc place_spares {scale} {
   set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
   set spine_west [$core xMin]
   set spine_east [$core xMax]
-  foreach box [spare_boxes catshark_tile] {
+  foreach box [spare_boxes $::tile_master] {
     lassign $box x0 y0 x1 y1
     if {$x1 <= $die_middle} {
       set spine_west [expr {max($spine_west, $x1)}]

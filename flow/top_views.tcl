@@ -33,7 +33,7 @@ set sram_clocks [lmap inst [sram_instances] {get_pins [$inst getName]/clk}]
 set_sense -type clock -stop_propagation $sram_clocks
 report_clock_latency -include_internal_latency -digits 2 >> $latency_file
 
-write_timing_model -corner $corner -library_name catshark_$corner $results/catshark_$corner.lib
+write_timing_model -corner $corner -library_name ${::top_design}_$corner $results/${::top_design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/catshark.lef
+  write_abstract_lef -bloat_occupied_layers $results/$::top_design.lef
 }

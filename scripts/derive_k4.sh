@@ -22,6 +22,6 @@ done
 grep -q '^module catshark_k4 ' "$out/rtl/catshark_k4.sv" || { echo "derive_k4: top not renamed" >&2; exit 1; }
 grep -q '^module catshark_k4_tile ' "$out/rtl/catshark_k4_tile.sv" || { echo "derive_k4: tile not renamed" >&2; exit 1; }
 [ "$(grep -c '^  catshark_k4_tile u_tile_' "$out/rtl/catshark_k4.sv")" = 16 ] || { echo "derive_k4: not 16 tiles" >&2; exit 1; }
-for patch in $(ls k4/*.patch 2>/dev/null); do
+for patch in ${K4_PATCHES-$(ls k4/*.patch 2>/dev/null)}; do
   patch -p1 --no-backup-if-mismatch -d "$out" < "$patch"
 done
