@@ -34,7 +34,10 @@ k4-tile-cts: $(K4_TILE)/cts.def
 k4-tile-route: $(K4_TILE)/final.def
 k4-tile: k4-tile-route k4-tile-gds k4-tile-views
 
-$(K4_TILE)/synth.v: $(K4_SRC)/applied $(K4_TILE_SDC) $(SYNTH_SCRIPT)
+# the netlists follow the derived files' content: the derivation replaces only files that changed
+$(K4_SRC)/rtl/%.sv: | $(K4_SRC)/applied ;
+
+$(K4_TILE)/synth.v: $(K4_TILE_RTL) $(K4_TILE_SDC) $(SYNTH_SCRIPT) | $(K4_SRC)/applied
 	mkdir -p $(K4_TILE)
 	SYNTH_OUT=$(K4_TILE) SYNTH_TOP=catshark_k4_tile SYNTH_FILES="$(K4_TILE_RTL)" \
 	SYNTH_SDC=$(K4_TILE_SDC) SYNTH_LIBS="$(call corner_libs,SS,$(SYNTH_VTS))" \
@@ -89,7 +92,7 @@ k4-synth: $(K4)/synth.v
 k4-floorplan: $(K4)/floorplan.def
 k4-place: $(K4)/placed.def
 
-$(K4)/synth.v: $(K4_SRC)/applied $(K4_SDC) $(SYNTH_SCRIPT) $(K4_TILE)/catshark_k4_tile_slow.lib
+$(K4)/synth.v: $(K4_SRC)/rtl/catshark_pkg.sv $(K4_RTL) $(K4_SDC) $(SYNTH_SCRIPT) $(K4_TILE)/catshark_k4_tile_slow.lib | $(K4_SRC)/applied
 	mkdir -p $(K4)
 	SYNTH_OUT=$(K4) SYNTH_TOP=catshark_k4 SYNTH_FILES="$(K4_SRC)/rtl/catshark_pkg.sv $(K4_RTL)" \
 	SYNTH_BLACKBOX=catshark_k4_tile SYNTH_SDC=$(K4_SDC) \
@@ -138,12 +141,18 @@ $(K4_TILE_VIEWS)/catshark_k4_tile_%.lib: $(K4_TILE)/final.def $(K4_TILE_RC)/para
 	VIEW_SPEF=$(K4_TILE_RC)/parasitics/CORNER.spef \
 	$(PNR) flow/tile_views.tcl > $(K4_TILE_VIEWS)/views_$*.log 2>&1
 
-K4_STAGE_ENV = $(K4_NAMES) RESULTS=$(K4) SDC=$(K4_SDC) MACRO_LEFS="$(K4_MACRO_LEFS)" \
+K4_STAGE_ENV = $(K4_NAMES) TILE_CLOCK_TREE=1 RESULTS=$(K4) SDC=$(K4_SDC) MACRO_LEFS="$(K4_MACRO_LEFS)" \
   MACRO_LIBS_SS="$(K4_ROUTED_LIBS_SS)" MACRO_LIBS_FF="$(K4_ROUTED_LIBS_FF)"
 
 .PHONY: k4-cts
 k4-cts: $(K4)/cts.def
 
-$(K4)/cts.def: $(K4)/placed.def $(K4_TILE_VIEWS)/catshark_k4_tile_slow.lib $(K4_TILE_VIEWS)/catshark_k4_tile_fast.lib \
+$(K4)/cts.def: $(K4)/placed.def $(K4_TILE_VIEWS)/catshark_k4_tile_slow.lib $(K4_TILE_VIEWS)/catshark_k4_tile_fast.lib flow/top_tile_clock.tcl \
   flow/top_cts.tcl flow/top_clock.tcl
 	$(K4_STAGE_ENV) $(PNR) flow/top_cts.tcl > $(K4)/cts.log 2>&1
+
+.PHONY: k4-route
+k4-route: $(K4)/route.def
+
+$(K4)/route.def: $(K4)/cts.def flow/top_route.tcl flow/top_clock.tcl
+	$(K4_STAGE_ENV) $(PNR) flow/top_route.tcl > $(K4)/route.log 2>&1

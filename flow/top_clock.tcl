@@ -129,7 +129,7 @@ proc upright_tree_nets {root corner} {
       }
       set flip [expr {[string match *INV* $master] ? !$inverted : $inverted}]
       foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![string match clock_tile_* [[$out getNet] getName]]} {
           set next [$out getNet]
           lappend queue [list $next $flip]
           if {!$flip} {

@@ -23,10 +23,20 @@ foreach term $sram_clocks {
   $term disconnect
 }
 
+# tile clock pins
+# where the layout asks for it, the tiles get a tree of their own after the tree builder's
+if {[info exists ::env(TILE_CLOCK_TREE)]} {
+  source flow/top_tile_clock.tcl
+  set tile_clocks [take_tile_clocks]
+}
+
 # clock tree
 # lvt buffers on M5 wires; the tiles are balanced by the clock tree latency of their views
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -max_skew 25
+if {[info exists ::env(TILE_CLOCK_TREE)]} {
+  build_tile_clock_tree $tile_clocks
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
