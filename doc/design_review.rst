@@ -381,3 +381,129 @@ RTL patch. A reading of release 1.0 gave the last two rows.
        spare flip-flops) and its placement check
      - see the run record Revision 2 ECO
 
+
+Derivative review
+-----------------
+
+The derivative ``catshark_k4`` (Catshark-MLD specification, section "Derivative catshark_k4") was reviewed in
+one round, by reading, against the requirements, the derivative's limits and the budgets of its plan. The
+outline was recomputed from the stated cell area and held (102.06 x 68.04 um tiles, 112.104 and 77.76 um
+pitches, a die of 645.84 x 322.92 um), as did the rate (184.32 against 183.46 M elements/s), the collect unit
+(six cycles for a four-beat element, within eight) and the drop shares. Rows D1 to D4 are that reading's
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - D1
+     - high
+     - A clock plan that caps the top's own flip-flops at the tile pins' 420 ps fails the 120 ps skew, since
+       the tiles' flip-flops land 176 to 200 ps behind their pins, up to about 620 ps. Release 1.0's tile
+       pins arrived at 347 to 365 ps over 690 um of path, and the derivative's 825 um scales to about 415 to
+       435 ps.
+     - Tile clock pins at most 420 ps, the top's flip-flops (the collect unit's gated subtrees included)
+       balanced to the pin time plus the tiles' latency, every flip-flop between about 500 and 620 ps, 640 ps
+       flat. The tile pins have a tree of their own (specification, section "Derivative catshark_k4").
+     - the flat insertion and skew script on the derivative's routed block, with the tile pins' arrival and
+       the top's earliest and latest sinks
+     - clock trials: tile pins 384 to 386 ps, top flip-flops 537 to 556 ps before repair (record Derivative
+       clock tree); the routed block is not yet measured
+   * - D2
+     - high
+     - The farthest tile's bus pins lie about 300 to 320 um of wire from the logic column, against about
+       258 um in release 1.0, whose collect result path closed at +12.5 ps over 318 ps of repeated wire, so
+       16% more wire gives about -38 ps.
+     - A register stage per wing at the spine's edge on the operand and result buses (the derivative's RTL
+       patch), with the credit loop derived again
+     - placed timing of the derivative's top at SS with the farthest tile's bus paths listed
+     - without the stage the first placement missed by 31.3 ps on the operand bus to tile 7 (501 um of wire)
+       and 22.1 ps on the result bus of tile 4 (400 um); with the stage, not yet placed
+   * - D3
+     - low
+     - Neither derivative limits file bounds ``clock_latency_ns`` or ``clock_skew_ns``, so a 700 ps tree
+       could pass the command.
+     - Not adopted: the command's clock figures count one level's own registers, not the tiles' flip-flops,
+       so the flat figures of the project's own script are the measure, as for ``catshark``.
+     - the flat insertion and skew script in the own checks
+     - not yet run on the derivative
+   * - D4
+     - low
+     - The tile's ``cells`` of 62,000 lets the size check allow 93,000 synthesized cells, three times the
+       measured 30,545.
+     - Not adopted: ``cells`` is twice the level's estimate, as for ``catshark_tile``, and the outline goal of
+       7,000 um2 at 68% bounds the tile far below that.
+     - the tile's outline goal in its sign-off run
+     - passes, 6,944.2 um2 (the tile's first whole sign-off run)
+
+The derivative's specification and floorplan were then read once more, before the top was laid out, by a
+reviewer with no part in them, against the first placement and the clock trials. Rows K1 to K6 are that
+reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - K1
+     - medium
+     - The tiles' own clock tree and the top's share only the port net and are balanced at SS alone. The
+       tiles' tree is mostly wire and scales from SS to FF by 0.76, the top's by 0.64, so the tiles'
+       flip-flops lag the top's mean by about 28 ps at SS and 54 ps at FF. Hold from the top's flip-flops
+       into the tiles at FF then needs about 30 ps of path where the single tree needed 1 ps, on 2,136 tile
+       inputs, and on-chip variation takes about 47 ps of every path between the trees.
+     - A tap from the tree builder's trunk was tried (clock trial 8) and was later, not better balanced. The
+       layout keeps the own trunk and leaves the hold to repair, with the stage register halving every bus
+       path's length for setup.
+     - hold at FF on the tile inputs after the tree stage and after routing; the flat hold check
+     - open: the routed block is not yet timed
+   * - K2
+     - medium
+     - The flat timing check takes the port reference from the mean over every flip-flop, tiles included.
+       The later tiles move it by about 22 ps at SS and 42 ps at FF against the top's own mean, which sign-off
+       uses, so output hold at FF reads about 45 ps worse flat than in sign-off.
+     - Take the flat check's reference from the top's own flip-flops, or balance the two means.
+     - the flat timing check on the routed block, with a bad input that delays the tiles' clock
+     - open
+   * - K3
+     - high
+     - ``elem_valid`` into ``u_feed.u_elem_input.head_cinit_*`` missed by 49.1 ps at placement and 64.7 ps
+       after the stock tree; the registers stood 186 um south of the pin.
+     - A placement region keeps the element input's cells in the north end of the logic column, under the
+       element pins (``flow/top_regions.tcl``).
+     - placed timing of the derivative's top without ``head_cinit`` among the failing ends
+     - open: placement with the region running
+   * - K4
+     - medium
+     - ``scan_out[1,3,5,7]`` end on the scan tails of tiles 2, 6, 10 and 14, 166 um north of their pins, and
+       missed the 305 ps output budget of the functional mode by 24.6 ps at placement.
+     - End each chain near its pin, or route the tails on M6 and M7 as in ``catshark``.
+     - placed and routed timing without ``scan_out`` among the failing ends
+     - open
+   * - K5
+     - low
+     - The clock budget of 420 ps to the last tile pin plus 200 ps in a tile is 620 ps midway, and the
+       clock check counts late arrivals with the 5% derate, 651 ps.
+     - The budget is stated in late terms: the tile pins at most about 409 ps midway with 200 ps in the tile.
+       Trial 7 gives 386 ps.
+     - the flat insertion figure at SS
+     - open
+   * - K6
+     - low
+     - The floorplan's derivative section named a bus plan that it did not give, and no script placed the wing
+       stages at the spine's edge; along the channel SRAM rows that edge is the 10 um channel under a soft
+       blockage.
+     - The bus plan is given in the floorplan document with the stages' placement as measured.
+     - the placement's report of the stage registers' positions
+     - open

@@ -107,8 +107,8 @@ $(K4)/floorplan.def: $(K4)/synth.v $(K4_TILE)/catshark_k4_tile.lef $(K4_TILE)/ca
 	MACRO_LIBS_SS="$(K4_EARLY_LIBS_SS)" MACRO_LIBS_FF="$(K4_EARLY_LIBS_FF)" \
 	$(PNR) flow/top_floorplan.tcl > $(K4)/floorplan.log 2>&1
 
-$(K4)/placed.def: $(K4)/floorplan.def flow/top_place.tcl flow/top_scan.tcl flow/platform.tcl flow/scan.tcl
-	$(K4_NAMES) RESULTS=$(K4) SDC=$(K4_SDC) MACRO_LEFS="$(K4_MACRO_LEFS)" \
+$(K4)/placed.def: $(K4)/floorplan.def flow/top_place.tcl flow/top_scan.tcl flow/top_regions.tcl flow/platform.tcl flow/scan.tcl
+	$(K4_NAMES) PLACE_REGIONS=1 RESULTS=$(K4) SDC=$(K4_SDC) MACRO_LEFS="$(K4_MACRO_LEFS)" \
 	MACRO_LIBS_SS="$(K4_EARLY_LIBS_SS)" MACRO_LIBS_FF="$(K4_EARLY_LIBS_FF)" \
 	$(PNR) flow/top_place.tcl > $(K4)/place.log 2>&1
 

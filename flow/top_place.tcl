@@ -12,6 +12,12 @@ set_wire_rc -clock -layer M5
 # failing paths alone
 set_dont_use {*_ASAP7_75t_SL}
 
+# regions, where the layout names them
+if {[info exists ::env(PLACE_REGIONS)]} {
+  source flow/top_clock.tcl
+  source flow/top_regions.tcl
+}
+
 # global placement
 global_placement -timing_driven -density 0.65
 

@@ -30,7 +30,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # spine interface
-# the spine's register and up to 235 um of repeated wire take 360 ps of each port path
+# the wing stage's register at the spine's edge and up to about 240 um of repeated wire take 360 ps of
+# each port path, as the spine's register and 235 um did in catshark
 set spine_inputs [get_ports {rst op_valid op_data[*] res_ready}]
 set spine_outputs [get_ports {res_valid res_data[*]}]
 set_input_delay {*}$outside -max 360.0 $spine_inputs

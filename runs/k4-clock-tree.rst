@@ -85,3 +85,42 @@ against 179 to 222 ps with the released buffer list (``build/k4_clock/tile1``), 
 
 Not yet run: the trials' figures are before setup and hold repair and before routing. The flat insertion and
 skew over every flip-flop, tiles included, come from the routed block.
+
+Trial 8: tile tree from the builder's trunk
+-------------------------------------------
+
+A review of the plan found that the two trees of trial 7 share only the port net, so that they are balanced
+at SS alone. The tiles' tree is mostly wire and scales from SS to FF by 0.76, the top's by 0.64, so the
+tiles' flip-flops come about 27 ps after the top's mean at SS and about 54 ps at FF. Trial 8 started the
+tiles' tree from the builder's own trunk where it passes the middle of the tile pins, so that both trees
+share that part:
+
+::
+
+   tile clock tap: clknet_4_0_0_core_clk at 274.3 142.3 um, 215.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - top flip-flops, SS
+     - tile pins, SS
+     - top flip-flops, FF
+     - tile pins, FF
+   * - 7, own trunk
+     - 537.1 to 556.1
+     - 383.9 to 386.2
+     - not reported
+     - 292 (review's reading)
+   * - 8, tap at 215 ps
+     - 532.1 to 551.1
+     - 424.6 to 426.9
+     - 341.0 to 364.1
+     - 314.1 to 316.3
+
+The shared 215 ps came with a later tap than the own trunk reaches the middle, and the tiles' flip-flops
+then lag the top's by about 73 ps at SS and 78 ps at FF, more than in trial 7. The layout keeps trial 7's
+tree. Hold from the top's flip-flops into the tiles at FF is left to the stage's hold repair. The flat timing
+check takes its port reference from the mean over every flip-flop, tiles included, which the later tiles move
+by about 22 ps at SS and 42 ps at FF; how it then reads the port paths is open until the routed block is
+timed flat.
