@@ -37,7 +37,8 @@
     "build/catshark_k4/src/rtl/tile_minimum.sv",
     "build/catshark_k4/src/rtl/tile_operands.sv",
     "build/catshark_k4/src/rtl/tile_result.sv",
-    "build/catshark_k4/src/rtl/tile_slice.sv"
+    "build/catshark_k4/src/rtl/tile_slice.sv",
+    "build/catshark_k4/src/rtl/wing_stage.sv"
   ],
   "inc": [],
   "clocks": [

@@ -56,6 +56,7 @@
       "build/catshark_k4/src/rtl/sram_256x32.sv",
       "build/catshark_k4/src/rtl/sram_256x64.sv",
       "build/catshark_k4/src/rtl/sync_bit.sv",
+      "build/catshark_k4/src/rtl/wing_stage.sv",
       "build/catshark_k4/src/tb/catshark_bench_pkg.sv",
       "build/catshark_k4/src/tb/chain_monitor.sv",
       "build/catshark_k4/src/tb/chain_neighbour.sv",

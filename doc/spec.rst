@@ -523,3 +523,74 @@ routed database, which copies the changed registers' new fan-in into it and rout
 The tile's die is 1.5:1 on the row and site grids, 81.000 x 54.000 um with the scan netlist at 67.9% of
 its core. The block's outline is derived at 2:1 from that tile, the channels and the spine (Catshark-MLD
 floorplan, section "Outline of the block"), and is 540.000 x 270.000 um, a die area of 145,800 um2.
+
+Derivative catshark_k4
+----------------------
+
+``catshark_k4`` is revision 2 at four slices a tile (``SLICES = 4``), a second macro for the modem's
+detector row, where two instances serve two carriers. Its tile is ``catshark_k4_tile``. Module, macro, LEF,
+GDS and Liberty cell names differ from ``catshark`` and ``catshark_tile`` so that one library holds both
+macros. Ports, widths, pin order, modes, clocks, resets, scan ports, registers and their rules are those of
+revision 2, and ``ID`` reads 0x4353_0402 (slices in bits 15:8, revision in bits 7:0).
+
+At K = 4 a tile spends 128 cycles on a 256QAM element, and the 16 tiles together take one every 8 cycles,
+1474.56 / 8 = 184.32 M elements/s against the 183.46 M of two carriers of 273 resource blocks. The front end
+already takes one element every 8 cycles, so issue, collect, LLR and reorder must run without an idle cycle at
+that rate. The derivative's sustained 256QAM workload measures 8 cycles per element.
+
+Sources
+~~~~~~~
+
+The derivative's RTL, testbench and model are not kept as files of their own. The build derives them from
+release 1.0's sources and revision 2's patches (``make k4-sources``, ``scripts/derive_k4.sh``): the package
+is set to four slices, the two hardened modules and their files are renamed, and the derivative's own RTL
+patches in ``k4/`` are applied, each with its reason below. ``rtl/``, ``tb/`` and ``constraints/`` stay as
+released, and ``catshark`` keeps building to the same layouts. The derivative's constraints stand in ``k4/``
+and are those of ``catshark`` with the same clocks, budgets and exceptions.
+
+Spine stage
+~~~~~~~~~~~
+
+The derivative's die is 645.840 x 322.920 um (Catshark-MLD floorplan, section "Derivative catshark_k4"), and
+the farthest tile's bus pins lie 390 to 415 um from the issue and collect registers as placed in the logic
+column. Placed at SS without a further register, the operand bus to tile 7 missed by 31.3 ps over 501 um of
+repeated wire and the result bus from tile 4 by 22.1 ps over 400 um (``place_failing.tsv`` of the
+derivative's first placement, on commit a7b657e). Each wing's operand and result buses therefore pass one
+register stage placed at the spine's edge, so that each leg of the path is about half as long. The stage adds
+one cycle to each direction (``rtl/wing_stage.sv``, instances ``u_west_stage`` and ``u_east_stage``), so collect
+sees a beat three cycles after it grants it, where ``catshark``'s collect saw it one cycle after. Holding a
+grant until the last beat is seen would then keep the result bus about ten cycles for a four-beat element,
+more than the eight available, so the derivative's collect grants a tile for exactly its element's beat count,
+(M1 + M2 + 3) / 2 by the modulations kept with the element's metadata at issue, and then moves on. A tile
+with a grant anywhere on the way out to it and back is not granted again, and grant windows start at least
+four cycles apart. A tile with a beat waiting is then granted after at most 15 grants to other tiles, as in
+``catshark``, and a four-beat element holds the bus four cycles. Assertions check that every grant takes a
+beat, that a window's last grant takes the element's last beat and that the grants seen at the tiles are one-hot.
+
+Issue is unchanged. A tile's credit now comes back 12 cycles after collect captures its result (9 in
+``catshark``), the element that the credit releases reaches the tile 53 cycles later, and the tile could start
+it 68 cycles after the capture while it needs it only at 120, when its next 256QAM element ends. Two credits a
+tile therefore keep the rate at 8 cycles an element. The bench's sustained 256QAM workload on the patched RTL
+measures 8.000 cycles an element (sign-off run of the design and bench groups on the derived sources).
+
+Clock
+~~~~~
+
+The clock enters at the southwest corner, and the die is about 19% longer each way than ``catshark``'s. A
+tree built for the whole die from the corner pin reached the tile clock pins at 461 ps and the spine's
+flip-flops, balanced to the tiles' own latency of 168 to 191 ps behind the pin, at 644 ps on average, past
+the 640 ps cap. The tiles' clock pins therefore have a tree of their own, built after the tree of the top's
+flip-flops:
+
+* a root buffer at the pin, and a trunk along the south margin and up the channel between the west wing and the
+  spine to the middle of the tile pins, with a buffer every 88 um or so;
+* from there an arm of two stages to the middle of each wing's column channel, a buffer for each pair of rows,
+  and equal branches of 95 um to the four pins of the pair;
+* SLVT buffers (BUFx12f and BUFx16f) on M6 and M7, since the buffers' own delay is most of each stage.
+
+The farthest pin then has no more wire from the corner than its own distance, and every pin the same. The
+tree builder builds the top's own tree without the tiles. It reaches the flip-flops, the collect unit's gated
+subtrees included, at 537 to 556 ps and the tile pins' tree reaches the pins at 384 to 386 ps, so that the
+tiles' flip-flops, 168 to 191 ps further, arrive with the top's (clock trial 7 of the record Derivative clock
+tree). The budget is at most 200 ps inside a tile and 420 ps from the block's pin to the last tile pin, so
+that every flip-flop lands between about 500 and 620 ps.

@@ -107,8 +107,8 @@ $(K4)/floorplan.def: $(K4)/synth.v $(K4_TILE)/catshark_k4_tile.lef $(K4_TILE)/ca
 	MACRO_LIBS_SS="$(K4_EARLY_LIBS_SS)" MACRO_LIBS_FF="$(K4_EARLY_LIBS_FF)" \
 	$(PNR) flow/top_floorplan.tcl > $(K4)/floorplan.log 2>&1
 
-$(K4)/placed.def: $(K4)/floorplan.def flow/top_place.tcl flow/top_scan.tcl flow/top_regions.tcl flow/platform.tcl flow/scan.tcl
-	$(K4_NAMES) PLACE_REGIONS=1 RESULTS=$(K4) SDC=$(K4_SDC) MACRO_LEFS="$(K4_MACRO_LEFS)" \
+$(K4)/placed.def: $(K4)/floorplan.def flow/top_place.tcl flow/top_scan.tcl flow/top_stages.tcl flow/platform.tcl flow/scan.tcl
+	$(K4_NAMES) WING_STAGES=1 RESULTS=$(K4) SDC=$(K4_SDC) MACRO_LEFS="$(K4_MACRO_LEFS)" \
 	MACRO_LIBS_SS="$(K4_EARLY_LIBS_SS)" MACRO_LIBS_FF="$(K4_EARLY_LIBS_FF)" \
 	$(PNR) flow/top_place.tcl > $(K4)/place.log 2>&1
 
@@ -156,3 +156,8 @@ k4-route: $(K4)/route.def
 
 $(K4)/route.def: $(K4)/cts.def flow/top_route.tcl flow/top_clock.tcl
 	$(K4_STAGE_ENV) $(PNR) flow/top_route.tcl > $(K4)/route.log 2>&1
+
+# the grant bound of the derivative's collect, behind the wing stages, with its bad input
+.PHONY: k4-formal
+k4-formal: k4-sources
+	python3 k4/formal/rr_bound_stage.py --out build/formal/rr_bound_stage

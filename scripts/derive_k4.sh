@@ -1,5 +1,5 @@
 #!/bin/sh
-# Sources of catshark_k4, the four-slice derivative (Catshark-MLD architecture, section "Derivative:
+# Sources of catshark_k4, the four-slice derivative (Catshark-MLD specification, section "Derivative
 # catshark_k4"): revision 2's patched RTL, bench and model, with the package at SLICES = 4, the two hardened
 # modules renamed catshark_k4 and catshark_k4_tile (module, instance types and file names), and the
 # derivative's own RTL patches of k4/ applied after that. Revision 2's sources are made by make eco-sources.
