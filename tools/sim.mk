@@ -4,6 +4,9 @@ SIM_FLAGS := --threads 2 --build-threads 2 --timescale 1ns/1ps
 SIM_VERSION := poppy --version
 
 SIM_OUT := build/scan
+SIM_TILE_NAME ?= catshark_tile
+SIM_TOP_NAME ?= catshark
+SIM_TILE_LEF ?= $(TILE)/catshark_tile.lef
 SIM_TILE_DEF ?= build/catshark_tile/final.def
 SIM_TOP_DEF ?= build/catshark/placed.def
 SIM_TOP_SYNTH ?= build/catshark/synth.v
@@ -15,16 +18,19 @@ SIM_ICG := tb/cells/ICGx1_ASAP7_75t_L.sv
 .PHONY: scan-shift-tile scan-shift-top xcheck-top xcheck-tile sim-bad-inputs pair-bench pair-bench-bad
 
 # netlists and cell models
-$(SIM_OUT)/catshark_tile_final.v: $(SIM_TILE_DEF) scripts/write_netlist.tcl
+SIM_TILE_NETLIST := $(SIM_OUT)/$(SIM_TILE_NAME)_final.v
+SIM_TOP_NETLIST := $(SIM_OUT)/$(SIM_TOP_NAME)_placed.v
+
+$(SIM_TILE_NETLIST): $(SIM_TILE_DEF) scripts/write_netlist.tcl
 	mkdir -p $(SIM_OUT)
 	DEF=$< NETLIST=$@ openroad -no_splash -exit scripts/write_netlist.tcl > $(SIM_OUT)/netlist_tile.log 2>&1
 
-$(SIM_OUT)/catshark_placed.v: $(SIM_TOP_DEF) scripts/write_netlist.tcl
+$(SIM_TOP_NETLIST): $(SIM_TOP_DEF) scripts/write_netlist.tcl
 	mkdir -p $(SIM_OUT)
-	MACRO_LEFS="$(SRAM_LEFS) $(TILE)/catshark_tile.lef" DEF=$< NETLIST=$@ \
+	MACRO_LEFS="$(SRAM_LEFS) $(SIM_TILE_LEF)" DEF=$< NETLIST=$@ \
 	openroad -no_splash -exit scripts/write_netlist.tcl > $(SIM_OUT)/netlist_top.log 2>&1
 
-SIM_NETLISTS := $(SIM_OUT)/catshark_tile_final.v $(SIM_OUT)/catshark_placed.v $(SIM_TOP_SYNTH)
+SIM_NETLISTS := $(SIM_TILE_NETLIST) $(SIM_TOP_NETLIST) $(SIM_TOP_SYNTH)
 
 $(SIM_OUT)/cells.v: $(SIM_NETLISTS) scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --liberty $(call corner_libs,SS,LVT SLVT) --output $@ $(SIM_NETLISTS)
@@ -38,81 +44,88 @@ scan_shift = mkdir -p $(1); rm -f $(1)/scan_shift_tb.sv $(1)/sim.log; \
     grep -E '^(PASS|FAIL|SCAN SHIFT)' $(1)/sim.log; fi; \
   [ $$trace -eq 0 ] && [ $$sim -eq 0 ] && grep -q '^SCAN SHIFT PASS$$' $(1)/sim.log
 
+xcheck_module = $(if $(filter tile,$(1)),$(SIM_TILE_NAME),$(SIM_TOP_NAME))
+
 # $(1) folder, $(2) level, $(3) simulation files
 xcheck = mkdir -p $(1); rm -f $(1)/sim.log; \
-  $(PYTHON) scripts/xcheck.py $(2) $(1)/xcheck_tb.sv && \
+  $(PYTHON) scripts/xcheck.py $(2) $(1)/xcheck_tb.sv --module $(call xcheck_module,$(2)) && \
   { $(SIM) $(SIM_FLAGS) --top xcheck_tb $(3) $(1)/xcheck_tb.sv > $(1)/sim.log 2>&1; sim=$$?; \
     grep -E '^(PASS|FAIL|checked|XCHECK)' $(1)/sim.log; \
     [ $$sim -eq 0 ] && grep -q '^XCHECK PASS$$' $(1)/sim.log; }
 
-SCAN_TILE_TRACE = --netlist $(SIM_OUT)/catshark_tile_final.v --clock core_clk:0-1 --layout-log $(SIM_TILE_LOG)
-SCAN_TOP_TRACE = --block catshark_tile --netlist $(SIM_OUT)/catshark_tile_final.v --clock core_clk:0-7 \
+SCAN_TILE_TRACE = --netlist $(SIM_TILE_NETLIST) --clock core_clk:0-1 --layout-log $(SIM_TILE_LOG)
+SCAN_TOP_TRACE = --block $(SIM_TILE_NAME) --netlist $(SIM_TILE_NETLIST) --clock core_clk:0-7 \
   --clock reg_clk:8 --reset "core_rst_n='1" --reset "reg_rst_n='1" --layout-log $(SIM_TOP_LOG) \
   --block-layout-log $(SIM_TILE_LOG)
 SIM_TILE_RTL = $(TILE_RTL) $(SIM_ICG)
 SIM_TOP_RTL = rtl/catshark_pkg.sv $(TOP_RTL) $(SIM_MACROS) $(SIM_ICG)
 
 # scan shift through every chain
-scan-shift-tile: $(SIM_OUT)/catshark_tile_final.v $(SIM_OUT)/cells.v
-	@$(call scan_shift,$(SIM_OUT)/shift_tile,catshark_tile,$(SCAN_TILE_TRACE),$(SIM_OUT)/cells.v $(SIM_OUT)/catshark_tile_final.v)
+scan-shift-tile: $(SIM_TILE_NETLIST) $(SIM_OUT)/cells.v
+	@$(call scan_shift,$(SIM_OUT)/shift_tile,$(SIM_TILE_NAME),$(SCAN_TILE_TRACE),$(SIM_OUT)/cells.v $(SIM_TILE_NETLIST))
 
 # the tiles are their routed netlist, so the top's chains are traced through them
-scan-shift-top: $(SIM_OUT)/catshark_tile_final.v $(SIM_OUT)/catshark_placed.v $(SIM_OUT)/cells.v
-	@$(call scan_shift,$(SIM_OUT)/shift_top,catshark,$(SCAN_TOP_TRACE) --netlist $(SIM_OUT)/catshark_placed.v,\
-	  $(SIM_OUT)/cells.v $(SIM_OUT)/catshark_tile_final.v $(SIM_OUT)/catshark_placed.v $(SIM_MACROS))
+scan-shift-top: $(SIM_TILE_NETLIST) $(SIM_TOP_NETLIST) $(SIM_OUT)/cells.v
+	@$(call scan_shift,$(SIM_OUT)/shift_top,$(SIM_TOP_NAME),$(SCAN_TOP_TRACE) --netlist $(SIM_TOP_NETLIST),\
+	  $(SIM_OUT)/cells.v $(SIM_TILE_NETLIST) $(SIM_TOP_NETLIST) $(SIM_MACROS))
 
 # four-state reset check, on the RTL and on the netlists
-xcheck-top: $(SIM_OUT)/catshark_tile_final.v $(SIM_OUT)/cells.v
+xcheck-top: $(SIM_TILE_NETLIST) $(SIM_OUT)/cells.v
 	@echo "top RTL"
 	@$(call xcheck,$(SIM_OUT)/xcheck_top_rtl,top,$(SIM_TOP_RTL))
 	@echo "top synthesized netlist, tiles as their routed netlist"
-	@$(call xcheck,$(SIM_OUT)/xcheck_top_synth,top,$(SIM_OUT)/cells.v $(SIM_OUT)/catshark_tile_final.v $(SIM_TOP_SYNTH) $(SIM_MACROS))
+	@$(call xcheck,$(SIM_OUT)/xcheck_top_synth,top,$(SIM_OUT)/cells.v $(SIM_TILE_NETLIST) $(SIM_TOP_SYNTH) $(SIM_MACROS))
 
-xcheck-tile: $(SIM_OUT)/catshark_tile_final.v $(SIM_OUT)/cells.v
+xcheck-tile: $(SIM_TILE_NETLIST) $(SIM_OUT)/cells.v
 	@echo "tile RTL"
 	@$(call xcheck,$(SIM_OUT)/xcheck_tile_rtl,tile,$(SIM_TILE_RTL))
 	@echo "tile routed netlist"
-	@$(call xcheck,$(SIM_OUT)/xcheck_tile_final,tile,$(SIM_OUT)/cells.v $(SIM_OUT)/catshark_tile_final.v)
+	@$(call xcheck,$(SIM_OUT)/xcheck_tile_final,tile,$(SIM_OUT)/cells.v $(SIM_TILE_NETLIST))
 
 # bad inputs
 # each must make its check fail; a case that passes is listed as missed
 SIM_BAD := $(SIM_OUT)/bad
 XCHECK_CASES := tests/cases/xcheck
 
-sim-bad-inputs: $(SIM_OUT)/catshark_tile_final.v $(SIM_OUT)/catshark_placed.v $(SIM_OUT)/cells.v
+# the folder that the RTL lists read from, which the RTL cases copy and patch
+SIM_RTL_DIR ?= rtl
+
+sim-bad-inputs: $(SIM_TILE_NETLIST) $(SIM_TOP_NETLIST) $(SIM_OUT)/cells.v
 	@mkdir -p $(SIM_BAD)
-	@$(PYTHON) scripts/cut_scan_link.py --top catshark_tile --chain 'scan_in[0]' --kind cut \
-	  $(SIM_OUT)/catshark_tile_final.v $(SIM_BAD)/tile_cut.v
-	@$(PYTHON) scripts/cut_scan_link.py --top catshark --chain 'scan_in[5]' --kind cut \
-	  $(SIM_OUT)/catshark_placed.v $(SIM_BAD)/top_cut.v
-	@$(PYTHON) scripts/cut_scan_link.py --top catshark --chain 'scan_in[8]' --kind bypass \
-	  $(SIM_OUT)/catshark_placed.v $(SIM_BAD)/top_bypass.v
-	@for patch in $(XCHECK_CASES)/*.patch; do scripts/patch_rtl.sh $$patch $(SIM_BAD)/$$(basename $$patch .patch); done
+	@$(PYTHON) scripts/cut_scan_link.py --top $(SIM_TILE_NAME) --chain 'scan_in[0]' --kind cut \
+	  $(SIM_TILE_NETLIST) $(SIM_BAD)/tile_cut.v
+	@$(PYTHON) scripts/cut_scan_link.py --top $(SIM_TOP_NAME) --chain 'scan_in[5]' --kind cut \
+	  $(SIM_TOP_NETLIST) $(SIM_BAD)/top_cut.v
+	@$(PYTHON) scripts/cut_scan_link.py --top $(SIM_TOP_NAME) --chain 'scan_in[8]' --kind bypass \
+	  $(SIM_TOP_NETLIST) $(SIM_BAD)/top_bypass.v
+	@for patch in $(XCHECK_CASES)/*.patch; do \
+	  scripts/patch_rtl.sh $$patch $(SIM_BAD)/$$(basename $$patch .patch) $(SIM_RTL_DIR); done
 	@missed=0; \
 	judge() { if [ $$1 -eq 0 ]; then echo "MISSED $$2: the check passed"; missed=$$((missed + 1)); \
 	  elif line=$$(grep -m1 -F "$$3" $$4); then echo "caught $$2: $$line"; \
 	  else echo "MISSED $$2: failed, but not on $$3"; missed=$$((missed + 1)); fi; }; \
-	($(call scan_shift,$(SIM_BAD)/shift_tile_cut,catshark_tile,--netlist $(SIM_BAD)/tile_cut.v --clock core_clk:0-1 \
+	($(call scan_shift,$(SIM_BAD)/shift_tile_cut,$(SIM_TILE_NAME),--netlist $(SIM_BAD)/tile_cut.v --clock core_clk:0-1 \
 	  --layout-log $(SIM_TILE_LOG),$(SIM_OUT)/cells.v $(SIM_BAD)/tile_cut.v)) > /dev/null; \
 	judge $$? tile_cut "FAIL scan_in[0] " $(SIM_BAD)/shift_tile_cut/sim.log; \
 	for case in top_cut:5 top_bypass:8; do \
 	  name=$${case%:*}; chain=$${case#*:}; \
-	  ($(call scan_shift,$(SIM_BAD)/shift_$$name,catshark,$(SCAN_TOP_TRACE) --netlist $(SIM_BAD)/$$name.v,\
-	    $(SIM_OUT)/cells.v $(SIM_OUT)/catshark_tile_final.v $(SIM_BAD)/$$name.v $(SIM_MACROS))) > /dev/null; \
+	  ($(call scan_shift,$(SIM_BAD)/shift_$$name,$(SIM_TOP_NAME),$(SCAN_TOP_TRACE) --netlist $(SIM_BAD)/$$name.v,\
+	    $(SIM_OUT)/cells.v $(SIM_TILE_NETLIST) $(SIM_BAD)/$$name.v $(SIM_MACROS))) > /dev/null; \
 	  judge $$? $$name "FAIL scan_in[$$chain] " $(SIM_BAD)/shift_$$name/sim.log; \
 	done; \
 	bad=$(SIM_BAD)/tile_res_valid_no_reset; \
-	($(call xcheck,$$bad/xcheck,tile,$(patsubst rtl/%,$$bad/rtl/%,$(TILE_RTL)) $(SIM_ICG))) > /dev/null; \
+	($(call xcheck,$$bad/xcheck,tile,$(patsubst $(SIM_RTL_DIR)/%,$$bad/rtl/%,$(SIM_TILE_RTL)))) > /dev/null; \
 	judge $$? tile_res_valid_no_reset "FAIL res_valid:" $$bad/xcheck/sim.log; \
 	bad=$(SIM_BAD)/top_llr_valid_no_reset; \
-	($(call xcheck,$$bad/xcheck,top,$(patsubst rtl/%,$$bad/rtl/%,rtl/catshark_pkg.sv $(TOP_RTL)) $(SIM_MACROS) $(SIM_ICG))) > /dev/null; \
+	($(call xcheck,$$bad/xcheck,top,$(patsubst $(SIM_RTL_DIR)/%,$$bad/rtl/%,$(SIM_TOP_RTL)))) > /dev/null; \
 	judge $$? top_llr_valid_no_reset "FAIL llr_valid:" $$bad/xcheck/sim.log; \
 	echo "sim-bad-inputs: $$missed missed"; [ $$missed -eq 0 ]
 
 # two abutted instances on the register chain, RTL
 PAIR_OUT ?= build/pair
-PAIR_BENCH := tb/catshark_bench_pkg.sv tb/chain_monitor.sv tb/chain_neighbour.sv tb/reset_monitor.sv \
-  tb/catshark_pair_tb.sv
+PAIR_TB ?= tb
+PAIR_BENCH := $(addprefix $(PAIR_TB)/,catshark_bench_pkg.sv chain_monitor.sv chain_neighbour.sv reset_monitor.sv \
+  catshark_pair_tb.sv)
 PAIR_FAULTS := return_crossed hop_swap
 PAIR_CASES := tests/cases/pair
 
@@ -140,11 +153,11 @@ pair-bench-bad:
 	done; \
 	for patch in $(PAIR_CASES)/*.patch; do \
 	  name=$$(basename $$patch .patch); copy=$(PAIR_OUT)/$$name; \
-	  scripts/patch_rtl.sh $$patch $$copy; \
+	  scripts/patch_rtl.sh $$patch $$copy $(SIM_RTL_DIR); \
 	  for side in west east; do \
 	    bad=$$copy/$$side; \
 	    ($(call pair_run,$$bad,+seed=1 +sweep=$$side,\
-	      $(patsubst rtl/%,$$copy/rtl/%,rtl/catshark_pkg.sv $(TOP_RTL)) $(SIM_MACROS) $(SIM_ICG))); \
+	      $(patsubst $(SIM_RTL_DIR)/%,$$copy/rtl/%,$(SIM_TOP_RTL)))); \
 	    if [ "$$(cat $$bad/verdict)" != "PAIR FAIL" ]; then \
 	      echo "MISSED $$name, $$side sweep: verdict '$$(cat $$bad/verdict)'"; missed=$$((missed + 1)); \
 	    elif line=$$(grep -m1 "^BENCH FAIL .*port gate: read [0-9a-f]*, $$side reg_rst_n .* edges after the pin" \
