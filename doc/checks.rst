@@ -261,6 +261,57 @@ flip-flop off the chains by the same rule as ``spare_flops`` above.
        counters")
      - three bad RTL copies and release 1.0's RTL
 
+Derivative catshark_k4
+----------------------
+
+The checks of this document and of the documents Timing checks across the hierarchy and Scan and reset
+checks run on ``catshark_k4`` as well, through ``make own-checks-k4``, or ``make own-checks-k4-tile`` for the
+tile alone. The rules in ``scripts/k4_checks.mk`` call the release's rules with make variables that name the
+derivative's levels, files and constraints. Every such variable defaults to release 1.0's value, so ``make
+own-checks`` is unchanged. The checks hold the derivative to the release's limits, and the outlines to the
+sizes derived in the Catshark-MLD floorplan, section "Derivative catshark_k4" (``die_size``). The clock
+budgets of the derivative (Catshark-MLD specification, section "Derivative catshark_k4", 200 ps inside a tile
+and 420 ps to the last tile pin) are not judged yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - release 1.0
+     - catshark_k4
+   * - ``CHECK_TILE_LEVEL``, ``CHECK_TOP_LEVEL``
+     - ``catshark_tile``, ``catshark``
+     - ``catshark_k4_tile``, ``catshark_k4``
+   * - ``CHECK_TILE_DIE``, ``CHECK_TOP_DIE``
+     - not judged
+     - 102.06 x 68.04 um, 645.84 x 322.92 um
+   * - ``TIMING_TILE_SDC``, ``TIMING_TOP_SDC``
+     - ``constraints/``
+     - ``k4/``
+   * - ``SIM_TILE_NAME``, ``EQUIV_TILE_NAME``, ``TIMING_TILE_NAME`` and their top counterparts
+     - ``catshark_tile``, ``catshark``
+     - ``catshark_k4_tile``, ``catshark_k4``
+
+The derivative's build files have rules in ``flow/k4.mk``. A sub-make that takes such a file as a
+prerequisite would rebuild the derivative whenever a patch or a constraint is newer than the file, so the
+scan, equivalence and hand-off rules read it through a link under ``build/checks_k4_tile/layout/`` or
+``build/checks_k4/layout/``. A file that is missing fails the link step.
+
+The tile's checks read the routed tile (``build/catshark_k4_tile/final.def``), its sign-off netlist and
+extraction (``build/signoff/k4_tile_parasitics/``) and its views (``build/catshark_k4/tile_views/``). The
+top's checks read the routed top and its GDS, abstract, views and sign-off run under the release's file
+names (``K4_VIEWS``, ``K4_LEF``, ``K4_SIGNOFF`` and ``K4_FINAL_RC``), and fail until those exist. The top's
+clock check also lists the arrival at each tile's first clock cell and the top's own earliest and latest
+flip-flops (``CLOCK_LIST_SINKS=1``). These figures are listed, not judged.
+
+``make k4-bad-inputs`` runs the bad inputs of every check that now takes the derivative's names. The
+cases are the release's cases made from the derivative's routed tile, and the small stand-in top of
+``tests/cases/checks/`` with the derivative's names. Three cases are added: a 1.5:1 tile one height step
+(1.08 um) smaller than derived (``die_size``), and a stand-in top with one tile of release 1.0, which the
+floorplan check (``tiles``) and the Vt check must both refuse. The top's own scan and reset cases
+(``k4-top-sim-bad-inputs``) wait for the routed top. The cases of the two-instance testbench
+(``k4-pair-bench-bad``) need only the derived RTL and have not been run on it yet.
+
 Left to the sign-off command
 ----------------------------
 

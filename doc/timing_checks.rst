@@ -119,6 +119,11 @@ the wire from the pin to that cell. On the tile alone it is counted from the pin
 SDC's port driver (``BUFx2_ASAP7_75t_L``) is in front of the pin, which adds its own delay. The run gives
 both as ``entry``, the time from the pin to the first cell (7.5 ps at SS).
 
+With ``CLOCK_LIST_SINKS=1`` the top's run also lists, without a limit, the arrival at each tile's first clock
+cell (``pin_arrival/u_tile_N``) and the earliest and latest arrival over the top's own flip-flops of each
+clock (``top_earliest/CLOCK``, ``top_latest/CLOCK``). ``catshark_k4`` feeds its tile clock pins from a tree of
+their own, and these lines show the two trees side by side.
+
 Liberty views against the netlist
 ---------------------------------
 

@@ -2,6 +2,10 @@ set failures 0
 set expected [expr {[info exists ::env(CHECK_EXPECTED)] ? $::env(CHECK_EXPECTED) : ""}]
 set seen_expected {}
 
+# level names, release 1.0's unless the derivative's are given
+set tile_cell [expr {[info exists ::env(TILE_CELL)] ? $::env(TILE_CELL) : "catshark_tile"}]
+set top_cell [expr {[info exists ::env(TOP_CELL)] ? $::env(TOP_CELL) : "catshark"}]
+
 # a spare flip-flop stays off the chains: its name says so, and every input is held by a tie cell
 proc spare_flop {inst} {
   if {![string match spare_* [$inst getName]]} {
@@ -189,6 +193,21 @@ proc check_outline {block aspect whole_rows} {
     fail outline $text
   } else {
     pass outline $text
+  }
+}
+
+# the die against the size that the floorplan derived, where one is given (CHECK_DIE, width and height in um)
+proc check_die {block} {
+  if {![info exists ::env(CHECK_DIE)] || $::env(CHECK_DIE) eq ""} {
+    return
+  }
+  lassign $::env(CHECK_DIE) width height
+  set die [$block getDieArea]
+  set text [format "die %s x %s um, derived %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]] $width $height]
+  if {[$die dx] != round($width * $::dbu) || [$die dy] != round($height * $::dbu)} {
+    fail die_size $text
+  } else {
+    pass die_size $text
   }
 }
 
@@ -452,6 +471,7 @@ proc check_tile {block} {
   set die [$block getDieArea]
   set box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
   check_outline $block 1.5 1
+  check_die $block
 
   # starting utilization
   set core [$block getCoreArea]
@@ -595,6 +615,7 @@ proc check_top {block} {
   set die [$block getDieArea]
   set box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
   check_outline $block 2.0 0
+  check_die $block
 
   # tiles
   set west {}
@@ -605,7 +626,7 @@ proc check_top {block} {
       fail tiles "u_tile_$index missing"
       continue
     }
-    if {[[$tile getMaster] getName] ne "catshark_tile"} {
+    if {[[$tile getMaster] getName] ne $::tile_cell} {
       fail tiles "u_tile_$index is a [[$tile getMaster] getName]"
       continue
     }
@@ -637,7 +658,7 @@ proc check_top {block} {
 
   # srams in the spine
   set srams [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "catshark_tile" ? $inst : [continue]}
+    expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::tile_cell ? $inst : [continue]}
   }]
   if {[llength $srams] != 14} {
     fail srams "[llength $srams] SRAMs, wanted 14"
@@ -719,10 +740,12 @@ if {[catch {
   set block [load_design $::env(DEF)]
   set ::dbu [[$block getTech] getDbUnitsPerMicron]
   puts "check_floorplan $level: $::env(DEF)"
-  switch $level {
-    catshark_tile { check_tile $block }
-    catshark { check_top $block }
-    default { error "unknown level $level" }
+  if {$level eq $tile_cell} {
+    check_tile $block
+  } elseif {$level eq $top_cell} {
+    check_top $block
+  } else {
+    error "unknown level $level"
   }
 } message]} {
   puts "FAIL run: $message"

@@ -6,7 +6,6 @@ import sys
 
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 LIMIT_PCT = 25.0
-MACROS = re.compile(r"^(catshark_tile|fakeram\w*)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD = re.compile(r"^(\w+)_ASAP7_75t_(\w+)$")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
@@ -52,7 +51,9 @@ def netlist_cells(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="flat netlist (.v) or DEF")
+    parser.add_argument("--macro", action="append", help="a hardened block's cell, catshark_tile unless given")
     arguments = parser.parse_args()
+    blocks = re.compile(r"^(%s|fakeram\w*)$" % "|".join(map(re.escape, arguments.macro or ["catshark_tile"])))
 
     try:
         if arguments.design.endswith(".def"):
@@ -74,7 +75,7 @@ def main():
             counts[flavour] += 1
             if PHYSICAL.match(match.group(1)):
                 physical[flavour] += 1
-        elif MACROS.match(cell):
+        elif blocks.match(cell):
             macros += 1
         else:
             unknown[cell] += 1

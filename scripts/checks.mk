@@ -16,24 +16,32 @@ CHECK_TOP_TILE_LEF ?= build/catshark_tile/catshark_tile.lef
 CHECK_TOP_EXPECTED ?=
 CHECK_OUT := build/checks
 
-# $(1) level, $(2) DEF, $(3) floorplan DEF, $(4) LEFs, $(5) failures listed as expected, $(6) log
+# level names, and the die sizes (width and height in um) that a derived outline must have
+CHECK_TILE_LEVEL ?= catshark_tile
+CHECK_TOP_LEVEL ?= catshark
+CHECK_TILE_DIE ?=
+CHECK_TOP_DIE ?=
+CHECK_VT_MACRO ?= $(CHECK_TILE_LEVEL)
+level_names = TILE_CELL=$(CHECK_TILE_LEVEL) TOP_CELL=$(CHECK_TOP_LEVEL)
+
+# $(1) level, $(2) DEF, $(3) floorplan DEF, $(4) LEFs, $(5) failures listed as expected, $(6) log, $(7) die size
 check_floorplan = mkdir -p $(CHECK_OUT); LEVEL=$(1) DEF=$(2) FLOORPLAN_DEF="$(3)" LEFS="$(4)" CHECK_EXPECTED="$(5)" \
-  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(6) 2>&1; status=$$?; \
-  grep -v -e ODB-0127 -e ODB-0134 -e ODB-0227 -e ODB-0394 $(6); exit $$status
+  CHECK_DIE="$(7)" $(level_names) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+  > $(6) 2>&1; status=$$?; grep -v -e ODB-0127 -e ODB-0134 -e ODB-0227 -e ODB-0394 $(6); exit $$status
 
 .PHONY: check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-chain-pins check-bad-inputs
 
 check-floorplan-tile:
-	@$(call check_floorplan,catshark_tile,$(CHECK_TILE_DEF),$(CHECK_TILE_FLOORPLAN),$(CHECK_LEFS),$(CHECK_TILE_EXPECTED),$(CHECK_OUT)/floorplan_tile.log)
+	@$(call check_floorplan,$(CHECK_TILE_LEVEL),$(CHECK_TILE_DEF),$(CHECK_TILE_FLOORPLAN),$(CHECK_LEFS),$(CHECK_TILE_EXPECTED),$(CHECK_OUT)/floorplan_tile.log,$(CHECK_TILE_DIE))
 
 check-floorplan-top:
-	@$(call check_floorplan,catshark,$(CHECK_TOP_DEF),,$(CHECK_LEFS) $(CHECK_SRAM_LEFS) $(CHECK_TOP_TILE_LEF),$(CHECK_TOP_EXPECTED),$(CHECK_OUT)/floorplan_top.log)
+	@$(call check_floorplan,$(CHECK_TOP_LEVEL),$(CHECK_TOP_DEF),,$(CHECK_LEFS) $(CHECK_SRAM_LEFS) $(CHECK_TOP_TILE_LEF),$(CHECK_TOP_EXPECTED),$(CHECK_OUT)/floorplan_top.log,$(CHECK_TOP_DIE))
 
 check-vt-tile:
-	@$(PYTHON) scripts/check_vt.py $(CHECK_TILE_VT)
+	@$(PYTHON) scripts/check_vt.py --macro $(CHECK_VT_MACRO) $(CHECK_TILE_VT)
 
 check-vt-top:
-	@$(PYTHON) scripts/check_vt.py $(CHECK_TOP_VT)
+	@$(PYTHON) scripts/check_vt.py --macro $(CHECK_VT_MACRO) $(CHECK_TOP_VT)
 
 check-chain-pins:
 	@$(PYTHON) scripts/check_chain_pins.py $(CHECK_TOP_DEF)
@@ -43,7 +51,8 @@ check-chain-pins:
 # tile DEF and the small top run first and must pass
 CASES := tests/cases/checks
 BAD_TILE := $(CHECK_OUT)/tile
-TOP_LEFS := $(CHECK_LEFS) $(CHECK_SRAM_LEFS) $(CASES)/catshark_tile_stub.lef
+CHECK_TILE_STUB ?= $(CASES)/catshark_tile_stub.lef
+TOP_LEFS := $(CHECK_LEFS) $(CHECK_SRAM_LEFS) $(CHECK_TILE_STUB)
 BAD_CASES := tile_outline:tile:outline tile_outline_147:tile:outline tile_utilization_floorplan:floorplan:utilization tile_bus_east:tile:bus_side \
   tile_bus_order:tile:bus_order tile_bus_pitch:tile:bus_pitch tile_clock_west:tile:pin_side \
   tile_supply_m4:tile:supply_pins tile_chain_cut:tile:scan_chains $(BAD_TILE)/tile_slvt.def:vt:vt \
@@ -53,26 +62,27 @@ BAD_CASES := tile_outline:tile:outline tile_outline_147:tile:outline tile_utiliz
   top_scan_domain:top:scan_domain top_scan_cut:top:scan_chains top_spare_clocked:top:scan_chains top_scan_tile_skipped:top:scan_chains \
   top_chain_shift:chain:chain_pins top_chain_layer:chain:chain_pins $(CASES)/slvt_heavy.v:vt:vt $(CASES)/vt_unknown.v:vt:vt \
   unstitched:unstitched:scan_stitched
+CHECK_MORE_CASES ?=
 
 check-bad-inputs:
 	@mkdir -p $(CHECK_OUT)
 	@$(PYTHON) scripts/make_bad_inputs.py tile $(CHECK_TILE_DEF) $(CHECK_TILE_FLOORPLAN) $(BAD_TILE)
 	@bash -c 'missed=0; \
 	  run() { case $$1 in \
-	    placed) $(call run_floorplan,catshark_tile,$(CHECK_TILE_DEF),$(CHECK_TILE_FLOORPLAN),$(CHECK_LEFS)) ;; \
-	    tile) $(call run_floorplan,catshark_tile,$(BAD_TILE)/$$2.def,$(CHECK_TILE_FLOORPLAN),$(CHECK_LEFS)) ;; \
-	    floorplan) $(call run_floorplan,catshark_tile,$(CHECK_TILE_DEF),$(BAD_TILE)/$$2.def,$(CHECK_LEFS)) ;; \
-	    unstitched) $(call run_floorplan,catshark_tile,$(CHECK_TILE_FLOORPLAN),,$(CHECK_LEFS)) ;; \
-	    top) $(call run_floorplan,catshark,$(CASES)/$$2.def,,$(TOP_LEFS)) ;; \
+	    placed) $(call run_floorplan,$(CHECK_TILE_LEVEL),$(CHECK_TILE_DEF),$(CHECK_TILE_FLOORPLAN),$(CHECK_LEFS),$(CHECK_TILE_DIE)) ;; \
+	    tile) $(call run_floorplan,$(CHECK_TILE_LEVEL),$(BAD_TILE)/$$2.def,$(CHECK_TILE_FLOORPLAN),$(CHECK_LEFS),$(CHECK_TILE_DIE)) ;; \
+	    floorplan) $(call run_floorplan,$(CHECK_TILE_LEVEL),$(CHECK_TILE_DEF),$(BAD_TILE)/$$2.def,$(CHECK_LEFS),$(CHECK_TILE_DIE)) ;; \
+	    unstitched) $(call run_floorplan,$(CHECK_TILE_LEVEL),$(CHECK_TILE_FLOORPLAN),,$(CHECK_LEFS),$(CHECK_TILE_DIE)) ;; \
+	    top) $(call run_floorplan,$(CHECK_TOP_LEVEL),$(CASES)/$$2.def,,$(TOP_LEFS)) ;; \
 	    chain) $(PYTHON) scripts/check_chain_pins.py $(CASES)/$$2.def ;; \
-	    vt) $(PYTHON) scripts/check_vt.py $$2 ;; \
+	    vt) $(PYTHON) scripts/check_vt.py --macro $(CHECK_VT_MACRO) $$2 ;; \
 	  esac; }; \
 	  for good in placed:tile top:top_small chain:top_small vt:$(CHECK_TILE_DEF); do \
 	    IFS=: read kind name <<< "$$good"; \
 	    if run $$kind $$name > $(CHECK_OUT)/good_$$kind.log 2>&1; then echo "clean  $$kind $$name"; \
 	    else echo "FAILED $$kind $$name, see $(CHECK_OUT)/good_$$kind.log"; missed=$$((missed + 1)); fi; \
 	  done; \
-	  for case in $(BAD_CASES); do \
+	  for case in $(BAD_CASES) $(CHECK_MORE_CASES); do \
 	    IFS=: read name kind item <<< "$$case"; \
 	    log=$(CHECK_OUT)/$$(basename $$name).log; \
 	    if run $$kind $$name > $$log 2>&1; then \
@@ -85,8 +95,8 @@ check-bad-inputs:
 	  done; \
 	  echo "check-bad-inputs: $$missed missed"; [ $$missed -eq 0 ]'
 
-run_floorplan = LEVEL=$(1) DEF=$(2) FLOORPLAN_DEF="$(3)" LEFS="$(4)" QT_QPA_PLATFORM=offscreen \
-  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+run_floorplan = LEVEL=$(1) DEF=$(2) FLOORPLAN_DEF="$(3)" LEFS="$(4)" CHECK_DIE="$(5)" $(level_names) \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 # the flow-result check must refuse each of these
 check-flow-bad-inputs:

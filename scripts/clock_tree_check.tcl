@@ -40,6 +40,17 @@ foreach clock [all_clocks] {
 # the wire from the block's pin to that cell is left out, and the block's own run gives its size
 set block_pin [timing_env TIMING_BLOCK_CLOCK_PIN core_clk]
 set block_limit [timing_env TIMING_BLOCK_LIMIT 0]
+set list_sinks [timing_env TIMING_LIST_SINKS 0]
+
+proc level_of {name} {
+  foreach block $::blocks {
+    if {[string first $block/ $name] == 0} {
+      return $block
+    }
+  }
+  return $::design
+}
+
 if {[llength $blocks]} {
   set block_clock [get_clocks [timing_env TIMING_BLOCK_CLOCK core_clk]]
   set source [get_full_name [lindex [get_property $block_clock sources] 0]]
@@ -78,6 +89,32 @@ if {[llength $blocks]} {
     lassign $latest late name
     write_line $channel figure max insertion/$block [format %.2f [expr {$late - $entry}]] $block_limit \
       "[format %.2f $entry] ps at the block's first clock cell, $name"
+    if {$list_sinks} {
+      write_line $channel info pin_arrival/$block [format %.2f $entry] "ps at the first clock cell behind $block/$block_pin"
+    }
+  }
+
+  # the top's own flip-flops of each clock, the blocks' aside, for a tree that serves the blocks' pins apart
+  if {$list_sinks} {
+    foreach clock [all_clocks] {
+      set source [get_full_name [lindex [get_property $clock sources] 0]]
+      set own {}
+      if {![info exists clock_arrivals($source)]} {
+        continue
+      }
+      foreach item $clock_arrivals($source) {
+        if {[level_of [lindex $item 1]] eq $design} {
+          lappend own $item
+        }
+      }
+      if {![llength $own]} {
+        timing_fail "clock $source: no flip-flop of $design outside the blocks"
+        continue
+      }
+      write_line $channel info top_registers/$source [llength $own] "flip-flops of $design outside the blocks"
+      write_line $channel info top_earliest/$source [format %.2f [lindex $own 0 0]] [lindex $own 0 1]
+      write_line $channel info top_latest/$source [format %.2f [lindex $own end 0]] [lindex $own end 1]
+    }
   }
 } else {
   # the design's own clock ports, and the wire from each to its first cell

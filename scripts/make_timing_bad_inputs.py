@@ -58,13 +58,15 @@ def main():
     parser.add_argument("--view", required=True, help="the tile's slow view")
     parser.add_argument("--spef", required=True, help="the tile's slow-corner SPEF")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cell", default="catshark_tile", help="the tile's cell, which names the edited view")
+    parser.add_argument("--slow-net", default="_18878_", help="the net into the tile's worst setup endpoint")
     options = parser.parse_args()
 
-    liberty_shifted(options.view, f"{options.out}/catshark_tile_slow_setup.lib", "op_data[7]", "setup_rising",
+    liberty_shifted(options.view, f"{options.out}/{options.cell}_slow_setup.lib", "op_data[7]", "setup_rising",
                     "rise_constraint", 20.0, "the setup arc of op_data[7], rising, 20 ps later")
     spef_scaled(options.spef, f"{options.out}/clock_leaf.spef", "clknet_leaf_0_core_clk", 60.0,
                 "sixty times the capacitance of one clock leaf net")
-    spef_scaled(options.spef, f"{options.out}/slow_net.spef", "_18878_", 200.0,
+    spef_scaled(options.spef, f"{options.out}/slow_net.spef", options.slow_net, 200.0,
                 "two hundred times the capacitance of the net into the worst setup endpoint")
     with open(f"{options.out}/unparsed.tsv", "w") as file:
         file.write("figure\tmin\tsetup_wns\t14.80\t0\tfunc SS\nsetup slack 14.80\nend\n")

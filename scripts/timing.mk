@@ -13,6 +13,12 @@ BLOCK_INSERTION_LIMIT := 640
 TILE_INSERTION_LIMIT := 380
 SKEW_LIMIT := 120
 
+# level names, and each level's constraints; MODE stands for func or shift
+TIMING_TILE_NAME ?= catshark_tile
+TIMING_TOP_NAME ?= catshark
+TIMING_TILE_SDC ?= constraints/catshark_tile_MODE.sdc
+TIMING_TOP_SDC ?= constraints/catshark_MODE.sdc
+
 # sign-off's own netlists and extraction of each level; CORNER stands for SS, TT or FF
 TILE_NETLIST ?= build/signoff/catshark_tile/layout/final.v
 TILE_SPEF ?= build/signoff/catshark_tile/parasitics/CORNER.spef
@@ -46,6 +52,7 @@ MODEL_CORNERS := SS TT FF
 view_of = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 at_corner = $(subst CORNER,$(2),$(1))
 at_view = $(subst VIEW,$(call view_of,$(2)),$(1))
+at_mode = $(subst MODE,$(2),$(1))
 
 # the clock gates' arcs carry a 'when' that the timer reads as a gate held shut, so the sequential
 # cells are read from run-time copies without it
@@ -62,9 +69,9 @@ $(TIMING)/liberty/%.lib: $(TIMING_LIB_DIR)/%.lib
 	sed 's/^\( *\)when : "(ENA) + (!ENA \* SE)";/\1/' $< > $@
 
 # design sets: $(1) corner
-tile_design = TIMING_LIBS="$(call timing_libs,$(1))" TIMING_NETLISTS="$(TILE_NETLIST)" TIMING_TOP=catshark_tile \
+tile_design = TIMING_LIBS="$(call timing_libs,$(1))" TIMING_NETLISTS="$(TILE_NETLIST)" TIMING_TOP=$(TIMING_TILE_NAME) \
   TIMING_SPEFS="$(call at_corner,$(TILE_SPEF),$(1))" TIMING_CORNER=$(1)
-top_design = TIMING_LIBS="$(call top_libs,$(1))" TIMING_NETLISTS="$(TOP_NETLIST) $(TILE_NETLIST)" TIMING_TOP=catshark \
+top_design = TIMING_LIBS="$(call top_libs,$(1))" TIMING_NETLISTS="$(TOP_NETLIST) $(TILE_NETLIST)" TIMING_TOP=$(TIMING_TOP_NAME) \
   TIMING_SPEFS="$(call at_corner,$(TOP_SPEF),$(1)) $(foreach tile,$(TOP_TILES),$(tile)=$(call at_corner,$(TILE_SPEF),$(1)))" \
   TIMING_BLOCKS="$(TOP_TILES)" TIMING_CORNER=$(1)
 
@@ -80,32 +87,34 @@ flat-timing-tile: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 
 flat-top-%: $(timing_seq_libs)
 	@$(call timing_run,$(call top_design,$(lastword $(subst -, ,$*))) TIMING_MODE=$(firstword $(subst -, ,$*)) \
-	  TIMING_SDC=constraints/catshark_$(firstword $(subst -, ,$*)).sdc TIMING_OUT=$(TIMING)/flat/top_$*.tsv \
+	  TIMING_SDC=$(call at_mode,$(TIMING_TOP_SDC),$(firstword $(subst -, ,$*))) TIMING_OUT=$(TIMING)/flat/top_$*.tsv \
 	  $(TIMING_STA) scripts/flat_timing.tcl,$(TIMING)/flat/top_$*.log)
 	@$(PYTHON) scripts/timing_judge.py --name flat/top/$* $(TIMING)/flat/top_$*.tsv --require setup_wns hold_wns
 
 flat-tile-%: $(timing_seq_libs)
 	@$(call timing_run,$(call tile_design,$(lastword $(subst -, ,$*))) TIMING_MODE=$(firstword $(subst -, ,$*)) \
-	  TIMING_SDC=constraints/catshark_tile_$(firstword $(subst -, ,$*)).sdc TIMING_OUT=$(TIMING)/flat/tile_$*.tsv \
+	  TIMING_SDC=$(call at_mode,$(TIMING_TILE_SDC),$(firstword $(subst -, ,$*))) TIMING_OUT=$(TIMING)/flat/tile_$*.tsv \
 	  $(TIMING_STA) scripts/flat_timing.tcl,$(TIMING)/flat/tile_$*.log)
 	@$(PYTHON) scripts/timing_judge.py --name flat/tile/$* $(TIMING)/flat/tile_$*.tsv --require setup_wns hold_wns
 
-# insertion delay and skew, functional mode
+# insertion delay and skew, functional mode; CLOCK_LIST_SINKS=1 lists each tile's clock pin and the top's
+# earliest and latest flip-flops besides
+CLOCK_LIST_SINKS ?=
 clock-check-tile: $(foreach corner,$(CLOCK_CORNERS),clock-tile-$(corner))
 clock-check-top: $(foreach corner,$(CLOCK_CORNERS),clock-top-$(corner))
 
 clock-tile-%: $(timing_seq_libs)
-	@$(call timing_run,$(call tile_design,$*) TIMING_SDC=constraints/catshark_tile_func.sdc \
+	@$(call timing_run,$(call tile_design,$*) TIMING_SDC=$(call at_mode,$(TIMING_TILE_SDC),func) \
 	  TIMING_INSERTION_LIMIT=$(TILE_INSERTION_LIMIT) TIMING_SKEW_LIMIT=$(SKEW_LIMIT) \
 	  TIMING_OUT=$(TIMING)/clock/tile_$*.tsv $(TIMING_STA) scripts/clock_tree_check.tcl,$(TIMING)/clock/tile_$*.log)
 	@$(PYTHON) scripts/timing_judge.py --name clock/tile/$* $(TIMING)/clock/tile_$*.tsv \
 	  --require insertion/core_clk skew/core_clk
 
 clock-top-%: $(timing_seq_libs)
-	@$(call timing_run,$(call top_design,$*) TIMING_SDC=constraints/catshark_func.sdc \
+	@$(call timing_run,$(call top_design,$*) TIMING_SDC=$(call at_mode,$(TIMING_TOP_SDC),func) \
 	  TIMING_INSERTION_LIMIT=$(BLOCK_INSERTION_LIMIT) TIMING_SKEW_LIMIT=$(SKEW_LIMIT) \
-	  TIMING_BLOCK_LIMIT=$(TILE_INSERTION_LIMIT) TIMING_OUT=$(TIMING)/clock/top_$*.tsv \
-	  $(TIMING_STA) scripts/clock_tree_check.tcl,$(TIMING)/clock/top_$*.log)
+	  TIMING_BLOCK_LIMIT=$(TILE_INSERTION_LIMIT) TIMING_LIST_SINKS=$(CLOCK_LIST_SINKS) \
+	  TIMING_OUT=$(TIMING)/clock/top_$*.tsv $(TIMING_STA) scripts/clock_tree_check.tcl,$(TIMING)/clock/top_$*.log)
 	@$(PYTHON) scripts/timing_judge.py --name clock/top/$* $(TIMING)/clock/top_$*.tsv \
 	  --require insertion/core_clk skew/core_clk insertion/reg_clk skew/reg_clk $(foreach tile,$(TOP_TILES),insertion/$(tile))
 
@@ -115,10 +124,10 @@ model-check-top: $(foreach corner,$(MODEL_CORNERS),model-top-$(corner))
 
 model-tile-%: $(timing_seq_libs)
 	@test -s $(call at_view,$(TILE_VIEWS),$*) || { echo "FAIL tile/$*: cannot read $(call at_view,$(TILE_VIEWS),$*)"; exit 1; }
-	@$(call timing_run,$(call tile_design,$*) TIMING_SDC=constraints/catshark_tile_func.sdc TIMING_VIEWS=1 \
+	@$(call timing_run,$(call tile_design,$*) TIMING_SDC=$(call at_mode,$(TIMING_TILE_SDC),func) TIMING_VIEWS=1 \
 	  TIMING_SLEW=$(MODEL_SLEW) TIMING_LOAD=$(MODEL_LOAD) TIMING_BOUND_INPUTS="$(MODEL_BOUND_INPUTS)" \
 	  TIMING_OUT=$(TIMING)/model/tile_$*.tsv $(TIMING_STA) scripts/model_check.tcl,$(TIMING)/model/tile_$*.log)
-	@$(PYTHON) scripts/model_compare.py --cell catshark_tile --corner tile/$* --limit $(MODEL_LIMIT) \
+	@$(PYTHON) scripts/model_compare.py --cell $(TIMING_TILE_NAME) --corner tile/$* --limit $(MODEL_LIMIT) \
 	  --require $(TILE_MODEL_KINDS) --summary $(TIMING)/model/tile_$*_summary.tsv \
 	  $(call at_view,$(TILE_VIEWS),$*) $(TIMING)/model/tile_$*.tsv \
 	  > $(TIMING)/model/tile_$*.txt; status=$$?; grep -v '^FAIL' $(TIMING)/model/tile_$*.txt; \
@@ -126,10 +135,10 @@ model-tile-%: $(timing_seq_libs)
 
 model-top-%: $(timing_seq_libs)
 	@test -s $(call at_view,$(TOP_VIEWS),$*) || { echo "FAIL top/$*: cannot read $(call at_view,$(TOP_VIEWS),$*)"; exit 1; }
-	@$(call timing_run,$(call top_design,$*) TIMING_SDC=constraints/catshark_func.sdc TIMING_VIEWS=1 \
+	@$(call timing_run,$(call top_design,$*) TIMING_SDC=$(call at_mode,$(TIMING_TOP_SDC),func) TIMING_VIEWS=1 \
 	  TIMING_SLEW=$(MODEL_SLEW) TIMING_LOAD=$(MODEL_LOAD) TIMING_BOUND_INPUTS="$(MODEL_BOUND_INPUTS)" \
 	  TIMING_OUT=$(TIMING)/model/top_$*.tsv $(TIMING_STA) scripts/model_check.tcl,$(TIMING)/model/top_$*.log)
-	@$(PYTHON) scripts/model_compare.py --cell catshark --corner top/$* --limit $(MODEL_LIMIT) \
+	@$(PYTHON) scripts/model_compare.py --cell $(TIMING_TOP_NAME) --corner top/$* --limit $(MODEL_LIMIT) \
 	  --require $(TOP_MODEL_KINDS) --summary $(TIMING)/model/top_$*_summary.tsv \
 	  $(call at_view,$(TOP_VIEWS),$*) $(TIMING)/model/top_$*.tsv \
 	  > $(TIMING)/model/top_$*.txt; status=$$?; grep -v '^FAIL' $(TIMING)/model/top_$*.txt; \
@@ -141,10 +150,10 @@ model-check-method: $(foreach corner,$(MODEL_CORNERS),model-method-$(corner))
 
 model-method-%:
 	@$(call timing_run,CORNERS=$(call view_of,$*) TIMING_ODB=$(TILE_VIEW_ODB) VIEW_SPEF=$(TILE_VIEW_SPEF) \
-	  TIMING_SDC=constraints/catshark_tile_func.sdc TIMING_SLEW=$(MODEL_SLEW) TIMING_LOAD=$(MODEL_LOAD) \
+	  TIMING_SDC=$(call at_mode,$(TIMING_TILE_SDC),func) TIMING_SLEW=$(MODEL_SLEW) TIMING_LOAD=$(MODEL_LOAD) \
 	  TIMING_BOUND_INPUTS="$(MODEL_BOUND_INPUTS)" TIMING_OUT=$(TIMING)/method/tile_$*.tsv \
 	  $(PNR) scripts/model_check_views.tcl,$(TIMING)/method/tile_$*.log)
-	@$(PYTHON) scripts/model_compare.py --cell catshark_tile --corner method/$* --require $(TILE_MODEL_KINDS) \
+	@$(PYTHON) scripts/model_compare.py --cell $(TIMING_TILE_NAME) --corner method/$* --require $(TILE_MODEL_KINDS) \
 	  --limit $(MODEL_LIMIT) $(call at_view,$(TILE_VIEWS),$*) $(TIMING)/method/tile_$*.tsv
 
 # netlist and estimated parasitics of the top's latest layout, for runs before sign-off has extracted it
@@ -157,12 +166,15 @@ timing-top-estimate: $(timing_seq_libs)
 	  $(TIMING_OPENROAD) scripts/top_estimate.tcl,$(TIMING)/top_estimate/estimate.log)
 
 # bad inputs
-# each must fail its check on the named item; the first runs are the unedited inputs, which must pass
+# each must fail its check on the named item; the first runs are the unedited inputs, which must pass.
+# TIMING_BAD_NET is the net into the tile's worst setup endpoint at func SS, which follows the layout
 TIMING_BAD := $(TIMING)/bad
+TIMING_BAD_NET ?= _18878_
 timing-bad-inputs: $(timing_seq_libs)
 	@mkdir -p $(TIMING_BAD)
 	@$(PYTHON) scripts/make_timing_bad_inputs.py --view $(call at_view,$(TILE_VIEWS),SS) \
-	  --spef $(call at_corner,$(TILE_SPEF),SS) --out $(TIMING_BAD)
+	  --spef $(call at_corner,$(TILE_SPEF),SS) --out $(TIMING_BAD) --cell $(TIMING_TILE_NAME) \
+	  --slow-net $(TIMING_BAD_NET)
 	@bash -c 'missed=0; \
 	  expect() { name=$$1; item=$$2; shift 2; \
 	    if "$$@" > $(TIMING_BAD)/$$name.log 2>&1; then \
@@ -170,10 +182,10 @@ timing-bad-inputs: $(timing_seq_libs)
 	    elif [ "$$item" = pass ]; then echo "FAILED $$name, see $(TIMING_BAD)/$$name.log"; missed=$$((missed + 1)); \
 	    elif line=$$(grep -m1 -E "(FAIL|Error).*$$item" $(TIMING_BAD)/$$name.log); then echo "caught $$name: $$line"; \
 	    else echo "MISSED $$name: failed, but not on $$item"; grep -m3 "FAIL" $(TIMING_BAD)/$$name.log; missed=$$((missed + 1)); fi; }; \
-	  expect model_good pass $(PYTHON) scripts/model_compare.py --cell catshark_tile --corner method/SS \
+	  expect model_good pass $(PYTHON) scripts/model_compare.py --cell $(TIMING_TILE_NAME) --corner method/SS \
 	    --limit $(MODEL_LIMIT) $(call at_view,$(TILE_VIEWS),SS) $(TIMING)/method/tile_SS.tsv; \
-	  expect model_arc "setup op_data\[7\] core_clk rise" $(PYTHON) scripts/model_compare.py --cell catshark_tile \
-	    --corner method/SS --limit $(MODEL_LIMIT) $(TIMING_BAD)/catshark_tile_slow_setup.lib $(TIMING)/method/tile_SS.tsv; \
+	  expect model_arc "setup op_data\[7\] core_clk rise" $(PYTHON) scripts/model_compare.py --cell $(TIMING_TILE_NAME) \
+	    --corner method/SS --limit $(MODEL_LIMIT) $(TIMING_BAD)/$(TIMING_TILE_NAME)_slow_setup.lib $(TIMING)/method/tile_SS.tsv; \
 	  others=$$(grep -c "^FAIL" $(TIMING_BAD)/model_arc.log); \
 	  if [ "$$others" -ne 1 ]; then echo "MISSED model_arc: $$others arcs failed, not one"; missed=$$((missed + 1)); fi; \
 	  expect clock_leaf skew/core_clk $(MAKE) --no-print-directory clock-tile-SS TILE_SPEF=$(TIMING_BAD)/clock_leaf.spef \
@@ -191,13 +203,14 @@ HOP_VIEWS ?= $(TOP_VIEWS)
 HOP_SLOW ?= $(call at_view,$(HOP_VIEWS),SS)
 HOP_FAST ?= $(call at_view,$(HOP_VIEWS),FF)
 HOP_OUT ?= $(TIMING)/hop
+HOP_CELL ?= $(TIMING_TOP_NAME)
 HOP_FIGURES := setup/west_to_east setup/east_to_west hold/west_to_east hold/east_to_west
 
 .PHONY: chain-hop chain-hop-bad-inputs
 
 chain-hop:
-	@$(call timing_run,HOP_SLOW=$(HOP_SLOW) HOP_FAST=$(HOP_FAST) HOP_SDC=constraints/catshark_func.sdc \
-	  TIMING_OUT=$(HOP_OUT)/chain_hop.tsv $(TIMING_STA) scripts/chain_hop.tcl,$(HOP_OUT)/chain_hop.log)
+	@$(call timing_run,HOP_SLOW=$(HOP_SLOW) HOP_FAST=$(HOP_FAST) HOP_SDC=$(call at_mode,$(TIMING_TOP_SDC),func) \
+	  HOP_CELL=$(HOP_CELL) TIMING_OUT=$(HOP_OUT)/chain_hop.tsv $(TIMING_STA) scripts/chain_hop.tcl,$(HOP_OUT)/chain_hop.log)
 	@$(PYTHON) scripts/timing_judge.py --name chain_hop $(HOP_OUT)/chain_hop.tsv --require $(HOP_FIGURES)
 
 # the stand-in views must pass; a clock to output raised by more than a reg_clk period, a hold arc raised

@@ -54,7 +54,7 @@ PORTS = {
   wire [31:0] chain_out_wdata, chain_ret_out_rdata;
   wire [8:0] scan_out;
 
-  catshark dut (.*);
+  {module} dut (.*);
 """,
     "tile": """
   logic core_clk, rst, scan_en, scan_mode, op_valid, res_ready;
@@ -64,7 +64,7 @@ PORTS = {
   wire res_valid;
   wire [80:0] res_data;
 
-  catshark_tile dut (.*);
+  {module} dut (.*);
 """,
 }
 
@@ -76,9 +76,9 @@ DATA = {
 }
 
 
-def bench(level):
+def bench(level, module):
     setting = LEVELS[level]
-    lines = ["`timescale 1ns/1fs", "module xcheck_tb;", PORTS[level]]
+    lines = ["`timescale 1ns/1fs", "module xcheck_tb;", PORTS[level].format(module=module or setting["module"])]
 
     # clocks, the reg_clk edges clear of the core_clk edges
     for offset, (clock, period) in enumerate(setting["clocks"].items()):
@@ -195,8 +195,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("bench")
+    parser.add_argument("--module", help="the level's module, when it is not release 1.0's")
     arguments = parser.parse_args()
-    Path(arguments.bench).write_text(bench(arguments.level))
+    Path(arguments.bench).write_text(bench(arguments.level, arguments.module))
 
 
 if __name__ == "__main__":
