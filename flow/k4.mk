@@ -161,3 +161,4 @@ $(K4)/route.def: $(K4)/cts.def flow/top_route.tcl flow/top_clock.tcl
 .PHONY: k4-formal
 k4-formal: k4-sources
 	python3 k4/formal/rr_bound_stage.py --out build/formal/rr_bound_stage
+include scripts/k4_checks.mk
