@@ -31,6 +31,20 @@ catshark_eco,setup_slack_ns,0.014479
 catshark_eco,synth_cells,63993
 catshark_eco,timed_endpoints,83006
 catshark_eco,wire_length_um,1.19364e+06
+catshark_k4_tile,bench_cycles_per_element,8
+catshark_k4_tile,bench_slices,4
+catshark_k4_tile,cell_area_um2,4903.55
+catshark_k4_tile,core_area_um2,6581.41
+catshark_k4_tile,die_area_um2,6944.16
+catshark_k4_tile,excepted_endpoints,0
+catshark_k4_tile,exceptions,2
+catshark_k4_tile,hold_slack_ns,0.009683
+catshark_k4_tile,period_ns,0.67817
+catshark_k4_tile,power_mw,17.0605
+catshark_k4_tile,setup_slack_ns,0.012622
+catshark_k4_tile,synth_cells,30545
+catshark_k4_tile,timed_endpoints,18903
+catshark_k4_tile,wire_length_um,154630
 catshark_tile,bench_cycles_per_element,16
 catshark_tile,bench_slices,2
 catshark_tile,cell_area_um2,3002.98
