@@ -427,3 +427,9 @@ releases 1.0 and 1.1, the second for revision 2 alone.
      - 193 of the 205 changed windows (94.1%) and 655 of the block's 1,458 checked over the whole run and
        seeds 2 to 8
      - record Deck windows over several seeds, section "ECO layout of revision 2"
+   * - The bench's ``mixed`` case (and the ``full`` and ``chain`` cases) send elements whose two layers carry
+       different modulations on a carrier with one codeword, which the interface does not allow (Catshark-MLD
+       interface, section "Modulation codes"). The block and the model both detect each layer with its own
+       modulation, so the runs pass, but that stimulus lies outside the port's rules.
+     - every modulation pair on both carriers in ``mixed``
+     - the case generator (``model/gen_cases.py``), read for the derivative's range elements

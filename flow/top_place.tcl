@@ -12,15 +12,15 @@ set_wire_rc -clock -layer M5
 # failing paths alone
 set_dont_use {*_ASAP7_75t_SL}
 
-# global placement
-global_placement -timing_driven -density 0.65
-
 # wing stages, where the design has them
 if {[info exists ::env(WING_STAGES)]} {
   source flow/top_clock.tcl
   source flow/top_stages.tcl
-  place_wing_stages
+  wing_stage_regions
 }
+
+# global placement
+global_placement -timing_driven -density 0.65
 
 # scan chains
 source flow/top_scan.tcl

@@ -19,7 +19,7 @@ The eight survivors were the tile's per-bit lead logic, one comparator of the pa
 residual saturation of slices 2 and 3. At four slices the four slices of a group share some label bits,
 so those decisions never reached a word in the cases of release 1.0's bench. The derivative's range run
 gained seven elements, each sent to every tile, that expose them (``k4/cases.patch``, Catshark-MLD
-testbench). The second run, with ``--record``, on commit 33defa4's files with the tile layout unchanged:
+testbench). The second run, with ``--record``, on the files of commit e87ed17 with the tile layout unchanged:
 
 ::
 
