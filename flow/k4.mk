@@ -162,3 +162,8 @@ $(K4)/route.def: $(K4)/cts.def flow/top_route.tcl flow/top_clock.tcl
 k4-formal: k4-sources
 	python3 k4/formal/rr_bound_stage.py --out build/formal/rr_bound_stage
 include scripts/k4_checks.mk
+
+# the top's constraints and taps on the placed top, with the routed tile's views
+.PHONY: k4-early
+k4-early: $(K4)/placed.def $(foreach corner,slow typical fast,$(K4_TILE_VIEWS)/catshark_k4_tile_$(corner).lib)
+	signoff run signoff/catshark_k4.toml --early $(K4)/placed.def --out build/signoff/catshark_k4_early

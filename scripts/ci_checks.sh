@@ -33,6 +33,21 @@ function_lane() {
   step gating-bench make gating-bench
   step gating-bench-bad make gating-bench-bad
   step formal make formal
+  step k4-function-tile signoff run signoff/catshark_k4_tile.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_k4_tile
+  step k4-function-top signoff run signoff/catshark_k4.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_k4
+  step k4-formal make k4-formal
+  step k4-pair-bench make k4-pair-bench
+  echo "lane done"
+}
+
+# the derivative's layouts: the tile through detailed routing, the top through placement
+derivative_lane() {
+  step k4-tile-flow make k4-tile-route k4-tile-gds
+  step k4-tile-early make k4-tile-early
+  step k4-tile-layout-checks make k4-tile-layout-checks
+  step k4-tile-equiv make k4-tile-equiv
+  step k4-top-place make k4-place
+  step k4-top-early make k4-early
   echo "lane done"
 }
 
@@ -77,19 +92,22 @@ layout_lane() {
 {
   step model python3 model/test_model.py
   step eco-sources make eco-sources
+  step k4-sources make k4-sources
   echo "lane done"
 } > build/ci/lane_start.txt
 cat build/ci/lane_start.txt
 
 function_lane > build/ci/lane_function.txt &
 function_pid=$!
+derivative_lane > build/ci/lane_derivative.txt &
+derivative_pid=$!
 layout_lane | tee build/ci/lane_layout.txt
-wait "$function_pid"
-cat build/ci/lane_function.txt
+wait "$function_pid" "$derivative_pid"
+cat build/ci/lane_function.txt build/ci/lane_derivative.txt
 
 # a lane that stopped before its last step counts as a failed step
 failed_names=()
-for lane in start function layout; do
+for lane in start function layout derivative; do
   file=build/ci/lane_${lane}.txt
   if [ "$(tail -n 1 "$file")" != "lane done" ]; then
     failed_names+=("lane-$lane")
