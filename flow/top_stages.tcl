@@ -1,9 +1,9 @@
 # wing stages
-# the registers of each wing's stage are held by a region to the spine's band between its wing, the SRAM
-# rows and the logic column, where the tile buses leave the wing; global placement places them within it.
-# Placed freely they stayed near the logic column and left 295 to 385 um to tile 7, and moved one by one to
-# the channel at the spine's edge they were legalized up to 70 um away, and repair chased them with
-# buffer chains through the SRAM pin channels
+# the registers of each wing's stage are held by regions in the channel between the wing and the spine:
+# a tile's result, valid and ready registers halfway in height between its row and the band under the SRAM
+# rows where collect stands, and the operand registers, which feed every tile of the wing, at the wing's
+# middle. Placed freely they stayed near the logic column and left 295 to 385 um to tile 7, moved one by one
+# to planned points they were legalized up to 70 um away, and held in the band they left 300 um to tile 7
 proc wing_stage_regions {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -25,10 +25,16 @@ proc wing_stage_regions {} {
   set column_west 0.0
   set column_east 1e9
   set band_bottom 0.0
+  set sram_west 1e9
+  set sram_east 0.0
+  set box_half 15.0
+  set operand_half 8.0
   foreach inst [sram_instances] {
     set box [$inst getBBox]
     set x0 [ord::dbu_to_microns [$box xMin]]
     set x1 [ord::dbu_to_microns [$box xMax]]
+    set sram_west [expr {min($sram_west, $x0)}]
+    set sram_east [expr {max($sram_east, $x1)}]
     if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
       set rows_bottom [expr {min($rows_bottom, [ord::dbu_to_microns [$box yMin]])}]
       if {$x1 < $die_middle} {
@@ -41,23 +47,80 @@ proc wing_stage_regions {} {
     }
   }
 
-  set boxes [dict create \
-    west [list [expr {$west_edge + $halo}] [expr {$band_bottom + $halo}] [expr {$column_west - $halo}] [expr {$rows_bottom - $halo}]] \
-    east [list [expr {$column_east + $halo}] [expr {$band_bottom + $halo}] [expr {$east_edge - $halo}] [expr {$rows_bottom - $halo}]]]
-  dict for {wing box} $boxes {
-    set region [odb::dbRegion_create $block ${wing}_stage]
-    $region setRegionType INCLUSIVE
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] \
-      [ord::microns_to_dbu $y1]
-    set members 0
-    foreach inst [$block getInsts] {
-      if {[string match u_${wing}_stage.* [$inst getName]]} {
-        $region addInst $inst
-        incr members
+  # a box for each row of tiles in the channel at the spine's edge, halfway in height between the row's bus
+  # pins and the band, and one for the operand registers at the height of the wing's middle
+  set pins {}
+  foreach inst [tile_instances] {
+    set box [$inst getBBox]
+    regexp {(\d+)$} [$inst getName] -> tile
+    set row_y [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2}]
+    dict set pins $tile $row_y
+  }
+  set band_middle [expr {($band_bottom + $rows_bottom) / 2}]
+  set spans {}
+  foreach row {0 1 2 3} {
+    set row_y [dict get $pins $row]
+    lappend spans [expr {($row_y + $band_middle) / 2}]
+  }
+  set wing_middle [expr {([dict get $pins 0] + [dict get $pins 3]) / 2}]
+  set strips [dict create west [list [expr {$west_edge + $halo}] [expr {$sram_west - $halo}]] \
+    east [list [expr {$sram_east + $halo}] [expr {$east_edge - $halo}]]]
+
+  # boxes: rows 0 to 2 below the operand box, row 3 above it
+  set heights {}
+  foreach row {0 1 2 3} {
+    set middle [lindex $spans $row]
+    dict set heights row$row [list [expr {$middle - $box_half}] [expr {$middle + $box_half}]]
+  }
+  dict set heights operand [list [expr {$wing_middle - $operand_half}] [expr {$wing_middle + $operand_half}]]
+  set row2 [dict get $heights row2]
+  dict set heights row2 [list [lindex $row2 0] [expr {min([lindex $row2 1], $wing_middle - $operand_half)}]]
+  set row3 [dict get $heights row3]
+  dict set heights row3 [list [expr {max([lindex $row3 0], $wing_middle + $operand_half)}] [lindex $row3 1]]
+
+  # the channels were kept free of global placement by soft blockages; they now hold the stages alone
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set bx0 [ord::dbu_to_microns [$box xMin]]
+    set bx1 [ord::dbu_to_microns [$box xMax]]
+    dict for {wing strip} $strips {
+      lassign $strip x0 x1
+      if {$bx0 >= $x0 - $halo - 0.01 && $bx1 <= $x1 + $halo + 0.01} {
+        odb::dbBlockage_destroy $blockage
+        puts [format "channel blockage %.3f to %.3f um removed" $bx0 $bx1]
+        break
       }
     }
-    puts [format "region %s_stage: %d cells in %.3f %.3f to %.3f %.3f um" $wing $members $x0 $y0 $x1 $y1]
+  }
+
+  dict for {wing strip} $strips {
+    lassign $strip x0 x1
+    dict for {name span} $heights {
+      lassign $span y0 y1
+      set region [odb::dbRegion_create $block ${wing}_stage_$name]
+      $region setRegionType EXCLUSIVE
+      odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] \
+        [ord::microns_to_dbu $y1]
+      dict set regions $wing $name $region
+    }
+    set members [dict create]
+    foreach inst [$block getInsts] {
+      if {![regexp [format {^u_%s_stage\.(\w+)\\?\[(\d+)\\?\]} $wing] [$inst getName] -> kind bit]} {
+        continue
+      }
+      if {$kind eq "tile_op_data"} {
+        set name operand
+      } else {
+        set tile [expr {$kind eq "spine_res_data" ? $bit / 81 : $bit}]
+        set name row[expr {$tile % 4}]
+      }
+      [dict get $regions $wing $name] addInst $inst
+      dict incr members $name
+    }
+    dict for {name span} $heights {
+      puts [format "region %s_stage_%s: %d registers in %.3f %.3f to %.3f %.3f um" $wing $name \
+        [expr {[dict exists $members $name] ? [dict get $members $name] : 0}] $x0 [lindex $span 0] $x1 [lindex $span 1]]
+    }
   }
 
   # the nets at the tiles' bus pins cross the tiles, which block M1 to M5, so they are planned on M6 and M7
