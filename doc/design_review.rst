@@ -424,7 +424,8 @@ findings.
        patch), with the credit loop derived again
      - placed timing of the derivative's top at SS with the farthest tile's bus paths listed
      - without the stage the first placement missed by 31.3 ps on the operand bus to tile 7 (501 um of wire)
-       and 22.1 ps on the result bus of tile 4 (400 um); with the stage, not yet placed
+       and 22.1 ps on the result bus of tile 4 (400 um); with the stage held in the channels no bus path is
+       among the placement's failing ends (record Derivative top placement, run 6); not yet routed
    * - D3
      - low
      - Neither derivative limits file bounds ``clock_latency_ns`` or ``clock_skew_ns``, so a 700 ps tree
@@ -480,17 +481,18 @@ reading's findings.
      - high
      - ``elem_valid`` into ``u_feed.u_elem_input.head_cinit_*`` missed by 49.1 ps at placement and 64.7 ps
        after the stock tree; the registers stood 186 um south of the pin.
-     - A placement region keeps the element input's cells in the north end of the logic column, under the
-       element pins (``flow/top_regions.tcl``).
-     - placed timing of the derivative's top without ``head_cinit`` among the failing ends
-     - open: placement with the region running
+     - A placement region under the element pins was tried and made the element input's paths worse
+       (-75.4 ps); it was taken out. The path is left to the tree stage's repair and the router, which
+       closed the same path in ``catshark`` from -27 ps after its tree.
+     - placed and routed timing of the derivative's top without ``head_cinit`` among the failing ends
+     - open: -34.5 ps at placement (record Derivative top placement, run 6)
    * - K4
      - medium
      - ``scan_out[1,3,5,7]`` end on the scan tails of tiles 2, 6, 10 and 14, 166 um north of their pins, and
        missed the 305 ps output budget of the functional mode by 24.6 ps at placement.
-     - End each chain near its pin, or route the tails on M6 and M7 as in ``catshark``.
+     - The tails are routed on M6 and M7 from the tree stage on, as in ``catshark``.
      - placed and routed timing without ``scan_out`` among the failing ends
-     - open
+     - open: -23.6 ps at placement, before the layer assignment
    * - K5
      - low
      - The clock budget of 420 ps to the last tile pin plus 200 ps in a tile is 620 ps midway, and the
@@ -504,6 +506,8 @@ reading's findings.
      - The floorplan's derivative section named a bus plan that it did not give, and no script placed the wing
        stages at the spine's edge; along the channel SRAM rows that edge is the 10 um channel under a soft
        blockage.
-     - The bus plan is given in the floorplan document with the stages' placement as measured.
-     - the placement's report of the stage registers' positions
-     - open
+     - The bus plan is given in the floorplan document: exclusive regions in the channels between the wings
+       and the spine hold the stages by tile row, and the nets at the tiles' bus pins are planned on M6
+       and M7. The repair places the repeaters.
+     - placed timing of the bus paths (record Derivative top placement)
+     - placed: no bus path among the failing ends; the repeaters are the repair's, not planned points

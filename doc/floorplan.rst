@@ -684,3 +684,40 @@ Both outlines lie within the specification's goals (7,000 um2 for the tile, 211,
 spine keeps the width of ``catshark``'s SRAM rows, so the logic column and the free room grow by the wings'
 extra height and the wider die. The farthest tile's bus pins then lie further from the logic column than in
 ``catshark``, which the bus plan below takes up.
+
+Bus plan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each wing's operand and result buses pass a register stage (Catshark-MLD specification, section "Derivative
+catshark_k4"), so each leg of a bus path is about half the way between a tile's bus pins and the issue and
+collect registers. The stage registers are held by exclusive placement regions in the channel between the
+wing and the spine, 7.866 um wide within the halos, and the channel's soft blockage is taken off
+(``flow/top_stages.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - height of the region
+     - why
+   * - a row's result, valid and ready registers (168 a row and wing)
+     - 30 um, centred halfway between the row's bus pins and the middle of the band under the SRAM rows
+     - collect stands in the band and the logic column, so the two legs are about equal
+   * - operand data registers (130 a wing)
+     - 16 um at the wing's middle
+     - each feeds one pin on all eight tiles, so the middle bounds the farthest pin
+
+The nets at the tiles' bus pins cross the inner column's tile, which blocks M1 to M5, so they are planned on
+M6 and M7 (``set_net_routing``) and estimated there, and the repair buffers them on those layers. Two other
+placements were tried on the same netlist first: with the stage registers free, global placement left them
+near the logic column, 295 to 385 um from tile 7 and tile 15, and with them held in the band under the SRAM
+rows they stood 300 um from tile 7. In both, the repair strung buffers along the SRAM pin channels, and the bus
+paths missed by up to 166 ps. With the channel regions the placed top's worst bus path meets its clock, and
+the placement's worst ends are the element input (-34.5 ps), the front end's multipliers (-28.4 ps) and the
+scan tails of tiles 2, 6, 10 and 14 (-23.6 ps); the trial global route of that placement reads -30.5 ps (the
+derivative's placement on commit e3c7835).
+
+The repair, not the plan, places the repeaters. Placement added 20,640 repair cells to the 68,063 cells of
+the derivative's synthesized top, against 28,683 on ``catshark``'s 66,203 at its placement (31,378 in its
+final layout). The wire's delay per um with the repair's buffers is still to be measured on the routed
+block.
