@@ -323,3 +323,16 @@ environment apart from ``PATH`` and an empty ``HOME`` at lower priority beside t
 (section "Release 1.1"), passed all 43 steps in 1,558 s (26 min). The layout lane was the longer; its largest steps were the
 block's flow (688 s), the ECO's frozen check (171 s) and the block's early check (170 s), and the function
 lane's were the block's function groups (685 s) and ``make formal`` (211 s).
+
+Release 2.0
+-----------
+
+Release 2.0 is the derivative ``catshark_k4`` (Catshark-MLD specification, section "Derivative
+catshark_k4"). It is not declared. Its tile said SIGNOFF PASS with its record (record Derivative tile
+sign-off), and its top is laid out through the clock tree, with no routed layout and no sign-off run.
+
+The derivative's flow shares release 1.0's scripts, which now take the level names and the derivative's
+steps from the environment, with release 1.0's names and steps by default. A clean checkout of commit 2698d23
+rebuilt release 1.0's tile and top to their final DEFs, and a clean checkout of commit 1f42dcf the ECO of
+revision 2 on them. The three DEFs carry the recorded SHA-256: ``d5ddffa6...`` (tile), ``fc1bb614...``
+(top) and ``0b92b882...`` (ECO).
