@@ -557,8 +557,10 @@ column. Placed at SS without a further register, the operand bus to tile 7 misse
 repeated wire and the result bus from tile 4 by 22.1 ps over 400 um (``place_failing.tsv`` of the
 derivative's first placement, on commit a7b657e). Each wing's operand and result buses therefore pass one
 register stage placed at the spine's edge, so that each leg of the path is about half as long. The stage adds
-one cycle to each direction (``rtl/wing_stage.sv``, instances ``u_west_stage`` and ``u_east_stage``), so collect
-sees a beat three cycles after it grants it, where ``catshark``'s collect saw it one cycle after. Holding a
+one cycle to each direction (``rtl/wing_stage.sv``, instances ``u_west_stage`` and ``u_east_stage``). The stage
+keeps two copies of the operand register, one for the wing's two southern rows and one for its two northern
+rows, so that each copy stands between the four tiles that it feeds. Collect sees a beat three cycles after
+it grants it, where ``catshark``'s collect saw it one cycle after. Holding a
 grant until the last beat is seen would then keep the result bus about ten cycles for a four-beat element,
 more than the eight available, so the derivative's collect grants a tile for exactly its element's beat count,
 (M1 + M2 + 3) / 2 by the modulations kept with the element's metadata at issue, and then moves on. A tile

@@ -141,7 +141,10 @@ $(K4_TILE_VIEWS)/catshark_k4_tile_%.lib: $(K4_TILE)/final.def $(K4_TILE_RC)/para
 	VIEW_SPEF=$(K4_TILE_RC)/parasitics/CORNER.spef \
 	$(PNR) flow/tile_views.tcl > $(K4_TILE_VIEWS)/views_$*.log 2>&1
 
-K4_STAGE_ENV = $(K4_NAMES) TILE_CLOCK_TREE=1 RESULTS=$(K4) SDC=$(K4_SDC) MACRO_LEFS="$(K4_MACRO_LEFS)" \
+# the tile's clock tree latency at SS, midway between the views' early and late paths at the slew that the
+# tiles' tree gives their pins
+K4_TILE_CLOCK_LATENCY ?= 187
+K4_STAGE_ENV = $(K4_NAMES) TILE_CLOCK_TREE=1 TILE_CLOCK_LATENCY=$(K4_TILE_CLOCK_LATENCY) SRAM_CLOCK_REACH=150 RESULTS=$(K4) SDC=$(K4_SDC) MACRO_LEFS="$(K4_MACRO_LEFS)" \
   MACRO_LIBS_SS="$(K4_ROUTED_LIBS_SS)" MACRO_LIBS_FF="$(K4_ROUTED_LIBS_FF)"
 
 .PHONY: k4-cts
@@ -167,3 +170,38 @@ include scripts/k4_checks.mk
 .PHONY: k4-early
 k4-early: $(K4)/placed.def $(foreach corner,slow typical fast,$(K4_TILE_VIEWS)/catshark_k4_tile_$(corner).lib)
 	signoff run signoff/catshark_k4.toml --early $(K4)/placed.def --out build/signoff/catshark_k4_early
+
+# the sign-off extraction of the routed top, for the hold ECO
+K4_ROUTE_RC := build/signoff/k4_route_parasitics
+$(K4_ROUTE_RC)/parasitics/SS.spef: $(K4)/route.def \
+  $(foreach corner,slow typical fast,$(K4_TILE_VIEWS)/catshark_k4_tile_$(corner).lib)
+	signoff run signoff/catshark_k4.toml -D stage=route --only parasitics -j 8 --out $(K4_ROUTE_RC)
+	test -s $(K4_ROUTE_RC)/parasitics/FF.spef && test -s $@
+
+# hold repaired on the sign-off extraction, new cells placed, their nets routed again
+.PHONY: k4-final k4-gds
+k4-final: $(K4)/final.def
+$(K4)/final.def: $(K4)/route.def $(K4_ROUTE_RC)/parasitics/SS.spef flow/top_eco.tcl
+	$(K4_STAGE_ENV) ECO_SPEF=$(K4_ROUTE_RC)/parasitics/CORNER.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(PNR) flow/top_eco.tcl > $(K4)/eco.log 2>&1
+
+# GDS with the cells', the tile's and the SRAMs' layouts
+k4-gds: $(K4)/final.gds
+$(K4)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(K4)
+	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(CELL_LEFS) $(K4_MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)#' $< > $@
+
+K4_GDS_INPUTS = $(CELL_GDS) $(wildcard $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)) $(K4_TILE)/final.gds
+
+$(K4)/final.gds: $(K4)/final.def $(K4)/klayout.lyt $(K4_TILE)/final.gds flow/top_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=catshark_k4 -rd in_def=$(K4)/final.def \
+	  -rd in_files="$(K4_GDS_INPUTS)" -rd tech_file=$(K4)/klayout.lyt -rd out_file=$@ \
+	  -r flow/top_gds.py > $(K4)/gds.log 2>&1
+
+# pictures of the routed top
+$(K4)/route.png: $(K4)/final.def flow/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=2400 MACRO_LEFS="$(K4_MACRO_LEFS)" \
+	openroad -no_splash -exit flow/top_picture.tcl > $(K4)/route_picture.log 2>&1
+
+$(K4)/route_small.png: $(K4)/route.png
+	convert $< -resize 1000x -colors 64 PNG8:$@

@@ -41,7 +41,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set ::clock_tree_built 1
-hang_srams $sram_clocks 50.0 80.0
+if {[info exists ::env(TILE_CLOCK_TREE)]} {
+  balance_top_tree $::env(TILE_CLOCK_LATENCY)
+}
+# a layout whose channels hold no tree can widen the reach for a feed
+set sram_reach [expr {[info exists ::env(SRAM_CLOCK_REACH)] ? $::env(SRAM_CLOCK_REACH) : 80.0}]
+hang_srams $sram_clocks 50.0 $sram_reach
 detailed_placement
 
 # port budgets follow the tree

@@ -17,6 +17,7 @@ if {[info exists ::env(WING_STAGES)]} {
   source flow/top_clock.tcl
   source flow/top_stages.tcl
   wing_stage_regions
+  element_head_region
 }
 
 # global placement

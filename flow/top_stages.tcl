@@ -1,9 +1,40 @@
 # wing stages
 # the registers of each wing's stage are held by regions in the channel between the wing and the spine:
 # a tile's result, valid and ready registers halfway in height between its row and the band under the SRAM
-# rows where collect stands, and the operand registers, which feed every tile of the wing, at the wing's
-# middle. Placed freely they stayed near the logic column and left 295 to 385 um to tile 7, moved one by one
+# rows where collect stands, and each copy of the operand registers, which feeds the tiles of two rows, at
+# the middle of those rows. Placed freely they stayed near the logic column and left 295 to 385 um to tile 7, moved one by one
 # to planned points they were legalized up to 70 um away, and held in the band they left 300 um to tile 7
+# the row of the tiles that a register drives, through the inverters and buffers on its output
+proc driven_row {inst} {
+  set output [$inst findITerm QN]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Q]
+  }
+  set queue [list [$output getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      set load [$term getInst]
+      if {$load eq $inst || ![$term isInputSignal]} {
+        continue
+      }
+      if {[[$load getMaster] getName] eq $::tile_master} {
+        regexp {(\d+)$} [$load getName] -> tile
+        return [expr {$tile % 4}]
+      }
+      if {[regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+        lappend queue [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  error "[$inst getName] drives no tile"
+}
+
 proc wing_stage_regions {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -47,8 +78,7 @@ proc wing_stage_regions {} {
     }
   }
 
-  # a box for each row of tiles in the channel at the spine's edge, halfway in height between the row's bus
-  # pins and the band, and one for the operand registers at the height of the wing's middle
+  # the height of each row's bus pins, and the channels at the spine's edges
   set pins {}
   foreach inst [tile_instances] {
     set box [$inst getBBox]
@@ -62,21 +92,25 @@ proc wing_stage_regions {} {
     set row_y [dict get $pins $row]
     lappend spans [expr {($row_y + $band_middle) / 2}]
   }
-  set wing_middle [expr {([dict get $pins 0] + [dict get $pins 3]) / 2}]
   set strips [dict create west [list [expr {$west_edge + $halo}] [expr {$sram_west - $halo}]] \
     east [list [expr {$sram_east + $halo}] [expr {$east_edge - $halo}]]]
 
-  # boxes: rows 0 to 2 below the operand box, row 3 above it
-  set heights {}
+  # boxes, each centred on its aim where the neighbours leave room, swept from the south: a row's results
+  # halfway between the row and the band, an operand copy at the middle of the two rows that it feeds
+  set aims {}
   foreach row {0 1 2 3} {
-    set middle [lindex $spans $row]
-    dict set heights row$row [list [expr {$middle - $box_half}] [expr {$middle + $box_half}]]
+    lappend aims [list row$row [lindex $spans $row] $box_half]
   }
-  dict set heights operand [list [expr {$wing_middle - $operand_half}] [expr {$wing_middle + $operand_half}]]
-  set row2 [dict get $heights row2]
-  dict set heights row2 [list [lindex $row2 0] [expr {min([lindex $row2 1], $wing_middle - $operand_half)}]]
-  set row3 [dict get $heights row3]
-  dict set heights row3 [list [expr {max([lindex $row3 0], $wing_middle + $operand_half)}] [lindex $row3 1]]
+  lappend aims [list operand0 [expr {([dict get $pins 0] + [dict get $pins 1]) / 2}] $operand_half]
+  lappend aims [list operand1 [expr {([dict get $pins 2] + [dict get $pins 3]) / 2}] $operand_half]
+  set heights {}
+  set floor 0.0
+  foreach aim [lsort -real -index 1 $aims] {
+    lassign $aim name middle half
+    set bottom [expr {max($middle - $half, $floor)}]
+    dict set heights $name [list $bottom [expr {$bottom + 2 * $half}]]
+    set floor [expr {$bottom + 2 * $half}]
+  }
 
   # the channels were kept free of global placement by soft blockages; they now hold the stages alone
   foreach blockage [$block getBlockages] {
@@ -109,7 +143,7 @@ proc wing_stage_regions {} {
         continue
       }
       if {$kind eq "tile_op_data"} {
-        set name operand
+        set name operand[expr {[driven_row $inst] >= 2}]
       } else {
         set tile [expr {$kind eq "spine_res_data" ? $bit / 81 : $bit}]
         set name row[expr {$tile % 4}]
@@ -136,4 +170,34 @@ proc wing_stage_regions {} {
   set bus_nets [lsort -unique $bus_nets]
   set_net_routing -layers M6-M7 [get_nets $bus_nets]
   puts "bus nets on M6 and M7: [llength $bus_nets]"
+}
+
+# element head registers
+# the c_init words of an accepted element are selected by the port's tags straight into head_cinit_*, so
+# these registers stand under the element pins; placed freely they went 218 um south of elem_slot
+proc element_head_region {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pins {}
+  foreach name {elem_valid elem_carrier elem_slot} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    lappend pins [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  set middle [expr {[tcl::mathop::+ {*}$pins] / 3.0}]
+  set top [ord::dbu_to_microns [$core yMax]]
+  set half_width 20.0
+  set depth 24.0
+  set region [odb::dbRegion_create $block element_head]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu [expr {$middle - $half_width}]] [ord::microns_to_dbu [expr {$top - $depth}]] \
+    [ord::microns_to_dbu [expr {$middle + $half_width}]] [ord::microns_to_dbu $top]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match u_feed.u_elem_input.head_cinit_* [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts [format "region element_head: %d registers in %.3f %.3f to %.3f %.3f um" $members \
+    [expr {$middle - $half_width}] [expr {$top - $depth}] [expr {$middle + $half_width}] $top]
 }

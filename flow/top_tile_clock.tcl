@@ -133,3 +133,51 @@ proc build_tile_clock_tree {pins} {
   set_net_routing -layers M6-M7 [get_nets $::tile_clock_nets]
   puts "tile clock tree: [llength $::tile_clock_nets] buffers"
 }
+
+# the top's flip-flops follow the tiles' flip-flops: the tiles' tree reaches the pins at a time that the
+# tree builder's own tree does not see, so buffers go in front of the builder's root until the top's mean
+# arrival at SS comes within 10 ps of the tile pins' mean plus the tiles' own latency (latency, in ps, is
+# taken from the tile's views)
+proc balance_top_tree {latency} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm core_clk] getNet]
+  set root ""
+  foreach term [$port_net getITerms] {
+    if {[$term isInputSignal] && [[$term getInst] getName] ne "clock_tile_root"} {
+      set root $term
+    }
+  }
+  if {$root eq ""} {
+    error "no root of the tree builder's tree on core_clk"
+  }
+  set pins {}
+  foreach inst [tile_instances] {
+    lappend pins [clock_arrival [get_pins [$inst getName]/core_clk] slow mid]
+  }
+  set aim [expr {[mean $pins] + $latency}]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  lassign [[$root getInst] getLocation] x y
+  for {set index 0} {$index < 12} {incr index} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival core_clk slow]
+    puts [format "top tree: flip-flops' mean %.1f ps, aim %.1f ps" $mean $aim]
+    if {$mean <= 0.0} {
+      error "no clock arrival at the top's flip-flops"
+    }
+    if {$mean >= $aim - 10.0} {
+      break
+    }
+    set buffer [odb::dbInst_create $block $master "clock_top_delay_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clock_top_delay_$index"]
+    $net setSigType CLOCK
+    set feed [$root getNet]
+    $root disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $root connect $net
+    detailed_placement
+  }
+  set_dont_touch [get_cells -quiet clock_top_delay_*]
+}

@@ -1,0 +1,59 @@
+Derivative top clock tree and routing
+=====================================
+
+Tree stage
+----------
+
+The tree stage (``make k4-cts``) ran on the placement of run 6 (record Derivative top placement). The tree
+builder built the top's own tree with the tile clock pins and the SRAM clock pins taken off, the tiles got
+their own tree (record Derivative clock tree, trial 7), and the top's tree was then delayed at its root until
+its flip-flops' mean came within 10 ps of the tile pins' mean plus the tiles' own latency of 187 ps (the
+views' clock tree paths at SS, midway):
+
+::
+
+   top tree: flip-flops' mean 504.1 ps, aim 573.0 ps
+   top tree: flip-flops' mean 526.4 ps, aim 573.0 ps
+   top tree: flip-flops' mean 550.8 ps, aim 573.0 ps
+   top tree: flip-flops' mean 574.9 ps, aim 573.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks (ps, midway)
+     - SS
+     - FF
+   * - top flip-flops
+     - 568.8 to 586.1, mean 575.3
+     - 364.0 to 383.4, mean 371.5
+   * - top port registers
+     - 573.4 to 582.0
+     - 369.9 to 380.9
+   * - tile clock pins
+     - 379.3 to 381.4
+     - 288.4 to 290.5
+   * - SRAM clock pins
+     - 500.7 to 592.6
+     - 331.3 to 421.9
+
+With the tiles' 187 ps at SS the tiles' flip-flops land at about 566 to 590 ps, with the top's. At FF the
+tiles' tree is relatively slower, and the tiles' flip-flops land about 30 ps after the top's mean. After the
+stage's repair the worst setup end was ``elem_slot`` into ``head_cinit`` (-89.9 ps), then the front end's
+multipliers (-23.0 ps) and ``scan_out[7]`` (-62.2 ps); hold was met (+4.4 ps).
+
+Global route
+------------
+
+``make k4-route`` stopped after global routing, since the worst setup slack on global routes was under the
+-25 ps at which the stage starts detailed routing:
+
+::
+
+   Error: top_route.tcl, 47 worst setup slack -41.3 ps on global routes, under -25.0 ps: not routed in detail
+
+The failing ends were now the operand buses from the wing stages into the corner tiles (tiles 15, 12, 7 and
+4, -41.3 to -14.9 ps), each 212 to 240 um from its register, with 257 to 328 ps of repeaters and the two clock
+trees' whole latency under the derates (the trees share only the port net). The element input had come back
+to -6.3 ps and the multipliers to -11.8 ps. The operand registers of a wing, which feed all eight of its
+tiles, stood at the wing's middle; the derivative's RTL now keeps two copies of them, one for each pair of
+rows, so that each copy stands between the four tiles that it feeds (``k4/stage_operand_copies.patch``).
