@@ -156,20 +156,6 @@ proc wing_stage_regions {} {
         [expr {[dict exists $members $name] ? [dict get $members $name] : 0}] $x0 [lindex $span 0] $x1 [lindex $span 1]]
     }
   }
-
-  # the nets at the tiles' bus pins cross the tiles, which block M1 to M5, so they are planned on M6 and M7
-  # and estimated there
-  set bus_nets {}
-  foreach inst [tile_instances] {
-    foreach term [$inst getITerms] {
-      if {[regexp {^(op|res)_} [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
-        lappend bus_nets [string map {[ \\[ ] \\]} [[$term getNet] getName]]
-      }
-    }
-  }
-  set bus_nets [lsort -unique $bus_nets]
-  set_net_routing -layers M6-M7 [get_nets $bus_nets]
-  puts "bus nets on M6 and M7: [llength $bus_nets]"
 }
 
 # element head registers
