@@ -703,21 +703,21 @@ wing and the spine, 7.866 um wide within the halos, and the channel's soft block
    * - a row's result, valid and ready registers (168 a row and wing)
      - 30 um, centred halfway between the row's bus pins and the middle of the band under the SRAM rows
      - collect stands in the band and the logic column, so the two legs are about equal
-   * - operand data registers (130 a wing)
-     - 16 um at the wing's middle
-     - each feeds one pin on all eight tiles, so the middle bounds the farthest pin
+   * - each of the two copies of the operand data registers (130 a copy and wing)
+     - 16 um at the middle of the two rows that the copy feeds
+     - each register feeds one pin on four tiles, so the middle bounds the farthest pin
 
-The nets at the tiles' bus pins cross the inner column's tile, which blocks M1 to M5, so they are planned on
-M6 and M7 (``set_net_routing``) and estimated there, and the repair buffers them on those layers. Two other
-placements were tried on the same netlist first: with the stage registers free, global placement left them
-near the logic column, 295 to 385 um from tile 7 and tile 15, and with them held in the band under the SRAM
-rows they stood 300 um from tile 7. In both, the repair strung buffers along the SRAM pin channels, and the bus
-paths missed by up to 166 ps. With the channel regions the placed top's worst bus path meets its clock, and
-the placement's worst ends are the element input (-34.5 ps), the front end's multipliers (-28.4 ps) and the
-scan tails of tiles 2, 6, 10 and 14 (-23.6 ps); the trial global route of that placement reads -30.5 ps (the
-derivative's placement on commit e3c7835).
+The regions are stacked from the south, each centred on its aim where its neighbours leave room. The element head registers (``u_feed.u_elem_input.head_cinit_*``) are held in a region under
+the element pins. The bus nets route on the layers that the router chooses; over a tile only M6 and M7 are
+free. Holding all 1,604 nets at the tiles' bus pins to M6 and M7 made the placement's estimate faster but
+overloaded those layers, which also carry the grid, and the detailed router then met 270,410 shorts on M7
+at its first pass. Several placements were tried on the way (record Derivative top placement): with the stage
+registers free, global placement left them near the logic column, 295 to 385 um from tile 7 and tile 15, and
+with them held in the band under the SRAM rows they stood 300 um from tile 7. In both, the repair strung
+buffers along the SRAM pin channels, and the bus paths missed by up to 166 ps. With the channel regions and
+the operand copies, no bus path is among the failing ends at placement or at the trial global route.
 
-The repair, not the plan, places the repeaters. Placement added 20,640 repair cells to the 68,063 cells of
-the derivative's synthesized top, against 28,683 on ``catshark``'s 66,203 at its placement (31,378 in its
-final layout). The wire's delay per um with the repair's buffers is still to be measured on the routed
+The repair, not the plan, places the repeaters. The derivative's placement (run 8 of the record) added
+21,511 repair cells to the 68,184 cells of its synthesized top, against 28,683 on ``catshark``'s 66,203 at
+its placement (31,378 in its final layout). The wire's delay per um with the repair's buffers is still to be measured on the routed
 block.

@@ -60,6 +60,17 @@ on that netlist.
      - -34.5 / -3,347
      - -30.5 / -1,612
      - none among the failing ends
+   * - 7
+     - as 6, with two copies of each wing's operand registers, each between the two rows it feeds, and the
+       element head registers under the element pins
+     - -23.6 / -119
+     - -6.4 / -16
+     - none among the failing ends
+   * - 8
+     - as 7, the bus nets no longer held to M6 and M7
+     - -24.2 / -95
+     - -9.2 / -10
+     - none among the failing ends
 
 In run 1 the region under the element pins made the element input's own paths worse (-75.4 ps from
 ``elem_carrier``), and it was taken out. In runs 2 and 3 the moved registers were legalized up to 70 um from
@@ -68,7 +79,7 @@ them with chains of buffers along the SRAM pin channels (one result path of tile
 back). Runs 4 and 5 kept the stages legal but too far from the corner tiles. Run 6 keeps the channels for the
 stages alone; a tile row's registers stand halfway between the row and the band where collect stands.
 
-Run 6 is the derivative's placement (commit e3c7835). Its failing ends are the element input from
+Run 6 (commit e3c7835) failed on the element input from
 ``elem_valid`` (-34.5 ps, 218 um from the pin, 181 ps of logic), the front end's multiplier stages (-28.4 ps,
 logic of 505 to 575 ps on 15 to 25 um), ``scan_out[1]`` from the tail of tile 2 (-23.6 ps, 174 um) and the
 derivative's new collect path into ``ready_returning`` (-22.8 ps at the trial route, 464 ps of logic). In
@@ -76,4 +87,8 @@ derivative's new collect path into ``ready_returning`` (-22.8 ps at the trial ro
 routing. The placement added 20,640 repair cells; its trial global route has 0.3% of the die above the
 router's capacity, at the north end of the west channel (226.9, 201.8 um).
 
-Not yet run on it: the tree stage's repair, routing and any sign-off.
+Run 7 took the operand registers' farthest tile from 212 to 240 um down to about 160 um, after the tree
+stage of run 6 had left the operand paths into the corner tiles at -41.3 ps on global routes (record
+Derivative top clock tree and routing), and the element head registers from 218 um to about 40 um of their
+pins. Run 8 is the derivative's placement (commit 185dd3e); its remaining failing ends are ``scan_out[3]``
+from the tail of tile 6 (-24.2 ps) and the element input's head registers from ``elem_valid`` (-5 ps).

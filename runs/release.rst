@@ -336,3 +336,12 @@ steps from the environment, with release 1.0's names and steps by default. A cle
 rebuilt release 1.0's tile and top to their final DEFs, and a clean checkout of commit 1f42dcf the ECO of
 revision 2 on them. The three DEFs carry the recorded SHA-256: ``d5ddffa6...`` (tile), ``fc1bb614...``
 (top) and ``0b92b882...`` (ECO).
+
+CI gained the derivative's steps at commit ac073a9: its sources, the lock, design, bench and mutant groups of
+both derivative configurations, the grant-bound proof and the two-instance bench in the function lane, and a
+third lane with the tile to GDS, its early sign-off, floorplan, Vt and equivalence checks, and the top
+through placement with its early sign-off. The top is not yet routed in CI. A fresh clone of commit e3c7835,
+with an empty ``HOME`` and at lower priority beside the derivative's layout runs, passed all 54 steps in 2,398
+s (40 min). The new steps took: the derivative's function groups 337 s (tile) and 758 s (top), the proof 50 s,
+the tile's flow 103 s and its early check 67 s, the top's synthesis and placement 95 s and its early check
+364 s. The placed top's DEF in that clone equalled the working build's.
