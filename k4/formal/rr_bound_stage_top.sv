@@ -4,7 +4,7 @@
 // still out after a last beat, which takes the same tile's next element, is part of the grant before it, as
 // the specification says. A tile waits while its res_valid is high and its res_ready low. The count of a tile
 // restarts when it stops waiting and at reset, which discards the beats held in the ports.
-module rr_bound_stage_top
+module rr_bound_top
   import catshark_pkg::*;
 (
   input logic                       core_clk,
