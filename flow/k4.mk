@@ -163,7 +163,7 @@ $(K4)/route.def: $(K4)/cts.def flow/top_route.tcl flow/top_clock.tcl
 # the grant bound of the derivative's collect, behind the wing stages, with its bad input
 .PHONY: k4-formal
 k4-formal: k4-sources
-	python3 k4/formal/rr_bound_stage.py --out build/formal/rr_bound_stage
+	python3 k4/formal/rr_bound_stage.py --out build/formal/rr_bound_stage --bad-depth 72
 include scripts/k4_checks.mk
 
 # the top's constraints and taps on the placed top, with the routed tile's views
@@ -182,7 +182,7 @@ $(K4_ROUTE_RC)/parasitics/SS.spef: $(K4)/route.def \
 .PHONY: k4-final k4-gds
 k4-final: $(K4)/final.def
 $(K4)/final.def: $(K4)/route.def $(K4_ROUTE_RC)/parasitics/SS.spef flow/top_eco.tcl
-	$(K4_STAGE_ENV) ECO_SPEF=$(K4_ROUTE_RC)/parasitics/CORNER.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(K4_STAGE_ENV) ECO_SPEF=$(K4_ROUTE_RC)/parasitics/CORNER.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP=1 \
 	$(PNR) flow/top_eco.tcl > $(K4)/eco.log 2>&1
 
 # GDS with the cells', the tile's and the SRAMs' layouts

@@ -52,6 +52,11 @@ remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin
 
+# setup ends that the sign-off extraction reads as missed, where the layout asks for it
+if {[info exists ::env(ECO_SETUP)]} {
+  repair_timing -setup -repair_tns 100
+}
+
 # only cells that the repair added or resized move; the rest stay where they were
 set fixed {}
 foreach inst [$block getInsts] {

@@ -27,10 +27,11 @@ proc tile_clock_buffer {name master x y input} {
   $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  # a net never shares its buffer's name: sign-off's parasitics reader then finds none for it
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
-  lappend ::tile_clock_nets $name
+  lappend ::tile_clock_nets ${name}_clock
   return $output
 }
 
@@ -170,7 +171,7 @@ proc balance_top_tree {latency} {
     set buffer [odb::dbInst_create $block $master "clock_top_delay_$index"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clock_top_delay_$index"]
+    set net [odb::dbNet_create $block "clock_top_delay_${index}_clock"]
     $net setSigType CLOCK
     set feed [$root getNet]
     $root disconnect

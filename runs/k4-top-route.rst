@@ -57,3 +57,49 @@ trees' whole latency under the derates (the trees share only the port net). The 
 to -6.3 ps and the multipliers to -11.8 ps. The operand registers of a wing, which feed all eight of its
 tiles, stood at the wing's middle; the derivative's RTL now keeps two copies of them, one for each pair of
 rows, so that each copy stands between the four tiles that it feeds (``k4/stage_operand_copies.patch``).
+
+Route on placement run 8
+------------------------
+
+The tree stage on run 8 (the operand copies and the element head region, record Derivative top placement)
+left the element input at -80.1 ps and ``scan_out[3]`` at -54.7 ps on the stage's estimate, with hold met
+(+4.5 ps). On global routes the worst end was -11.8 ps (TNS -460.6 ps), so the stage routed in detail. The
+router converged as in ``catshark``:
+
+::
+
+   DRT-0199 violations by pass: 7516, 1837, 871, 294, 162, 2, 0
+
+and the routed top, on the router's own extraction, read:
+
+::
+
+   worst slack max -8.2
+   tns max -132.4
+   worst slack min 2.3
+
+The failing ends were the channel estimate inputs into ``u_feed.u_chan_store.g_skid[*].data`` from the west end
+of the north pin row (-8.2 ps from ``chan_data[255]``), the element head registers (-4.3 ps) and one element
+data input (-0.3 ps). The clock on the routed wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks (ps, midway)
+     - SS
+     - FF
+   * - top flip-flops
+     - 491.0 to 540.3, mean 509.3
+     - 309.0 to 331.3, mean 316.7
+   * - tile clock pins
+     - 284.7 to 290.0
+     - 202.7 to 208.0
+   * - SRAM clock pins
+     - 426.0 to 468.2
+     - 271.0 to 296.5
+
+The tiles' tree came out about 100 ps faster than its estimate at the tree stage, the top's about 65 ps, so
+with the tiles' 187 ps the tiles' flip-flops land at about 470 to 480 ps at SS, before the top's mean, and at
+about 315 ps at FF, with the top's. The last try at detailed routing, on the earlier placement with every bus
+net held to M6 and M7, had not converged (326,788 violations at the first pass, 270,410 of them shorts on M7,
+and 112,477 at the ninth) and was stopped.
