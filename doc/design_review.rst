@@ -468,7 +468,9 @@ reading's findings.
        layout keeps the own trunk and leaves the hold to repair, with the stage register halving every bus
        path's length for setup.
      - hold at FF on the tile inputs after the tree stage and after routing; the flat hold check
-     - open: the routed block is not yet timed
+     - routed: hold +2.3 ps on the router's extraction, and 651 hold buffers added by the ECO on the sign-off
+       extraction; tiles' and top's flip-flops within about 10 ps of each other at FF (record Derivative top
+       clock tree and routing); the flat hold check not yet run
    * - K2
      - medium
      - The flat timing check takes the port reference from the mean over every flip-flop, tiles included.
@@ -476,23 +478,26 @@ reading's findings.
        uses, so output hold at FF reads about 45 ps worse flat than in sign-off.
      - Take the flat check's reference from the top's own flip-flops, or balance the two means.
      - the flat timing check on the routed block, with a bad input that delays the tiles' clock
-     - open
+     - open: on the routed wires the tiles' flip-flops come about 30 ps before the top's mean at SS and with it
+       at FF; the flat check not yet run
    * - K3
      - high
      - ``elem_valid`` into ``u_feed.u_elem_input.head_cinit_*`` missed by 49.1 ps at placement and 64.7 ps
        after the stock tree; the registers stood 186 um south of the pin.
-     - A placement region under the element pins was tried and made the element input's paths worse
-       (-75.4 ps); it was taken out. The path is left to the tree stage's repair and the router, which
-       closed the same path in ``catshark`` from -27 ps after its tree.
+     - A region that held the whole element input under its pins made its other paths worse (-75.4 ps) and
+       was taken out. A region that holds only the 62 head registers under the element pins stands in its
+       place (``flow/top_stages.tcl``).
      - placed and routed timing of the derivative's top without ``head_cinit`` among the failing ends
-     - open: -34.5 ps at placement (record Derivative top placement, run 6)
+     - open: a smaller region that holds only the 62 head registers under the pins took the path to -5.5 ps at
+       placement and -4.3 ps routed (record Derivative top placement, run 8, and Derivative top clock tree and
+       routing)
    * - K4
      - medium
      - ``scan_out[1,3,5,7]`` end on the scan tails of tiles 2, 6, 10 and 14, 166 um north of their pins, and
        missed the 305 ps output budget of the functional mode by 24.6 ps at placement.
      - The tails are routed on M6 and M7 from the tree stage on, as in ``catshark``.
      - placed and routed timing without ``scan_out`` among the failing ends
-     - open: -23.6 ps at placement, before the layer assignment
+     - routed: no ``scan_out`` among the failing ends on the router's extraction; -24.2 ps at placement
    * - K5
      - low
      - The clock budget of 420 ps to the last tile pin plus 200 ps in a tile is 620 ps midway, and the
@@ -500,7 +505,7 @@ reading's findings.
      - The budget is stated in late terms: the tile pins at most about 409 ps midway with 200 ps in the tile.
        Trial 7 gives 386 ps.
      - the flat insertion figure at SS
-     - open
+     - routed: tile pins 285 to 290 ps at SS on the router's extraction; the flat figure not yet run
    * - K6
      - low
      - The floorplan's derivative section named a bus plan that it did not give, and no script placed the wing

@@ -205,3 +205,60 @@ $(K4)/route.png: $(K4)/final.def flow/top_picture.tcl
 
 $(K4)/route_small.png: $(K4)/route.png
 	convert $< -resize 1000x -colors 64 PNG8:$@
+
+# the sign-off extraction of the final top, and the top's views from it, one session a corner
+K4_FINAL_RC := build/signoff/k4_final_parasitics
+$(K4_FINAL_RC)/parasitics/SS.spef: $(K4)/final.def $(K4)/final.gds $(K4)/synth.v $(K4_TILE)/final.gds \
+  $(foreach corner,slow typical fast,$(K4_TILE_VIEWS)/catshark_k4_tile_$(corner).lib)
+	signoff run signoff/catshark_k4.toml --only parasitics -j 4 --out $(K4_FINAL_RC)
+	test -s $(K4_FINAL_RC)/parasitics/TT.spef && test -s $(K4_FINAL_RC)/parasitics/FF.spef && test -s $@
+
+.PHONY: k4-views
+k4-views: $(K4)/catshark_k4_slow.lib $(K4)/catshark_k4_typical.lib $(K4)/catshark_k4_fast.lib
+
+$(K4)/catshark_k4.lef: $(K4)/catshark_k4_slow.lib
+
+$(K4)/catshark_k4_%.lib: $(K4)/final.def $(K4_FINAL_RC)/parasitics/SS.spef flow/top_views.tcl flow/top_clock.tcl $(K4_SDC)
+	CORNERS=$* $(K4_STAGE_ENV) MACRO_LIBS_TT="$(SRAM_LIBS) $(K4_TILE_VIEWS)/catshark_k4_tile_typical.lib" \
+	VIEW_SPEF=$(K4_FINAL_RC)/parasitics/CORNER.spef $(PNR) flow/top_views.tcl > $(K4)/views_$*.log 2>&1
+
+# hand-off set of the derivative: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and the pin
+# order, with the manifest; the SDC are those that the hand-off check reads on the routed netlists
+K4_HANDOFF_SET := build/handoff_k4
+
+$(K4)/final.v: $(K4)/final.def flow/tile_netlist.tcl
+	RESULTS=$(K4) $(PNR) flow/tile_netlist.tcl > $(K4)/netlist.log 2>&1
+
+$(K4)/pin_order_final.rst: $(K4)/final.def scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py $< > $@
+
+K4_HANDOFF_ENTRIES := catshark_k4.gds:$(K4)/final.gds:flow/top_gds.py \
+  catshark_k4.lef:$(K4)/catshark_k4.lef:flow/top_views.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),catshark_k4_$(corner).lib:$(K4)/catshark_k4_$(corner).lib:flow/top_views.tcl) \
+  catshark_k4.v:$(K4)/final.v:flow/tile_netlist.tcl \
+  catshark_k4_tile.v:$(K4_TILE)/final.v:flow/tile_netlist.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),\
+    catshark_k4_$(corner).spef:$(K4_FINAL_RC)/parasitics/$(call spef_corner,$(corner)).spef:signoff/catshark_k4.toml) \
+  $(foreach corner,$(HANDOFF_CORNERS),\
+    catshark_k4_tile_$(corner).spef:$(K4_TILE_RC)/parasitics/$(call spef_corner,$(corner)).spef:signoff/catshark_k4_tile.toml) \
+  $(foreach mode,$(HANDOFF_MODES),catshark_k4_$(mode).sdc:$(K4_HANDOFF)/catshark_k4_$(mode).sdc:flow/handoff_sdc.tcl) \
+  catshark_k4_pin_order.rst:$(K4)/pin_order_final.rst:scripts/pin_order.py
+K4_HANDOFF_SOURCES := $(foreach entry,$(K4_HANDOFF_ENTRIES),$(word 2,$(subst :, ,$(entry))))
+
+.PHONY: handoff-k4
+handoff-k4:
+	$(MAKE) k4-tile-links k4-top-links
+	$(MAKE) $(K4_HANDOFF_SET)/manifest.tsv
+
+$(K4)/handoff_copied: $(K4_HANDOFF_SOURCES)
+	grep -q 'USE POWER' $(K4)/catshark_k4.lef && grep -q 'USE GROUND' $(K4)/catshark_k4.lef && \
+	  grep -q '^ *OBS' $(K4)/catshark_k4.lef || { echo "FAIL: $(K4)/catshark_k4.lef has no supply pins or no obstructions"; exit 1; }
+	rm -rf $(K4_HANDOFF_SET)
+	mkdir -p $(K4_HANDOFF_SET)
+	$(foreach entry,$(K4_HANDOFF_ENTRIES),cp $(word 2,$(subst :, ,$(entry))) $(K4_HANDOFF_SET)/$(firstword $(subst :, ,$(entry))) && ) true
+	touch $@
+
+$(K4_HANDOFF_SET)/manifest.tsv: $(K4)/handoff_copied scripts/handoff_manifest.py
+	$(MAKE) k4-handoff-check
+	$(PYTHON) scripts/handoff_manifest.py --folder $(K4_HANDOFF_SET) --commit "$(HANDOFF_COMMIT)" \
+	  $(foreach entry,$(K4_HANDOFF_ENTRIES),--file $(subst :, ,$(entry)))

@@ -21,7 +21,7 @@ K4_SCAN := build/scan_k4
 K4_TIMING_TILE := build/timing_k4_tile
 K4_TIMING := build/timing_k4
 K4_EQUIV := build/equiv_k4
-K4_HANDOFF := build/handoff_k4
+K4_HANDOFF := build/checks_k4_handoff
 K4_PAIR := build/pair_k4
 
 .PHONY: own-checks-k4 own-checks-k4-tile own-checks-k4-top k4-tile-links k4-top-links
