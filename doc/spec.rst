@@ -591,8 +591,10 @@ flip-flops:
 * SLVT buffers (BUFx12f and BUFx16f) on M6 and M7, since the buffers' own delay is most of each stage.
 
 The farthest pin then has no more wire from the corner than its own distance, and every pin the same. The
-tree builder builds the top's own tree without the tiles. It reaches the flip-flops, the collect unit's gated
-subtrees included, at 537 to 556 ps and the tile pins' tree reaches the pins at 384 to 386 ps, so that the
-tiles' flip-flops, 168 to 191 ps further, arrive with the top's (clock trial 7 of the record Derivative clock
-tree). The budget is at most 200 ps inside a tile and 420 ps from the block's pin to the last tile pin, so
-that every flip-flop lands between about 500 and 620 ps.
+tree builder builds the top's own tree without the tiles, the collect unit's gated subtrees included, and
+buffers are then put in front of its root until the top's flip-flops meet the tile pins' arrival plus the
+tiles' own latency of 187 ps at SS (the views' clock tree paths, midway). On the routed block's wires the
+tile pins are reached at 285 to 290 ps and the top's flip-flops at 491 to 540 ps at SS, and at 203 to 208 ps
+and 309 to 331 ps at FF (record Derivative top clock tree and routing). The budget is at most 200 ps inside a
+tile and 420 ps from the block's pin to the last tile pin, so that every flip-flop lands between about 500 and
+620 ps, late derates included.

@@ -178,12 +178,23 @@ $(K4_ROUTE_RC)/parasitics/SS.spef: $(K4)/route.def \
 	signoff run signoff/catshark_k4.toml -D stage=route --only parasitics -j 8 --out $(K4_ROUTE_RC)
 	test -s $(K4_ROUTE_RC)/parasitics/FF.spef && test -s $@
 
-# hold repaired on the sign-off extraction, new cells placed, their nets routed again
+# hold and setup repaired on the sign-off extraction, new cells placed, their nets routed again, in two
+# rounds: the second on the extraction of the first round's layout
 .PHONY: k4-final k4-gds
 k4-final: $(K4)/final.def
-$(K4)/final.def: $(K4)/route.def $(K4_ROUTE_RC)/parasitics/SS.spef flow/top_eco.tcl
+$(K4)/eco1.def: $(K4)/route.def $(K4_ROUTE_RC)/parasitics/SS.spef flow/top_eco.tcl
 	$(K4_STAGE_ENV) ECO_SPEF=$(K4_ROUTE_RC)/parasitics/CORNER.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP=1 \
-	$(PNR) flow/top_eco.tcl > $(K4)/eco.log 2>&1
+	ECO_FINISH=eco1 $(PNR) flow/top_eco.tcl > $(K4)/eco1.log 2>&1
+
+K4_ECO1_RC := build/signoff/k4_eco1_parasitics
+$(K4_ECO1_RC)/parasitics/SS.spef: $(K4)/eco1.def \
+  $(foreach corner,slow typical fast,$(K4_TILE_VIEWS)/catshark_k4_tile_$(corner).lib)
+	signoff run signoff/catshark_k4.toml -D stage=eco1 --only parasitics -j 8 --out $(K4_ECO1_RC)
+	test -s $(K4_ECO1_RC)/parasitics/FF.spef && test -s $@
+
+$(K4)/final.def: $(K4)/eco1.def $(K4_ECO1_RC)/parasitics/SS.spef flow/top_eco.tcl
+	$(K4_STAGE_ENV) ECO_SPEF=$(K4_ECO1_RC)/parasitics/CORNER.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP=1 \
+	ECO_START=eco1 ECO_SETUP_MARGIN=10 $(PNR) flow/top_eco.tcl > $(K4)/eco.log 2>&1
 
 # GDS with the cells', the tile's and the SRAMs' layouts
 k4-gds: $(K4)/final.gds

@@ -7,7 +7,10 @@ source flow/platform.tcl
 set results $::env(RESULTS)
 set_thread_count 8
 
-read_db $results/route.odb
+# a second round starts from the first round's database where the layout asks for one
+set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "route"}]
+set finish [expr {[info exists ::env(ECO_FINISH)] ? $::env(ECO_FINISH) : "final"}]
+read_db $results/$start.odb
 set ::flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -52,9 +55,11 @@ remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin
 
-# setup ends that the sign-off extraction reads as missed, where the layout asks for it
+# setup ends that the sign-off extraction reads as missed, where the layout asks for it; a margin covers
+# what sign-off's own timing reads worse than this session on the same extraction
 if {[info exists ::env(ECO_SETUP)]} {
-  repair_timing -setup -repair_tns 100
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 
 # only cells that the repair added or resized move; the rest stay where they were
@@ -120,8 +125,8 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-write_db $results/final.odb
-write_def $results/final.def
+write_db $results/$finish.odb
+write_def $results/$finish.def
 
 # reports on the router's extraction of the patched layout
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

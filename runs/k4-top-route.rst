@@ -103,3 +103,22 @@ with the tiles' 187 ps the tiles' flip-flops land at about 470 to 480 ps at SS, 
 about 315 ps at FF, with the top's. The last try at detailed routing, on the earlier placement with every bus
 net held to M6 and M7, had not converged (326,788 violations at the first pass, 270,410 of them shorts on M7,
 and 112,477 at the ninth) and was stopped.
+
+Hold and setup ECO
+------------------
+
+The ECO stage repairs hold, and for the derivative also setup, on the sign-off extraction of the routed top,
+moving only new and resized cells and routing only their nets again. Its first round, on the routed
+database, added 651 hold buffers and repaired 30 setup ends; on the router's extraction it left -3.1 ps and
+hold +2.2 ps. A first whole sign-off run on that layout failed only its slack check:
+
+::
+
+   FAIL  slack        38 of 39 items passed
+         fail setup/func/SS: -0.005649 ns (at least 0), elem_data[121] to
+              u_feed.u_elem_input.g_skid[0].data[121]$_DFF_P_/D; 91 of 37712 endpoints miss, by 0.1831 ns in all
+
+The ECO's own session read the same extraction as +0.11 ps at those ends, about 6 ps better than sign-off,
+so a second round on the first round's extraction repairs setup with a margin of 10 ps
+(``ECO_SETUP_MARGIN``). It resized 281 cells (134 of them to SLVT) and added 62 hold buffers, and left +6.4 ps
+and hold +2.2 ps on the router's extraction. That layout is the derivative's final top (``make k4-final``).
