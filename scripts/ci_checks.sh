@@ -40,7 +40,7 @@ function_lane() {
   echo "lane done"
 }
 
-# the derivative's layouts: the tile through detailed routing, the top through placement
+# the derivative's layouts: the tile and the top through detailed routing
 derivative_lane() {
   step k4-tile-flow make k4-tile-route k4-tile-gds
   step k4-tile-early make k4-tile-early
@@ -48,6 +48,7 @@ derivative_lane() {
   step k4-tile-equiv make k4-tile-equiv
   step k4-top-place make k4-place
   step k4-top-early make k4-early
+  step k4-top-route make k4-route
   echo "lane done"
 }
 
