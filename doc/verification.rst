@@ -354,7 +354,8 @@ Known weaknesses
 
 The releases meet every target of the requirements, and the weaknesses below are left that no target
 catches. Each is given with its figure and the run or document that gives it. The first group holds for
-releases 1.0 and 1.1, the second for revision 2 alone.
+releases 1.0 and 1.1, the second for revision 2 alone, and the rows marked Derivative for ``catshark_k4``,
+which is not released.
 
 .. list-table::
    :header-rows: 1
@@ -433,3 +434,21 @@ releases 1.0 and 1.1, the second for revision 2 alone.
        modulation, so the runs pass, but that stimulus lies outside the port's rules.
      - every modulation pair on both carriers in ``mixed``
      - the case generator (``model/gen_cases.py``), read for the derivative's range elements
+   * - Derivative: the repeaters on the spine-to-tile buses are placed by the repair, not at planned points;
+       the plan holds only the stage registers and their regions.
+     - 21,511 repair cells at placement on 68,184 synthesized cells
+     - record Derivative top placement, run 8; Catshark-MLD floorplan, section "Bus plan of the derivative"
+   * - Derivative: the tiles' clock tree and the top's share only the port net, so every path between a tile
+       and the top pays the derates on both trees' whole latency, and the two trees scale differently
+       between corners.
+     - tiles' flip-flops about 30 ps before the top's mean at SS and with it at FF, on the routed wires
+     - record Derivative top clock tree and routing; Design review, rows K1 and K2
+   * - Derivative: the ECO's second round repairs setup with a 10 ps margin because the ECO's own timing read
+       the input ports about 6 ps better than sign-off on the same extraction; the cause of the difference
+       is not known.
+     - -5.6 ps in sign-off against +0.11 ps in the ECO session, at ``elem_data`` into the element skid
+     - record Derivative top clock tree and routing, section "Hold and setup ECO"
+   * - Derivative: the grant-bound proof behind the wing stages uses a wrapper derived from the released
+       one, which models the stage's handshake registers by hand rather than instancing the stage.
+     - none
+     - ``k4/formal/rr_bound_stage_top.sv`` (``make k4-formal``)

@@ -122,3 +122,25 @@ The ECO's own session read the same extraction as +0.11 ps at those ends, about 
 so a second round on the first round's extraction repairs setup with a margin of 10 ps
 (``ECO_SETUP_MARGIN``). It resized 281 cells (134 of them to SLVT) and added 62 hold buffers, and left +6.4 ps
 and hold +2.2 ps on the router's extraction. That layout is the derivative's final top (``make k4-final``).
+
+Sign-off run
+------------
+
+The final top of the two ECO rounds, its GDS and the tiles' views from the tile's sign-off extraction were
+run through the whole derivative configuration in the working build, with ``--record``
+(``signoff run signoff/catshark_k4.toml --record -j 6``). A first try of that run was stopped by the
+machine's memory limit while CI ran beside it, and was run again alone. Every group that had reported when
+this record was written passed:
+
+::
+
+   PASS  lock, size, structure, placement, grid, design, equiv, lvs, crossings, parasitics, electrical
+   PASS  slack        39 of 39 items passed
+   PASS  corners, coverage, bench, macros, rtl, power, ir, constrained, exceptions
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc, routing
+   PASS  gatesim      24 of 24 items passed
+
+The deck, mutants, levels, goals and record checks had not reported; the run's verdict is in the release
+record when it has one. The project's flat timing over tiles and top passed in the functional mode at SS
+(setup +12.62 ps, 0 misses, ``make k4-top-timing``); its other corners and modes had not finished.

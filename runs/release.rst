@@ -329,7 +329,19 @@ Release 2.0
 
 Release 2.0 is the derivative ``catshark_k4`` (Catshark-MLD specification, section "Derivative
 catshark_k4"). It is not declared. Its tile said SIGNOFF PASS with its record (record Derivative tile
-sign-off), and its top is laid out through the clock tree, with no routed layout and no sign-off run.
+sign-off). Its top is routed to GDS with its views and hand-off set (``make k4-gds k4-views handoff-k4``,
+commit 1fc234f's flow), and a whole sign-off run of it with ``--record`` was made in the working build
+(record Derivative top clock tree and routing, section "Sign-off run"). Still open for the release:
+
+* the release run, which must build both derivative levels from RTL in a clean checkout and run both
+  configurations with ``--release``, the project's own checks and the hand-off set there;
+* the project's own floorplan check on the top fails one item: the stitcher cuts the top's flip-flops into
+  chains by a rounded-up share, so the last core chain is 5 flip-flops shorter than the rest, where the check
+  allows 1 (``scan_lengths``, 2,086 against 2,081). The fix is an even cut in ``flow/scan.tcl``, which leaves
+  release 1.0's chains as they are, since there the count leaves a remainder of 7; it needs the top placed
+  and routed again;
+* the rest of the top's own checks: flat timing at FF and in shift mode, the clock and views checks, the chain
+  hop and the two-instance bench at the gate level.
 
 The derivative's flow shares release 1.0's scripts, which now take the level names and the derivative's
 steps from the environment, with release 1.0's names and steps by default. A clean checkout of commit 2698d23
@@ -345,3 +357,6 @@ with an empty ``HOME`` and at lower priority beside the derivative's layout runs
 s (40 min). The new steps took: the derivative's function groups 337 s (tile) and 758 s (top), the proof 50 s,
 the tile's flow 103 s and its early check 67 s, the top's synthesis and placement 95 s and its early check
 364 s. The placed top's DEF in that clone equalled the working build's.
+
+A fresh clone of commit 8b63a17, which routes the derivative's top in detail in CI, passed all 55 steps in
+2,627 s (44 min), at lower priority beside the derivative's own layout runs; the top's route took 289 s.

@@ -445,6 +445,36 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - 0 in every run; 193 of the 205 windows that the ECO changed, 655 of 1,458 in all
      -
      - drc-windows
+   * - derivative tile, 4 slices
+     - ``catshark_k4_tile``
+     - routed, whole sign-off run
+     - +12.6 ps
+     - 0
+     - +9.7 ps
+     -
+     - 0
+     - 6,944.2 um2, 30,545 cells at synthesis
+     - k4-tile-signoff
+   * - derivative top, placement run 8
+     - ``catshark_k4``
+     - placed
+     - -24.2 ps
+     - -95 ps
+     -
+     - 0.3% of the die above capacity (trial route)
+     -
+     - 208,557 um2, 21,511 repair cells
+     - k4-top-placement
+   * - derivative top, route and ECO
+     - ``catshark_k4``
+     - routed, two ECO rounds
+     - +6.4 ps (router's extraction); sign-off slack check passed
+     -
+     - +2.2 ps
+     -
+     - 0
+     - 208,557 um2
+     - k4-top-route
 
 The top's placement runs use the working tree on top of commit 41e4886.
 The equivalence runs use the working tree on top of commit 1289afa.
@@ -459,3 +489,7 @@ the third timing checks use commits bd9cf7b to ad05d14.
 The release runs use a clean clone of commit 37e2747 (the earlier ones, and the CI run, of commit ce42c02).
 The revision 2 runs use the files of commits c5e07f0 to e644dc7, and release 1.1's a clean clone of commit
 1c7b7d7 (the earlier attempts, of e644dc7).
+The derivative's runs use the files of commits 9176bcd to 1fc234f: the tile's sign-off run those of e87ed17,
+the top's placement trials those of a7b657e to 185dd3e, its route, ECO and sign-off run the flow of 1fc234f
+(records Derivative tile sign-off, Derivative clock tree, Derivative top placement, Derivative top clock tree
+and routing).
