@@ -470,7 +470,7 @@ reading's findings.
      - hold at FF on the tile inputs after the tree stage and after routing; the flat hold check
      - routed: hold +2.3 ps on the router's extraction, and 651 hold buffers added by the ECO on the sign-off
        extraction; tiles' and top's flip-flops within about 10 ps of each other at FF (record Derivative top
-       clock tree and routing); the flat hold check not yet run
+       clock tree and routing); flat hold at FF +3.45 ps
    * - K2
      - medium
      - The flat timing check takes the port reference from the mean over every flip-flop, tiles included.
@@ -478,8 +478,9 @@ reading's findings.
        uses, so output hold at FF reads about 45 ps worse flat than in sign-off.
      - Take the flat check's reference from the top's own flip-flops, or balance the two means.
      - the flat timing check on the routed block, with a bad input that delays the tiles' clock
-     - open: on the routed wires the tiles' flip-flops come about 30 ps before the top's mean at SS and with it
-       at FF; the flat check not yet run
+     - on the routed wires the tiles' flip-flops come about 30 ps before the top's mean at SS and with it at
+       FF; the flat check passed in the functional mode, setup +12.62 ps at SS and hold +3.45 ps at FF; the bad
+       input not yet run
    * - K3
      - high
      - ``elem_valid`` into ``u_feed.u_elem_input.head_cinit_*`` missed by 49.1 ps at placement and 64.7 ps
