@@ -140,8 +140,9 @@ this record was written passed:
    PASS  clocks       16 of 16 items passed
    PASS  sdc, routing
    PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
 
-The deck, mutants, levels, goals and record checks had not reported; the run's verdict is in the release
-record when it has one. The project's flat timing over tiles and top passed in the functional mode at SS (setup +12.62 ps, 0 misses)
+The deck, levels, goals and record checks had not reported; the run's verdict is in the release record when
+it has one. The project's flat timing over tiles and top passed in the functional mode at SS (setup +12.62 ps, 0 misses)
 and at FF (hold +3.45 ps, at a scan input of a wing stage register; +9.68 ps inside the tiles), with
 ``make k4-top-timing``; its shift-mode runs had not finished.
