@@ -142,7 +142,18 @@ this record was written passed:
    PASS  gatesim      24 of 24 items passed
    PASS  mutants      2 of 2 items passed
 
-The deck, levels, goals and record checks had not reported; the run's verdict is in the release record when
-it has one. The project's flat timing over tiles and top passed in the functional mode at SS (setup +12.62 ps, 0 misses)
+The deck passed too (3 of 3 items), and so did the goals, with the outline of 208,557 um2 against 211,700.
+The run ended
+
+::
+
+   FAIL  levels       0 of 1 items passed
+         fail catshark_k4_tile: build/signoff/catshark_k4_tile/report.json says PASS, but changed since:
+              build/catshark_k4/src/rtl/catshark_k4.sv, build/catshark_k4/src/rtl/wing_stage.sv
+   SIGNOFF FAIL catshark_k4 (not signed off): 28 passed; failed: levels
+
+The tile's sign-off run reads the derived top's RTL for its bench, and the operand copies changed that RTL
+after the tile's run. The tile's run must be made again on the present files before the top's can pass; the
+tile's layout is unchanged. The figures rows that ``--record`` wrote were not kept. The project's flat timing over tiles and top passed in the functional mode at SS (setup +12.62 ps, 0 misses)
 and at FF (hold +3.45 ps, at a scan input of a wing stage register; +9.68 ps inside the tiles), with
 ``make k4-top-timing``; its shift-mode runs had not finished.

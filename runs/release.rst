@@ -330,8 +330,11 @@ Release 2.0
 Release 2.0 is the derivative ``catshark_k4`` (Catshark-MLD specification, section "Derivative
 catshark_k4"). It is not declared. Its tile said SIGNOFF PASS with its record (record Derivative tile
 sign-off). Its top is routed to GDS with its views and hand-off set (``make k4-gds k4-views handoff-k4``,
-commit 1fc234f's flow), and a whole sign-off run of it with ``--record`` was made in the working build
-(record Derivative top clock tree and routing, section "Sign-off run"). Still open for the release:
+commit 1fc234f's flow). A whole sign-off run of it in the working build passed 28 checks and failed only
+``levels``, since the tile's sign-off run predates the derived top RTL that its bench reads (record Derivative
+top clock tree and routing, section "Sign-off run"). Still open for the release:
+
+* the tile's sign-off run again on the present files, then the top's;
 
 * the release run, which must build both derivative levels from RTL in a clean checkout and run both
   configurations with ``--release``, the project's own checks and the hand-off set there;
