@@ -135,7 +135,9 @@ those inside the tiles included, is given below for the rising edge. The views c
 
 ``core_rst_n`` and ``reg_rst_n`` may be asserted at any time, alone or together, for at least 8 ``reg_clk``
 cycles with both clocks running. The views time their release by recovery and removal checks against the
-clock of each pin's synchronizers.
+clock of each pin's synchronizers. At power-up, with the reset pin low and both clocks running,
+``chan_ready``, ``elem_ready``, ``llr_valid``, ``chain_out_req`` and ``chain_ret_out_ack`` are undefined until
+the third edge of their clock, so the modem takes no transfer on the first three edges.
 
 Scan
 ----

@@ -234,7 +234,8 @@ slot parity p and block b uses the estimate of (c, p, b) as it stands when the e
 * The modem sends the estimates for slot n + 2 of a carrier only after it has sent the last element of slot n
   of that carrier. The block cannot see elements that have not been sent, so this rule is the modem's.
   Estimates that wait on earlier elements of their region hold ``chan_ready`` low until those elements have
-  read their estimates.
+  read their estimates. Estimates are written in acceptance order, so a waiting estimate also holds back the
+  estimates of other regions accepted after it.
 * An estimate whose ``chan_block`` is 273 or more is accepted and discarded, and counts in ``CHAN_DISCARD``.
 * An element whose ``elem_block`` is 273 or more is accepted and returns an LLR word of zeros in its place in
   the order. It counts in ``ELEM_ZERO``, and its descrambling sequences advance as for any element.
@@ -245,11 +246,13 @@ slot parity p and block b uses the estimate of (c, p, b) as it stands when the e
 Throughput
 ----------
 
-The block accepts one element every 8 cycles of ``core_clk`` while no output stall holds it up, whatever the
-modulations. The 256QAM rate at the LLR port is one element every 32 / K cycles, where K is the number of
-candidate slices in a tile (the parameter ``SLICES``). The reorder buffer holds 512 elements: the element port
-stalls while 512 elements are accepted and their words have not left. ``chan_ready`` is low for at most 4
-cycles at a time for a write that collides with element reads and waits on no element.
+While no output stall holds it up, the block accepts on average one element every 8 cycles or every
+(M1 + M2) / (16 K) cycles, whichever is longer, for layers of M1 and M2 points. An idle block first takes
+several elements on consecutive cycles. The 256QAM rate at the LLR port is one element every 32 / K cycles on
+average, where K is the number of candidate slices in a tile (the parameter ``SLICES``); at K = 2 the words
+leave in bursts. The reorder buffer holds 512 elements: the element port stalls while 512 elements are
+accepted and their words have not left. ``chan_ready`` is low for at most 4 cycles at a time for a write that
+collides with element reads and waits on no element.
 
 Register chain
 --------------
@@ -266,17 +269,22 @@ zero.
 
 The claiming instance answers with ``chain_ret_out_ack`` high for one cycle and, for a read,
 ``chain_ret_out_rdata`` holding the value (zero for a write). The return path from ``chain_ret_in_*`` to
-``chain_ret_out_*`` has the same two registers, and an instance merges its own reply into it. A claimed request
-to an address that holds no register is acknowledged, reads zero and writes nothing. Writes to read-only
-registers are acknowledged and change nothing. An instance that is in register reset, or whose core is in
-reset while the request is for a core register, drops the request and gives no acknowledge, so the master
-times out. Requests that an instance drops in register reset are not forwarded either.
+``chain_ret_out_*`` has the same two registers, and an instance merges its own reply into it. Replies are
+merged by OR, so ``chain_ret_in_rdata`` must be zero while ``chain_ret_in_ack`` is low. Outside register reset
+``chain_ret_out_rdata`` is zero while ``chain_ret_out_ack`` is low. During register reset it can carry a cut
+reply's data without an acknowledge, and the master ignores read data without an acknowledge. A claimed
+request to an address that holds no register is acknowledged, reads zero and writes nothing, and one in the
+core registers' range is answered by the register side, 3 cycles after it entered, also while the core is in
+reset. Writes to read-only registers are acknowledged and change nothing. An instance that is in register
+reset, or whose core is in reset while the request is for a core register, drops the request and gives no
+acknowledge, so the master times out. Requests that an instance drops in register reset are not forwarded
+either.
 
 The acknowledge of a request to an own (``reg_clk``) register leaves the claiming instance's west pins 3
 cycles after the request entered them, and that of a core register 7 cycles after it at the nominal clock
-frequencies. Each hop to the east adds 4 cycles. These figures were measured in the simulation of two abutted
-instances of the register chain and core registers. The master's time-out must be at least 16 + 4h cycles for
-hop count h.
+frequencies, whatever the phase between the clocks. Each hop to the east adds 4 cycles. These figures were
+measured in the simulation of two abutted instances of the register chain and core registers. The master's
+time-out must be at least 16 + 4h cycles for hop count h.
 
 Registers
 ---------
@@ -374,11 +382,14 @@ cases that can meet a clearing write have these outcomes in revision 2:
      - counted from zero, saturating at 0xFFFF as before
 
 A read of a counter after the acknowledge of its clearing write returns the events counted since the write
-took effect. An estimate counts in ``CHAN_DISCARD`` a few cycles after its acceptance, and an element counts
-in ``ELEM_ZERO`` when it leaves the element input stage, which an output stall can hold up for as long as the
-stall lasts. An estimate or element accepted before a clearing write can therefore count after it, so the
-modem clears a counter while the ports it counts are idle and the block has returned every LLR word. ``DROPPED`` keeps counting requests dropped while the core is in reset, on every edge, the edge of
-its own clearing write included.
+took effect. An estimate counts in ``CHAN_DISCARD`` 3 cycles after its acceptance, or later while an estimate
+accepted before it waits to be written. An element counts in ``ELEM_ZERO`` when it leaves the element input
+stage, which an output stall can hold up for as long as the stall lasts. An estimate or element accepted
+before a clearing write can therefore count after it, so the modem clears a counter while the ports it counts
+are idle and the block has returned every LLR word. A dropped request counts in ``DROPPED`` on the edge on
+which it is claimed, and a core request in flight on the edge on which the register side takes the core reset
+in. ``DROPPED`` keeps counting requests dropped while the core is in reset, on every edge, the edge of its own
+clearing write included.
 
 Resets
 ------
@@ -395,7 +406,8 @@ cleared. The register chain keeps working, but requests for core registers are d
 ``DROPPED``, and so is a core request in flight when the reset arrives. The core answers no request that it saw
 before its reset. The register side takes a core reset in within 4 ``reg_clk`` edges after ``core_rst_n``
 falls, so a core-register request that enters on a later edge is dropped. Core registers answer requests that
-enter 14 or more ``reg_clk`` edges after ``core_rst_n`` rises.
+enter 14 or more ``reg_clk`` edges after ``core_rst_n`` rises. A core-register request that enters earlier is
+either answered or dropped and counted in ``DROPPED``.
 
 ``reg_rst_n`` low closes the chain on a ``reg_clk`` edge in the same way: ``chain_out_req`` and
 ``chain_ret_out_ack`` fall on the third ``reg_clk`` edge after the pin falls, or on the fourth where the pin
@@ -408,3 +420,7 @@ pin rises close to an edge, so that the first transfer can complete on the next 
 reset on the fifth edge and the tiles on the sixth. These edge counts were measured in the same simulation and
 in a simulation of the whole block. The first edge at which a port's ``ready`` (or ``req`` and ``ack`` on the
 chain) is high can transfer, and the block accepts a transfer on that first edge.
+
+At power-up, with the reset pin low and both clocks running, ``chan_ready``, ``elem_ready``, ``llr_valid``,
+``chain_out_req`` and ``chain_ret_out_ack`` are undefined until the third edge of their clock, so the modem
+takes no transfer on the first three edges.

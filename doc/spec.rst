@@ -269,15 +269,16 @@ element with a block of 273 or more gives zero at every position.
 Scrambling
 ~~~~~~~~~~
 
-Each sequence is the Gold sequence c(i) of TS 38.211, section 5.2.1, with N_C = 1600, x1(0) = 1 and x1(i) = 0 for
-i = 1 .. 30, and x2 set from c_init. A carrier with one codeword (``CONTROL`` bit c low) has one sequence, from
-c_init = ``CINIT`` (c, 0, p). Position n of the k-th element after a restart takes c(B + n), where B is the sum
-of Qm1 + Qm2 over the earlier elements since the restart. A carrier with two codewords has two sequences, from
-``CINIT`` (c, 0, p) and (c, 1, p). Position n < Qm1 takes c0(B0 + n) and position Qm1 + n takes c1(B1 + n), where
-B0 sums Qm1 and B1 sums Qm2 over the earlier elements. In one-codeword mode the second sequence holds. An element with ``elem_first`` restarts its carrier's
-sequences from the registers of its slot parity p, and its own first position takes c(0). After a core reset
-each carrier's sequences stand as restarted with c_init = 0. Every accepted element advances its carrier's
-sequences, whatever its block.
+Each sequence is the Gold sequence c(i) of TS 38.211, section 5.2.1, with N_C = 1600, x1(0) = 1 and x1(i) = 0
+for i = 1 .. 30, and x2 set from c_init. A carrier with one codeword (``CONTROL`` bit c low) has one sequence,
+from c_init = ``CINIT`` (c, 0, p). Position n of the k-th element after a restart takes c(B + n). A carrier
+with two codewords has two sequences, from ``CINIT`` (c, 0, p) and (c, 1, p). Position n < Qm1 takes
+c0(B0 + n) and position Qm1 + n takes c1(B1 + n). B, B0 and B1 count the positions that each sequence has
+given since the restart, so a change of ``CONTROL`` without a restart continues each sequence where it stood,
+and in one-codeword mode the second sequence holds its position. An element with ``elem_first`` restarts its
+carrier's sequences from the registers of its slot parity p, and its own first position takes c(0). After a
+core reset each carrier's sequences stand as restarted with c_init = 0. Every accepted element advances its
+carrier's sequences, whatever its block.
 
 Units
 -----
@@ -531,7 +532,7 @@ Derivative catshark_k4
 detector row, where two instances serve two carriers. Its tile is ``catshark_k4_tile``. Module, macro, LEF,
 GDS and Liberty cell names differ from ``catshark`` and ``catshark_tile`` so that one library holds both
 macros. Ports, widths, pin order, modes, clocks, resets, scan ports, registers and their rules are those of
-revision 2, and ``ID`` reads 0x4353_0402 (slices in bits 15:8, revision in bits 7:0).
+revision 2, and ``ID`` reads 0x4353_0402 (slices in bits 11:8, revision in bits 7:0).
 
 At K = 4 a tile spends 128 cycles on a 256QAM element, and the 16 tiles together take one every 8 cycles,
 1474.56 / 8 = 184.32 M elements/s against the 183.46 M of two carriers of 273 resource blocks. The front end
