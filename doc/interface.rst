@@ -338,16 +338,24 @@ Every register resets to zero.
 
 WC marks the counters that a write clears in revision 2. In revision 1 they are read-only.
 
-``CINIT`` is read when an element with ``elem_first`` is accepted. ``SCALE`` is read when an element's LLRs
-are formed, some time after its acceptance, and ``CONTROL`` when each element is accepted. A write to one of
-them while elements are in flight takes effect for an unspecified element at the boundary, so the modem
-changes them only while the block is idle or between slots of the carrier concerned.
+``CONTROL``, ``CINIT`` and ``SCALE`` are read when an element is accepted, and the element keeps the values
+read until its LLRs leave. It takes its carrier's ``CONTROL`` bit and the ``SCALE`` of its carrier and of each
+layer's modulation, and an element with ``elem_first`` also takes the ``CINIT`` words of its carrier and slot
+parity. A write that takes effect on the edge of an acceptance may or may not reach that element, so the
+modem changes these registers only while the block is idle or between slots of the carrier concerned. A write
+between slots reaches no element of the earlier slot.
 
 Revisions
 ---------
 
-Revision 1 is release 1.0. Revision 2 differs from it only in the three counters and in ``ID``, which reads
-2 in bits 7:0. Every other register, port, rule and timing figure is the same in both revisions.
+Revision 1 is release 1.0. Revision 2 differs from it in the three counters, in ``ID``, which reads 2 in
+bits 7:0, and in when ``CONTROL``, ``CINIT`` and ``SCALE`` are read. Every other register, port, rule and
+timing figure is the same in both revisions.
+
+Revision 1 reads ``CONTROL`` when an element leaves the element input stage, ``CINIT`` when an element with
+``elem_first`` comes to the head of the input buffer, and ``SCALE`` when an element's LLRs are formed. An
+output stall or a backlog of elements can put each of these many cycles after the element's acceptance, so in
+revision 1 a write between slots can reach the last elements of the earlier slot.
 
 In revision 2 a write of any value to ``DROPPED``, ``CHAN_DISCARD`` or ``ELEM_ZERO`` clears the counter, so
 that the modem's driver can restart the counts between slots without a reset. The write is acknowledged as

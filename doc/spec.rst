@@ -256,8 +256,8 @@ for n = 0 .. 15, which is zero for n >= Qm1 + Qm2.
 LLR
 ~~~
 
-Position n of an element of carrier c takes the scale of its layer's modulation m, ``SCALE`` of (c, m), with
-mantissa A (16 bits) and shift h (6 bits), both unsigned. With r = h - X and P = D[n] A:
+Position n of an element of carrier c takes the scale of its layer's modulation m, ``SCALE`` of (c, m) as it
+stood when the element was accepted, with mantissa A (16 bits) and shift h (6 bits), both unsigned. With r = h - X and P = D[n] A:
 
    v = P 2^(-r) for r <= 0, else v = sign(P) ((abs(P) + 2^(r - 1)) >> r)
 
