@@ -338,12 +338,13 @@ Every register resets to zero.
 
 WC marks the counters that a write clears in revision 2. In revision 1 they are read-only.
 
-``CONTROL``, ``CINIT`` and ``SCALE`` are read when an element is accepted, and the element keeps the values
-read until its LLRs leave. It takes its carrier's ``CONTROL`` bit and the ``SCALE`` of its carrier and of each
-layer's modulation, and an element with ``elem_first`` also takes the ``CINIT`` words of its carrier and slot
-parity. A write that takes effect on the edge of an acceptance may or may not reach that element, so the
-modem changes these registers only while the block is idle or between slots of the carrier concerned. A write
-between slots reaches no element of the earlier slot.
+``CONTROL``, ``CINIT`` and ``SCALE`` are read when an element is accepted or on the next ``core_clk`` edge,
+and the element keeps the values read until its LLRs leave. It takes its carrier's ``CONTROL`` bit and the
+``SCALE`` of its carrier and of each layer's modulation, and an element with ``elem_first`` also takes the
+``CINIT`` words of its carrier and slot parity. A write that takes effect on one of those two edges may or may
+not reach that element, so the modem changes these registers only while the block is idle or between slots of
+the carrier concerned. A register write takes effect two or more ``core_clk`` edges after it enters the block,
+so a write between slots reaches no element of the earlier slot.
 
 Revisions
 ---------

@@ -64,68 +64,65 @@ diff -ruN a/rtl/elem_input.sv b/rtl/elem_input.sv
    input  logic         rob_pop,
  
    input  logic         write_done,
-@@ -61,6 +62,24 @@
-   logic [3:0]   skid_mod [2];
-   logic         skid_first [2];
-   logic [1:0]   skid_ahead [2];
+@@ -148,6 +149,57 @@
+     end
+   end
+ 
++  // the registers that an element uses are looked up by its own tags on the edge after its acceptance, so
++  // the element ports see no register file; a write that enters the block after the acceptance takes
++  // effect two or more edges later and never reaches the element
++  logic         fresh_two_codeword;
++  logic [30:0]  fresh_cinit_0;
++  logic [30:0]  fresh_cinit_1;
++  logic [21:0]  fresh_scale_1;
++  logic [21:0]  fresh_scale_2;
++  logic [1:0]   config_clk;
++
 +  logic         skid_two_codeword [2];
 +  logic [30:0]  skid_cinit_0 [2];
 +  logic [30:0]  skid_cinit_1 [2];
 +  logic [21:0]  skid_scale_1 [2];
 +  logic [21:0]  skid_scale_2 [2];
 +
-+  // the registers that the element uses, as they stand at its acceptance
-+  logic         port_two_codeword;
-+  logic [30:0]  port_cinit_0;
-+  logic [30:0]  port_cinit_1;
-+  logic [21:0]  port_scale_1;
-+  logic [21:0]  port_scale_2;
++  assign fresh_two_codeword = cfg_two_codeword[skid_carrier[last_index]];
++  assign fresh_cinit_0 = cfg_cinit[31 * {skid_carrier[last_index], 1'b0, skid_slot[last_index]} +: 31];
++  assign fresh_cinit_1 = cfg_cinit[31 * {skid_carrier[last_index], 1'b1, skid_slot[last_index]} +: 31];
++  assign fresh_scale_1 = cfg_scale[22 * {skid_carrier[last_index], skid_mod[last_index][1:0]} +: 22];
++  assign fresh_scale_2 = cfg_scale[22 * {skid_carrier[last_index], skid_mod[last_index][3:2]} +: 22];
 +
-+  assign port_two_codeword = cfg_two_codeword[elem_carrier];
-+  assign port_cinit_0 = cfg_cinit[31 * {elem_carrier, 1'b0, elem_slot} +: 31];
-+  assign port_cinit_1 = cfg_cinit[31 * {elem_carrier, 1'b1, elem_slot} +: 31];
-+  assign port_scale_1 = cfg_scale[22 * {elem_carrier, elem_mod[1:0]} +: 22];
-+  assign port_scale_2 = cfg_scale[22 * {elem_carrier, elem_mod[3:2]} +: 22];
- 
-   assign taken = elem_valid & elem_ready_raw;
-   assign skid_count = {1'b0, skid_valid[0]} + {1'b0, skid_valid[1]};
-@@ -83,6 +102,11 @@
-     logic [8:0]   block;
-     logic [3:0]   mod;
-     logic         first;
++  for (genvar e = 0; e < 2; e++) begin : g_config
++    clock_gate u_config_gate (
++      .clk         (core_clk),
++      .enable      ((accepted & (last_index == 1'(e))) | rst),
++      .test_enable (scan_en),
++      .gated_clk   (config_clk[e])
++    );
++
 +    logic         two_codeword;
 +    logic [30:0]  cinit_0;
 +    logic [30:0]  cinit_1;
 +    logic [21:0]  scale_1;
 +    logic [21:0]  scale_2;
- 
-     always_ff @(posedge skid_clk[e]) begin
-       data <= elem_data;
-@@ -91,6 +115,11 @@
-       block <= elem_block;
-       mod <= elem_mod;
-       first <= elem_first;
-+      two_codeword <= port_two_codeword;
-+      cinit_0 <= port_cinit_0;
-+      cinit_1 <= port_cinit_1;
-+      scale_1 <= port_scale_1;
-+      scale_2 <= port_scale_2;
-     end
- 
-     assign skid_data[e] = data;
-@@ -99,6 +128,11 @@
-     assign skid_block[e] = block;
-     assign skid_mod[e] = mod;
-     assign skid_first[e] = first;
++
++    always_ff @(posedge config_clk[e]) begin
++      two_codeword <= fresh_two_codeword;
++      cinit_0 <= fresh_cinit_0;
++      cinit_1 <= fresh_cinit_1;
++      scale_1 <= fresh_scale_1;
++      scale_2 <= fresh_scale_2;
++    end
++
 +    assign skid_two_codeword[e] = two_codeword;
 +    assign skid_cinit_0[e] = cinit_0;
 +    assign skid_cinit_1[e] = cinit_1;
 +    assign skid_scale_1[e] = scale_1;
 +    assign skid_scale_2[e] = scale_2;
-   end
- 
-   // acceptance is applied one edge late, in step with the channel store; ahead counts the estimates
-@@ -191,6 +225,9 @@
++  end
++
+   // reorder slots outstanding; a word that left frees its slot one edge late
+   logic       popped;
+   logic [9:0] outstanding;
+@@ -191,6 +243,9 @@
    logic [30:0]  tag_restart_0;
    logic [30:0]  tag_restart_1;
    logic [1:0]   tag_ahead;
@@ -135,52 +132,59 @@ diff -ruN a/rtl/elem_input.sv b/rtl/elem_input.sv
  
    assign tag_move = tag_valid & out_ready;
    assign tag_ready = ~tag_valid | out_ready;
-@@ -215,30 +252,17 @@
+@@ -215,13 +270,12 @@
    assign head_offset = {1'b0, head_region, 6'd0} + head_block;
  
    // the c_init words of the coming head are selected a cycle ahead, to keep the head index out of
 -  // the jump matrices' path. The words of the port's region and of the queued entry's region are
 -  // looked up side by side, and the port's valid only chooses between them at the end, so that it
 -  // reaches the 62 flip-flops through one multiplexer
-+  // the jump matrices' path; the port's valid only chooses between the port's words and the queued
-+  // entry's at the end, so that it reaches the 62 flip-flops through one multiplexer
++  // the jump matrices' path. The port's words, looked up by the port's tags, and the entry's words are
++  // ready side by side, and the port's valid only chooses between them at the end, so that it reaches
++  // the 62 flip-flops through one multiplexer
    logic         coming_index;
    logic         coming_bypass;
 -  logic         queued_carrier;
 -  logic         queued_slot;
--  logic [30:0]  port_cinit_0;
--  logic [30:0]  port_cinit_1;
--  logic [30:0]  queued_cinit_0;
--  logic [30:0]  queued_cinit_1;
++  logic         coming_fresh;
+   logic [30:0]  port_cinit_0;
+   logic [30:0]  port_cinit_1;
+   logic [30:0]  queued_cinit_0;
+@@ -229,12 +283,11 @@
  
    assign coming_index = skid_pop ? ~read_index : read_index;
    assign coming_bypass = taken && write_index == coming_index;
 -  assign queued_carrier = skid_carrier[coming_index];
 -  assign queued_slot = skid_slot[coming_index];
--  assign port_cinit_0 = cfg_cinit[31 * {elem_carrier, 1'b0, elem_slot} +: 31];
--  assign port_cinit_1 = cfg_cinit[31 * {elem_carrier, 1'b1, elem_slot} +: 31];
++  assign coming_fresh = accepted && last_index == coming_index;
+   assign port_cinit_0 = cfg_cinit[31 * {elem_carrier, 1'b0, elem_slot} +: 31];
+   assign port_cinit_1 = cfg_cinit[31 * {elem_carrier, 1'b1, elem_slot} +: 31];
 -  assign queued_cinit_0 = cfg_cinit[31 * {queued_carrier, 1'b0, queued_slot} +: 31];
 -  assign queued_cinit_1 = cfg_cinit[31 * {queued_carrier, 1'b1, queued_slot} +: 31];
++  assign queued_cinit_0 = coming_fresh ? fresh_cinit_0 : skid_cinit_0[coming_index];
++  assign queued_cinit_1 = coming_fresh ? fresh_cinit_1 : skid_cinit_1[coming_index];
  
    always_ff @(posedge core_clk) begin
--    head_cinit_0 <= coming_bypass ? port_cinit_0 : queued_cinit_0;
--    head_cinit_1 <= coming_bypass ? port_cinit_1 : queued_cinit_1;
-+    head_cinit_0 <= coming_bypass ? port_cinit_0 : skid_cinit_0[coming_index];
-+    head_cinit_1 <= coming_bypass ? port_cinit_1 : skid_cinit_1[coming_index];
-   end
+     head_cinit_0 <= coming_bypass ? port_cinit_0 : queued_cinit_0;
+@@ -258,6 +311,7 @@
+     .gated_clk   (tag_clk)
+   );
  
-   gold_jump u_jump_0 (
-@@ -269,6 +293,9 @@
++  // an element that moves on the edge after its acceptance takes its registers straight from the lookup
+   always_ff @(posedge tag_clk) begin
+     tag_y <= skid_data[read_index];
+     tag_carrier <= head_carrier;
+@@ -269,6 +323,9 @@
      tag_addr <= head_offset[7:0];
      tag_restart_0 <= head_restart_0;
      tag_restart_1 <= head_restart_1;
-+    tag_two_codeword <= skid_two_codeword[read_index];
-+    tag_scale_1 <= skid_scale_1[read_index];
-+    tag_scale_2 <= skid_scale_2[read_index];
++    tag_two_codeword <= head_fresh ? fresh_two_codeword : skid_two_codeword[read_index];
++    tag_scale_1 <= head_fresh ? fresh_scale_1 : skid_scale_1[read_index];
++    tag_scale_2 <= head_fresh ? fresh_scale_2 : skid_scale_2[read_index];
    end
  
    always_ff @(posedge core_clk) begin
-@@ -295,7 +322,7 @@
+@@ -295,7 +352,7 @@
      .advance      (tag_move),
      .carrier      (tag_carrier),
      .first        (tag_first),
@@ -189,7 +193,7 @@ diff -ruN a/rtl/elem_input.sv b/rtl/elem_input.sv
      .modulation   (tag_mod),
      .restart_0    (tag_restart_0),
      .restart_1    (tag_restart_1),
-@@ -321,6 +348,8 @@
+@@ -321,6 +378,8 @@
    assign out_meta.modulation = tag_mod;
    assign out_meta.mask = mask;
    assign out_meta.slot = next_slot;
