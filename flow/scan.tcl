@@ -43,11 +43,15 @@ proc stitch_scan_chains {flops inputs outputs band first_stages {tails {}}} {
     lappend placed [list $inst $x $y]
   }
   set placed [lsort -integer -index 1 $placed]
-  set per_chain [expr {int(ceil(double([llength $placed]) / $chains))}]
+  set per_chain [expr {[llength $placed] / $chains}]
+  set longer [expr {[llength $placed] % $chains}]
 
+  # the first chains take one flop more each, so that lengths differ by one at most
   set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set members [lrange $placed [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set start [expr {$chain * $per_chain + min($chain, $longer)}]
+    set finish [expr {($chain + 1) * $per_chain + min($chain + 1, $longer) - 1}]
+    set members [lrange $placed $start $finish]
     set width [expr {[ord::microns_to_dbu $band]}]
     set bands {}
     foreach member $members {
