@@ -29,6 +29,12 @@ SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 
 TILE_RTL := rtl/catshark_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/tile_*.sv)) rtl/catshark_tile.sv
 TOP_RTL := $(filter-out rtl/catshark_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_PKG := rtl/catshark_pkg.sv
+TOP_CONFIG := signoff/catshark.toml
+
+# revision 2's patched copies (flow/rev2.mk); its layout runs the top's rules with TOP_RTL set to these
+ECO_SRC := build/catshark_eco/src
+ECO_RTL = $(filter-out $(ECO_SRC)/rtl/catshark_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 
 TILE := build/catshark_tile
 TOP := build/catshark
@@ -126,9 +132,9 @@ tile-early: $(TILE)/placed.def
 top-synth: $(TOP)/synth.v
 
 # the tiles are black boxes timed by their own views
-$(TOP)/synth.v: $(TOP_RTL) constraints/catshark_func.sdc $(SYNTH_SCRIPT) $(TILE)/catshark_tile_slow.lib
+$(TOP)/synth.v: $(TOP_PKG) $(TOP_RTL) constraints/catshark_func.sdc $(SYNTH_SCRIPT) $(TILE)/catshark_tile_slow.lib
 	mkdir -p $(TOP)
-	SYNTH_OUT=$(TOP) SYNTH_TOP=catshark SYNTH_FILES="rtl/catshark_pkg.sv $(TOP_RTL)" SYNTH_BLACKBOX=catshark_tile \
+	SYNTH_OUT=$(TOP) SYNTH_TOP=catshark SYNTH_FILES="$(TOP_PKG) $(TOP_RTL)" SYNTH_BLACKBOX=catshark_tile \
 	SYNTH_SDC=constraints/catshark_func.sdc \
 	SYNTH_LIBS="$(call corner_libs,SS,$(SYNTH_VTS)) $(SRAM_LIBS) $(TILE)/catshark_tile_slow.lib" \
 	SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(TILE)/catshark_tile.lef" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
@@ -136,7 +142,7 @@ $(TOP)/synth.v: $(TOP_RTL) constraints/catshark_func.sdc $(SYNTH_SCRIPT) $(TILE)
 	$(SYNTH) $(SYNTH_SCRIPT) > $(TOP)/synth.log 2>&1
 
 top-early: $(TOP)/placed.def $(TOP)/tile_views/catshark_tile_typical.lib
-	signoff run signoff/catshark.toml --early $(TOP)/placed.def
+	signoff run $(TOP_CONFIG) --early $(TOP)/placed.def
 
 # every check of a landing, as CI runs it
 test:
@@ -153,7 +159,7 @@ signoff: tile-route tile-gds tile-views top-route top-gds
 	signoff run signoff/catshark.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) handoff
 	$(MAKE) -k own-checks
-	$(MAKE) signoff-eco
+	$(MAKE) signoff-rev2
 
 # proofs of the RTL that the bench can't give, with SymbiYosys: the reorder buffer's pending-slot mutant is
 # equivalent, and collect grants a waiting tile after at most 15 grants to others; each script also runs its
@@ -178,5 +184,5 @@ include flow/top.mk
 include scripts/timing.mk
 include tools/equiv.mk
 include flow/handoff.mk
-include flow/eco.mk
+include flow/rev2.mk
 include flow/k4.mk

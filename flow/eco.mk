@@ -1,32 +1,10 @@
-# revision 2 as an ECO on release 1.0's routed top: the RTL, bench and model changes are patches in eco/,
-# applied here to copies, and the tile and the 1.0 databases stay as they are built
+# revision 2 as an ECO on release 1.0's routed top, on the patched copies that flow/rev2.mk makes; the
+# make include of the flow no longer reads this file
 ECO := build/catshark_eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(wildcard eco/*.patch)
-
-.PHONY: eco-sources
-
-# patched copies of the RTL, bench and model, and the bench's cases from the patched model; they are made
-# aside and only files whose content changed are replaced, so that a run reading the copies is not disturbed
-eco-sources: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*/*.sv tb/*/*.py) $(wildcard model/*.py) \
-  $(wildcard tests/cases/*.txt) $(ECO_PATCHES)
-	rm -rf $(ECO)/src.next
-	mkdir -p $(ECO)/src.next/tests
-	cp -r rtl tb model $(ECO)/src.next/
-	cp -r tests/cases $(ECO)/src.next/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO)/src.next < $$patch || exit 1; done
-	$(PYTHON) $(ECO)/src.next/model/gen_cases.py --out $(ECO)/src.next/tests/cases > $(ECO)/src.next/cases.log
-	mkdir -p $(ECO_SRC)
-	rsync -rc --delete $(ECO)/src.next/ $(ECO_SRC)/
-	rm -rf $(ECO)/src.next
-	touch $@
 
 # synthesis of the patched RTL, exactly as 1.0's top: same script, libraries and tile views
 # 1.0's databases are order-only prerequisites: they are built when missing and never remade for the ECO.
 # The netlist follows the RTL patch alone, not the bench's
-ECO_RTL = $(filter-out $(ECO_SRC)/rtl/catshark_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 
 .PHONY: eco-synth
 eco-synth: $(ECO)/synth.v
@@ -160,12 +138,6 @@ own-checks-eco:
 	  TOP_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef TOP_VIEWS=$(ECO)/catshark_VIEW.lib
 	$(MAKE) eco-bench eco-bench-old eco-formal equiv-eco eco-cone-check
 
-# the block's levels check and its power read the tile's own sign-off run, which make signoff has made
-# already; a build of revision 2 alone makes it first
-TILE_SIGNOFF_REPORT := build/signoff/catshark_tile/report.json
-$(TILE_SIGNOFF_REPORT): | $(TILE)/final.gds $(TILE)/catshark_tile_slow.lib
-	signoff run signoff/catshark_tile.toml -j $(SIGNOFF_JOBS)
-
 # revision 2 from 1.0's final database: the ECO, its whole sign-off run, the hand-off set and the own checks
 signoff-eco: eco | $(TILE_SIGNOFF_REPORT)
 	signoff run signoff/catshark_eco.toml -j $(SIGNOFF_JOBS)
@@ -187,13 +159,6 @@ eco-except-bad:
 	done
 
 .PHONY: eco-except-bad
-
-# the counter clears of revision 2, checked on the patched RTL and on bad copies of it; release 1.0's RTL, which
-# clears nothing, must fail every clear
-.PHONY: eco-formal
-eco-formal: eco-sources
-	python3 $(ECO_SRC)/tb/formal/counter_clear.py --out build/eco_formal/counter_clear
-	python3 $(ECO_SRC)/tb/formal/counter_clear.py --rtl rtl --expect-fail --out build/eco_formal/release_1.0
 
 # picture of the spine with the ECO's cells and the spares highlighted, for the run records
 eco-picture: $(ECO)/eco_spine_small.png

@@ -98,7 +98,7 @@ HANDOFF_ENTRIES := catshark.gds:$(TOP)/final.gds:flow/top_gds.py \
   catshark.v:$(TOP)/final.v:flow/tile_netlist.tcl \
   catshark_tile.v:$(TILE)/final.v:flow/tile_netlist.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),\
-    catshark_$(corner).spef:$(TOP_FINAL_RC)/parasitics/$(call spef_corner,$(corner)).spef:signoff/catshark.toml) \
+    catshark_$(corner).spef:$(TOP_FINAL_RC)/parasitics/$(call spef_corner,$(corner)).spef:$(TOP_CONFIG)) \
   $(foreach corner,$(HANDOFF_CORNERS),\
     catshark_tile_$(corner).spef:$(TILE_SIGNOFF_RC)/parasitics/$(call spef_corner,$(corner)).spef:signoff/catshark_tile.toml) \
   $(foreach mode,$(HANDOFF_MODES),catshark_$(mode).sdc:$(TOP)/catshark_$(mode).sdc:flow/handoff_sdc.tcl) \

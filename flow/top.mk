@@ -82,7 +82,7 @@ $(TOP)/route.def: $(TOP)/cts.def flow/top_route.tcl flow/top_clock.tcl
 TOP_SIGNOFF_RC := build/signoff/top_route_parasitics
 $(TOP_SIGNOFF_RC)/parasitics/SS.spef: $(TOP)/route.def \
   $(foreach corner,slow typical fast,$(TOP_TILE_VIEWS)/catshark_tile_$(corner).lib)
-	signoff run signoff/catshark.toml -D stage=route --only parasitics -j 8 --out $(TOP_SIGNOFF_RC)
+	signoff run $(TOP_CONFIG) -D stage=route --only parasitics -j 8 --out $(TOP_SIGNOFF_RC)
 	test -s $(TOP_SIGNOFF_RC)/parasitics/FF.spef && test -s $@
 
 # ECO: hold repaired on the sign-off extraction, new cells placed, their nets routed again
@@ -111,7 +111,7 @@ $(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(TILE)/final.gds flow/top
 TOP_VIEW_RC := build/signoff/top_final_parasitics
 $(TOP_VIEW_RC)/parasitics/SS.spef: $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth.v $(TILE)/final.gds \
   $(foreach corner,slow typical fast,$(TOP_TILE_VIEWS)/catshark_tile_$(corner).lib)
-	signoff run signoff/catshark.toml --only parasitics -j 4 --out $(TOP_VIEW_RC)
+	signoff run $(TOP_CONFIG) --only parasitics -j 4 --out $(TOP_VIEW_RC)
 	test -s $(TOP_VIEW_RC)/parasitics/TT.spef && test -s $(TOP_VIEW_RC)/parasitics/FF.spef && test -s $@
 
 # timing views of the routed top from its sign-off extraction, one session a corner
