@@ -29,34 +29,38 @@ REV2_VARS = TOP=$(REV2) TOP_PKG=$(ECO_SRC)/rtl/catshark_pkg.sv 'TOP_RTL=$$(ECO_R
   TOP_SIGNOFF_RC=build/signoff/rev2_route_parasitics TOP_VIEW_RC=build/signoff/rev2_final_parasitics \
   HANDOFF=build/handoff_rev2
 
+# the ECO after routing repairs setup as well as hold on the sign-off extraction, with 10 ps in hand as in the
+# derivative's second round, since the routed database read 12.4 ps short at global routing
+REV2_MAKE = ECO_SETUP=1 ECO_SETUP_MARGIN=10 $(MAKE) $(REV2_VARS)
+
 .PHONY: rev2-synth rev2-place rev2-early rev2-cts rev2-route rev2-gds rev2-views rev2-handoff rev2 rev2-picture
 
 rev2-synth: eco-sources
-	$(MAKE) $(REV2_VARS) top-synth
+	$(REV2_MAKE) top-synth
 
 rev2-place: eco-sources
-	$(MAKE) $(REV2_VARS) top-place
+	$(REV2_MAKE) top-place
 
 rev2-early: eco-sources
-	$(MAKE) $(REV2_VARS) top-early
+	$(REV2_MAKE) top-early
 
 rev2-cts: eco-sources
-	$(MAKE) $(REV2_VARS) top-cts
+	$(REV2_MAKE) top-cts
 
 rev2-route: eco-sources
-	$(MAKE) $(REV2_VARS) top-route
+	$(REV2_MAKE) top-route
 
 rev2-gds: eco-sources
-	$(MAKE) $(REV2_VARS) top-gds
+	$(REV2_MAKE) top-gds
 
 rev2-views: eco-sources
-	$(MAKE) $(REV2_VARS) top-views
+	$(REV2_MAKE) top-views
 
 rev2-handoff: eco-sources
-	$(MAKE) $(REV2_VARS) handoff
+	$(REV2_MAKE) handoff
 
 rev2-picture: eco-sources
-	$(MAKE) $(REV2_VARS) $(REV2)/route_small.png
+	$(REV2_MAKE) $(REV2)/route_small.png
 
 rev2: rev2-gds rev2-views rev2-handoff
 
