@@ -30,8 +30,9 @@ REV2_VARS = TOP=$(REV2) TOP_PKG=$(ECO_SRC)/rtl/catshark_pkg.sv 'TOP_RTL=$$(ECO_R
   HANDOFF=build/handoff_rev2
 
 # the ECO after routing repairs setup as well as hold on the sign-off extraction, with 10 ps in hand as in the
-# derivative's second round, since the routed database read 12.4 ps short at global routing
-REV2_MAKE = ECO_SETUP=1 ECO_SETUP_MARGIN=10 $(MAKE) $(REV2_VARS)
+# derivative's second round, since the routed database read 12.4 ps short at global routing, and adds the
+# spare cells of release 1.1 (flow/top_spares.tcl)
+REV2_MAKE = ECO_SETUP=1 ECO_SETUP_MARGIN=10 SPARES=flow/top_spares.tcl $(MAKE) $(REV2_VARS)
 
 .PHONY: rev2-synth rev2-place rev2-early rev2-cts rev2-route rev2-gds rev2-views rev2-handoff rev2 rev2-picture
 

@@ -87,7 +87,7 @@ $(TOP_SIGNOFF_RC)/parasitics/SS.spef: $(TOP)/route.def \
 
 # ECO: hold repaired on the sign-off extraction, new cells placed, their nets routed again
 ECO_HOLD_MARGIN ?= 3.0
-$(TOP)/final.def: $(TOP)/route.def $(TOP_SIGNOFF_RC)/parasitics/SS.spef flow/top_eco.tcl
+$(TOP)/final.def: $(TOP)/route.def $(TOP_SIGNOFF_RC)/parasitics/SS.spef flow/top_eco.tcl flow/top_spares.tcl
 	$(TOP_STAGE_ENV) ECO_SPEF=$(TOP_SIGNOFF_RC)/parasitics/CORNER.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	$(PNR) flow/top_eco.tcl > $(TOP)/eco.log 2>&1
 

@@ -62,6 +62,12 @@ if {[info exists ::env(ECO_SETUP)]} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 
+# spare cells for later metal-only fixes, where the layout asks for them; they are placed with the repair's
+# cells and their tie nets are routed with the touched nets
+if {[info exists ::env(SPARES)]} {
+  source $::env(SPARES)
+}
+
 # only cells that the repair added or resized move; the rest stay where they were
 set fixed {}
 foreach inst [$block getInsts] {
