@@ -81,7 +81,7 @@ own-checks-rev2:
 	  CHECK_TOP_DEF=$(REV2)/placed.def CHECK_OUT=build/checks_rev2 ABUTMENT_GDS=$(REV2)/final.gds \
 	  ABUTMENT_LEF=$(REV2)/catshark.lef SEAM_GDS=$(REV2)/final.gds
 	$(MAKE) scan-shift-top xcheck-top SIM_OUT=build/scan_rev2 SIM_TOP_DEF=$(REV2)/placed.def \
-	  SIM_TOP_SYNTH=$(REV2)/synth.v SIM_TOP_RTL="$(ECO_SRC)/rtl/catshark_pkg.sv $(ECO_RTL) $(SIM_MACROS) $(SIM_ICG)"
+	  SIM_TOP_LOG=$(REV2)/place.log SIM_TOP_SYNTH=$(REV2)/synth.v SIM_TOP_RTL="$(ECO_SRC)/rtl/catshark_pkg.sv $(ECO_RTL) $(SIM_MACROS) $(SIM_ICG)"
 	$(MAKE) flat-timing clock-check-top model-check-top TIMING=build/timing_rev2 \
 	  TOP_NETLIST=$(REV2_SIGNOFF)/layout/final.v TOP_SPEF=$(REV2_SIGNOFF)/parasitics/CORNER.spef \
 	  TOP_VIEWS=$(REV2)/catshark_VIEW.lib
