@@ -238,9 +238,10 @@ one shape of the tile by one database unit; CI runs it after the tile's flow.
 Revision 2 ECO
 --------------
 
-Three checks hold the ECO of revision 2 to its plan (Catshark-MLD floorplan, section "Functional ECO"), beside
-the checks above, which run on the ECO layout too (``make own-checks-eco``). The scan trace counts a spare
-flip-flop off the chains by the same rule as ``spare_flops`` above.
+Release 1.1's layout was an ECO on 1.0's routed top (Catshark-MLD floorplan, section "Revision 2 layout").
+Three checks held that ECO to its plan. The first two run on the ECO's files, which are outside the build and
+run at commit 618b098; ``make eco-formal`` runs on revision 2's patched RTL in every build. The checks above
+run on revision 2's layout too (``make own-checks-rev2``).
 
 .. list-table::
    :header-rows: 1

@@ -315,7 +315,7 @@ Revision 2 review
 
 Revision 2 (Catshark-MLD specification, section "Revision 2") was reviewed once, by a reader with no part in
 the change, who worked the interface's meeting cases through the RTL patch cycle by cycle and read the ECO
-plan and its scripts (Catshark-MLD floorplan, section "Functional ECO"). The reading found no fault in the
+plan and its scripts (run record Revision 2 ECO). The reading found no fault in the
 RTL patch. A reading of release 1.0 gave the last two rows.
 
 .. list-table::
@@ -360,7 +360,7 @@ RTL patch. A reading of release 1.0 gave the last two rows.
      - low
      - The plan gave 10,357 of 14,991 registers as restructured by synthesis, where 10,407 are and 10,357 of
        them lie outside the plan.
-     - corrected in the floorplan document
+     - corrected in the run record Revision 2 ECO, section "Cones and sweep"
      - ``build/catshark_eco/cones.txt`` of the ECO stage
      - corrected
    * - F9
@@ -375,11 +375,12 @@ RTL patch. A reading of release 1.0 gave the last two rows.
    * - F10
      - medium
      - Release 1.0 has no spare cells, so no fix to it can be metal-only.
-     - The revision 2 ECO adds 1,105 spare cells in 85 clusters with a tie cell each, over the logic column,
-       the band, the SRAM-row channels and the port regions (Catshark-MLD floorplan, section "Spare cells").
-     - the ECO configuration's frozen check (no 1.0 cell moved, clock tree unchanged but for the tied-off
-       spare flip-flops) and its placement check
-     - see the run record Revision 2 ECO
+     - Revision 2's ECO stage adds 1,105 spare cells in 85 clusters with a tie cell each, over the logic
+       column, the band, the SRAM-row channels and the port regions (Catshark-MLD floorplan, section
+       "Revision 2 layout").
+     - the ECO stage's log (``spares: 1105 cells and 85 tie cells in 85 clusters``) and revision 2's sign-off
+       run
+     - see the run record Revision 2 layout
 
 
 Derivative review

@@ -340,289 +340,24 @@ bands of 6 um. A tile chain holds 1,409 or 1,408 flip-flops, so a ``core_clk`` c
 A chain segment never ends on the first stage of a synchronizer (``u_req_sync`` and ``u_ack_sync``), and
 the six cleared flip-flops of the reset synchronizers stay out of the chains.
 
-Spare cells
------------
+Revision 2 layout
+-----------------
 
-Release 1.0 holds no spare cells, so every change after it needs new cells and base layers. From
-revision 2 on, the ECO stage adds spare cells to the top in the same placement step as its functional
-changes (``flow/top_spares.tcl``), so that a later fix of the top's control logic can be made in metal
-alone. The spares are placed into the free sites of the routed 1.0 layout, with every 1.0 cell locked, and
-their outputs stay open.
+Revision 2 (Catshark-MLD specification, section "Revision 2") is laid out by the top's own flow from its
+patched RTL, with 1.0's floorplan, pins, scripts and tile (``make rev2`` into ``build/catshark_rev2``). Its
+element metadata carries the two layer scales from the element input to the LLR unit, so the top holds
+17,189 registers against 1.0's 14,991 at synthesis. The ECO after routing repairs setup as well as hold on
+the sign-off extraction, with 10 ps in hand, and adds 1,105 spare cells in 85 clusters with a tie cell each
+(``flow/top_spares.tcl``), so that a later fix of the top's control logic can be made in metal alone. The
+spares stand in the logic column, the band under the SRAM columns, the channels between them and the port
+regions, about 1% of the top's own standard cells, and their inputs and clock pins are tied low.
 
-The count is about 1% of the top's own standard cells. The routed 1.0 top (its final database) holds
-110,840 of them, the 17,071 end caps and taps, 188,795 fill and decap cells, 16 tiles and 14 SRAMs not
-counted. Of these, 43,425 are buffers, most of them added by repair and hold fixing. The synthesized
-netlist of the top holds 66,233 cells, of which 66,203 are standard cells (14,991 of them flip-flops) and
-30 are the tiles and SRAMs. One percent of 110,840 is 1,108, and 85 clusters of 13 give 1,105 spares,
-1.0% of the routed cells and 1.7% of the synthesized cells.
+Release 1.1 was made by a functional ECO on 1.0's final database instead, which changed three counters and
+the ``ID`` revision in 50 registers' cones and added the same spare cells (run record Revision 2 ECO). The register repair of
+revision 2 widens the metadata through every stage from the element input to the LLR unit, which that ECO
+can't carry. Its scripts (``flow/eco.mk``, ``flow/eco_top.tcl``, ``flow/top_spares.tcl``) and its sign-off
+configuration (``signoff/catshark_eco.toml``) stay in the tree outside the build, and run at commit 618b098.
 
-.. list-table::
-   :header-rows: 1
-
-   * - cells of the synthesized top
-     - count
-     - share
-   * - AO and OA gates
-     - 18,562
-     - 28.0%
-   * - flip-flops and clock gates
-     - 15,038
-     - 22.7%
-   * - inverters
-     - 12,791
-     - 19.3%
-   * - AND and OR gates
-     - 7,540
-     - 11.4%
-   * - XOR, XNOR, full adders and majority gates
-     - 6,630
-     - 10.0%
-   * - AOI and OAI gates
-     - 3,409
-     - 5.1%
-   * - NAND and NOR gates
-     - 1,888
-     - 2.9%
-   * - buffers and tie cells
-     - 345
-     - 0.5%
-
-The top's logic is mostly and-or gates, inverters and flip-flops, with XOR, adder and majority cells a
-tenth of it. A metal fix of control logic usually
-changes an enable, a select or a state bit. NAND2, NOR2 and inverters can build any such function, AOI21,
-OAI21 and OAI22 take an and-or term in one cell, and XOR2 serves a count or a compare. The library has no
-two-input multiplexer, so AO22 with an inverter on the select stands in for one. Wide AO and OA gates are
-left out although the netlist uses them most, because a fix seldom matches their function. Two scan
-flip-flops in each cluster give a fix a state bit or a retimed enable. They are ``SDFHx1``, the scan twin
-of ``DFFHQNx1``, which makes up 98% of the top's flip-flops. Every spare is LVT and of the smallest size
-that the flow does not hold back as dont_use.
-
-.. list-table::
-   :header-rows: 1
-
-   * - kind
-     - cell
-     - in a cluster
-     - in all
-   * - ``dff``
-     - ``SDFHx1_ASAP7_75t_L``
-     - 2
-     - 170
-   * - ``nand2``
-     - ``NAND2x1_ASAP7_75t_L``
-     - 2
-     - 170
-   * - ``nor2``
-     - ``NOR2x1_ASAP7_75t_L``
-     - 1
-     - 85
-   * - ``inv``
-     - ``INVx1_ASAP7_75t_L``
-     - 2
-     - 170
-   * - ``buf``
-     - ``BUFx2_ASAP7_75t_L``
-     - 1
-     - 85
-   * - ``aoi21``
-     - ``AOI21x1_ASAP7_75t_L``
-     - 1
-     - 85
-   * - ``oai21``
-     - ``OAI21x1_ASAP7_75t_L``
-     - 1
-     - 85
-   * - ``oai22``
-     - ``OAI22x1_ASAP7_75t_L``
-     - 1
-     - 85
-   * - ``ao22``
-     - ``AO22x1_ASAP7_75t_L``
-     - 1
-     - 85
-   * - ``xor2``
-     - ``XOR2x1_ASAP7_75t_L``
-     - 1
-     - 85
-   * - tie
-     - ``TIELOx1_ASAP7_75t_L``
-     - 1
-     - 85
-
-Each cluster has one tie-low cell, which holds every input of the cluster low, the flip-flops' ``CLK``,
-``D``, ``SE`` and ``SI`` included. The flip-flops are therefore no clock tree sinks and stay out of the
-scan chains. A tie net has 33 loads, all within its cluster. Spares are named ``spare_KIND_NNNN``, with a
-number of its own for each kind, the tie cells ``spare_tie_NNNN`` and the tie nets ``spare_tie_lo_NNNN``.
-Spares, tie cells and tie nets are dont_touch, so repair leaves them alone. A fix must clear the
-dont_touch of the spare and of its tie net before it reconnects a pin. The environment variable
-``SPARE_SCALE`` scales the number of clusters in every region.
-
-The regions are found from the macros and pins in the database. The spine lies between the inner tile
-columns. Across the channel SRAM rows, the widest gap is the logic column and the narrower gaps are the
-channels. The band lies between the reorder row and the channel SRAM rows. The strip above the SRAM rows,
-under the north pins, holds the north port registers and has no free sites, so the north port clusters take
-the top 30 um of the logic column. The south port region is the spine's width beside and between the
-reorder SRAMs, with the strip under them. Each channel takes two clusters, since most of its cells are
-hold buffers of SRAM inputs and its free sites are kept for hold fixing. The other 77 clusters follow the
-1.0 cells (taps included) of the four other regions, rounded, with one fewer for the north ports, whose
-free sites are scarce.
-
-.. list-table::
-   :header-rows: 1
-
-   * - region
-     - place
-     - 1.0 cells
-     - free area (um2)
-     - clusters
-   * - logic column
-     - between the channel SRAM groups, from the SRAM rows' bottom to 30 um below their top
-     - 31,875
-     - 2,509
-     - 25
-   * - band
-     - across the spine between the reorder row and the channel SRAM rows
-     - 29,545
-     - 2,326
-     - 23
-   * - channels
-     - the four channels of the channel SRAM rows, over their full height
-     - 7,917
-     - 4,801
-     - 8
-   * - north ports
-     - the strip above the SRAM rows under the north pins, and the top 30 um of the logic column
-     - 13,870
-     - 270
-     - 10
-   * - south ports
-     - beside and between the reorder SRAMs, and the strip under them
-     - 24,476
-     - 2,074
-     - 19
-
-Within a region the clusters go to its boxes by free area and stand on an even grid in each box, 2 um
-in from its edges. A cluster is laid out in rows of about 2.5 um at its target point, and the ECO stage's
-legalizer moves its cells into the nearest free sites.
-
-A trial of the script on the release 1.0 database (fill removed, every 1.0 cell locked, then legalized
-and checked) placed all 1,105 spares and 85 tie cells. No 1.0 cell moved, and ``check_placement``
-passed. The trial ran outside the flow, and the displacements below are its own. The ECO stage places the
-same spares with the same script together with the new logic (section Functional ECO).
-
-.. list-table::
-   :header-rows: 1
-
-   * - region
-     - spares and ties
-     - mean displacement (um)
-     - largest displacement (um)
-   * - logic column
-     - 350
-     - 0.70
-     - 5.65
-   * - band
-     - 322
-     - 0.62
-     - 7.11
-   * - channels
-     - 112
-     - 0.11
-     - 0.45
-   * - north ports
-     - 140
-     - 2.66
-     - 10.05
-   * - south ports
-     - 266
-     - 0.53
-     - 4.37
-   * - all
-     - 1,190
-     - 0.81
-     - 10.05
-
-The north port clusters move furthest, because the top of the logic column is 82% full and its free
-sites are scattered.
-
-Functional ECO
---------------
-
-Revision 2 (Catshark-MLD specification, section "Revision 2") is made on release 1.0's final database, after
-its hold ECO, and leaves that database and the tile's as they are. ``make eco-route`` runs the stage into
-``build/catshark_eco``.
-
-The patched RTL is synthesized with 1.0's script and settings. Its netlist is not laid out as a whole,
-because synthesis restructures the fan-in of registers whose RTL did not change (10,407 of the 14,991 registers
-have a fan-in of another structure than in 1.0's netlist, 10,357 of them outside the plan, by
-scripts/eco_cones.py), so a new layout would change far more than
-the revision does. The ECO plan names the changed registers instead:
-
-.. list-table::
-   :header-rows: 1
-
-   * - registers
-     - bits
-     - change
-   * - ``u_reg_chain.dropped``
-     - 16
-     - cleared by a claimed write to 0x001, keeping the drops of that edge
-   * - ``u_core_regs.chan_discard``, ``u_core_regs.elem_zero``
-     - 32
-     - cleared by the core's write strobe for 0x130 and 0x131, keeping the count of that edge
-   * - ``u_reg_chain.reply_rdata[1:0]``
-     - 2
-     - the ``ID`` value that the read mux offers changes from revision 1 to 2
-
-The stage copies the data-input cone of each of these registers, from the patched netlist down to register
-outputs, into the database as new cells named ``eco_*``. A cone reads the same registers as in the netlist,
-on the nets that those registers drive in 1.0's layout. Each changed register's data input then moves to
-its new cone, and every gate that no longer drives anything is removed, hold buffers included. No register
-is added or removed, so the scan chains and the clock tree are unchanged.
-
-Each new cell starts at the mean position of the cells that it connects to, found by relaxation from the
-changed registers, and the legalizer then places it and the spare cells in free sites while every 1.0 cell
-is locked. The nets that gained or lost a pin lose their wires, and incremental global routing and
-detailed routing route only those nets. Fill is placed again in the gaps that are left. The sign-off
-extraction, the GDS, the block's views at SS, TT and FF from that extraction and the hand-off set follow, as
-for 1.0.
-
-``make eco-cone-check`` compares the ECO's final netlist with 1.0's: every register of 1.0 keeps its
-instance name, and each of the 14,941 registers outside the plan keeps the structure of its fan-in down to
-register outputs, while the 50 planned ones take a new one. The same check with ``DROPPED`` left out of the
-plan fails on its 16 bits. The ECO's own sign-off configuration compares the result with 1.0's final layout: ports, pin shapes, pin
-order, outline, clock tree and placement must be unchanged, except for the removed gates, which it lists by
-name. Its goals bound the cells added, removed and moved and the nets routed again by the figures of the
-plan below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - plan
-     - how it follows
-   * - cells added
-     - 1,433
-     - 243 cone cells of the patched netlist, 1,105 spares and 85 tie cells
-   * - cells removed
-     - 177
-     - the gates of the old cones that drive nothing after the ECO, two hold buffers among them
-   * - cells of 1.0 moved
-     - 0
-     - every 1.0 cell is locked while the new cells are legalized
-   * - nets routed again
-     - 914
-     - 457 nets that gained or lost a pin, the spares' tie nets among them, and as many again for the
-       neighbouring nets whose wires the detailed router moves to clear its violations, which sign-off
-       counts too
-
-The first run of the stage (``build/catshark_eco/eco.log``) added 1,433 cells and removed 177, moved no 1.0
-cell and routed 457 nets again, with no violation left by the router. Sign-off counts 817 nets whose wires
-differ from 1.0's (frozen check of ``signoff run signoff/catshark_eco.toml --only frozen``). On the router's extraction the worst
-setup slack through a new cell is +59.9 ps (``chan_discard[2]`` to ``chan_discard[14]``) and the worst hold
-slack +17.0 ps (``chan_discard[0]`` to ``chan_discard[1]``), and the block's worst slacks are those of 1.0
-(+7.94 ps setup, +9.28 ps hold). The legalizer moved 66 spares more than 12 rows from their targets, by 13.4
-um at most.
 
 Derivative catshark_k4
 ----------------------

@@ -289,11 +289,11 @@ sign-off runs on the routed top"). ``write_sdc`` names the slow corner's library
 so that the file also reads at TT and FF. The port drivers and loads are those of the port budgets above,
 and the clocks are propagated.
 
-Release 1.1 has a set of its own. ``make eco-handoff`` builds the same 16 files from the ECO layout of
-revision 2 into ``build/handoff_eco/``, with the same checks and a manifest. The block's GDS, LEF, Liberty
-views, netlist, SPEF and SDC are the ECO's, and the tile's netlist and SPEF are 1.0's, since the tile is
-unchanged. The pins, the outline, the port budgets and the pin order table are those of 1.0, which the ECO
-configuration's frozen check holds, so a row built with 1.0 takes 1.1 in its place. The register map differs
+Revision 2 has a set of its own. ``make rev2-handoff`` builds the same 16 files from revision 2's layout into
+``build/handoff_rev2/``, with the same checks and a manifest. The block's GDS, LEF, Liberty views, netlist,
+SPEF and SDC are revision 2's, and the tile's netlist and SPEF are 1.0's, since the tile is unchanged. The
+outline, the pins and their order and the port budgets are those of 1.0 (the hand-off rule compares the pin
+order of the final layout with the committed table), so a row built with 1.0 takes revision 2 in its place. The register map differs
 only as the interface's section Revisions gives, and a driver can tell the revisions apart by ``ID``.
 
 The hand-off rule fails when the committed pin order table is not that of the final layout, in which case

@@ -511,15 +511,16 @@ Release 1.0 is revision 1. Revision 2 lets a write of any value clear ``DROPPED`
 ``ELEM_ZERO``, so that the modem's driver can restart the counts between slots without a reset, and ``ID``
 reads revision 2. A counted event on the edge of the clearing write is kept, a clearing write at saturation
 clears, and a write that the instance drops clears nothing (Catshark-MLD interface, section "Revisions", gives
-the edge of each clear and every case). Every other register, port and timing figure, and the tiles, are as in
-revision 1.
+the edge of each clear and every case). Revision 2 also reads ``CONTROL``, ``CINIT`` and ``SCALE`` when an
+element is accepted and carries the values with the element, so that a write between slots never reaches the
+earlier slot. Every other register, port and timing figure, and the tiles, are as in revision 1.
 
 Revision 2 is made the way a released block is changed. The RTL, the testbench and the model of release 1.0
 stay as they are, so that the build still makes 1.0's databases, and the change is a set of patches that the
 build applies to copies. The RTL patch touches the register chain (``DROPPED`` and the ``ID`` value) and the
-core registers (the two counters and their write strobes). The block is changed by an ECO on 1.0's final
-routed database, which copies the changed registers' new fan-in into it and routes only the touched nets
-(Catshark-MLD floorplan, section "Functional ECO").
+core registers (the two counters and their write strobes), and the element input, the package's element
+metadata and the LLR unit (the register reads at acceptance). The block is laid out by the top's own flow from
+the patched RTL on 1.0's tile (Catshark-MLD floorplan, section "Revision 2 layout").
 
 The tile's die is 1.5:1 on the row and site grids, 81.000 x 54.000 um with the scan netlist at 67.9% of
 its core. The block's outline is derived at 2:1 from that tile, the channels and the spine (Catshark-MLD

@@ -155,8 +155,7 @@ Release 1.1 is revision 2 of ``catshark``: release 1.0 with three status counter
 ``ID`` at revision 2 (Catshark-MLD specification, section "Revision 2"). It is made as an ECO on 1.0's final
 routed database. The new fan-in of the changed registers (243 cells) is copied in, 177 dead gates are
 removed, and 1,105 spare cells and 85 tie cells are added in free sites for later metal-only fixes. No 1.0
-cell moves, and only the touched nets are routed again (Catshark-MLD floorplan, sections "Functional ECO"
-and "Spare cells", and record Revision 2 ECO). The tile is 1.0's.
+cell moves, and only the touched nets are routed again (record Revision 2 ECO). The tile is 1.0's.
 
 Release 1.0 stays declared at commit 37e2747 and is built as before. Its RTL, testbench and constraints are
 unchanged, because revision 2's changes to the RTL, the bench and the model are patches in ``eco/`` that the

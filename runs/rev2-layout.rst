@@ -1,0 +1,90 @@
+Revision 2 layout
+=================
+
+Revision 2 now takes ``CONTROL``, ``CINIT`` and ``SCALE`` with each element at its acceptance (patch
+``eco/rtl_accept.patch``), which widens the element metadata by the two 22-bit scales from the element input
+to the LLR unit. That is 2,198 registers more than 1.0's top (17,189 against 14,991 at synthesis) and no
+change that the functional ECO on 1.0's routed top could carry, so revision 2 is laid out by the top's own
+flow from its patched RTL (``make rev2``, configuration ``signoff/catshark_rev2.toml``), on 1.0's tile. The
+ECO's scripts, its sign-off configuration and ``flow/eco.mk`` stay in the tree and run at commit 618b098.
+
+1.0's top was built by the same flow on this machine for comparison (placement +13.0 ps, tree +1.0 ps, global
+route -0.5 ps, ECO before and after +14.81 and +7.94 ps).
+
+Run 1: skid registers taken from the ports
+------------------------------------------
+
+The first form of the patch looked the registers up by the element ports' own tags (``elem_carrier``,
+``elem_slot``, ``elem_mod``) into 214 new skid flip-flops on the acceptance edge. Placement missed by 36.4 ps
+(TNS -1,700.8 ps) and the tree stage by 87.6 ps:
+
+::
+
+   u_back_end.u_collect.g_capture[15].beat[15]  from u_tile_15/res_data        -36.4 ps  (placement)
+   u_tile_15/op_data[110]  from u_back_end.u_issue.op_data_east[110]           -81.8 ps  (tree, before hold)
+
+The spine's placement had moved: the operand registers of both wings stood 50 um nearer the middle than in
+1.0 (x 277.5 and 244.2 um against 326.8 and 211.4 um), and the result registers of tiles 11 to 15 at half
+their height in 1.0.
+
+Run 2: bus registers held in the channels
+-----------------------------------------
+
+Exclusive regions in the channels between the wings and the SRAM columns held the operand registers at each
+wing's middle and each tile's result registers at its row. Placement missed by 57.5 ps (TNS -16,512 ps): the
+worst ends were now the new skid registers, 247 um from the element pins with 148 ps of multiplexers behind
+the 305 ps port budget, and the front end's multipliers (-50.6 ps), which the regions had pushed aside. The
+regions were dropped. The cause was the port logic, so the patch was changed: each skid entry now looks its
+registers up by its own stored tags on the edge after the acceptance, and an element that moves on that edge
+takes them from the lookup. A register write takes effect two or more core edges after it enters the block,
+so the read points are unchanged for every write that the interface allows.
+
+Run 3: lookups on the edge after acceptance
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - TNS
+     - hold
+     - note
+   * - placement
+     - +13.4 ps
+     - 0
+     - -8.3 ps (ideal clocks)
+     - 102,154 um2 (72%), SLVT 0.2%
+   * - tree
+     - -36.4 ps
+     - -2,201 ps
+     - +2.6 ps
+     - 7,113 hold buffers
+   * - global route
+     - -12.4 ps
+     - -511 ps
+     - +8.9 ps
+     - overflow 5 tracks
+   * - detailed route
+     - -3.5 ps
+     - -12.5 ps
+     - +1.9 ps
+     - 0 violations, 104,061 um2
+   * - ECO, sign-off extraction of the route
+     - +3.46 ps before
+     - 0
+     - +3.93 ps before
+     - 
+   * - ECO with the spare cells, router's extraction after it
+     - -0.12 ps
+     - -0.12 ps
+     - +9.50 ps
+     - 1,857 cells added (667 by the repair, 1,105 spares, 85 ties), 1,651 nets routed again, 0 violations
+
+After the tree the worst ends were ``head_cinit`` from the element ports (-36.4 ps, whose clock came 64 ps
+earlier than in 1.0's tree), the result registers of tiles 7 and 15 (-23.8 and -12.1 ps) and the operand and
+ready buses of the outer tiles (-20.7 to -9.0 ps). Routing left the front end's multipliers (-3.5 ps). The ECO
+repaired setup as well as hold on the sign-off extraction, with 10 ps in hand, as the derivative's second round
+does. A first ECO without spares (667 cells added, 1,566 nets routed again) read -0.21 ps and +9.50 ps on the
+router's extraction; the spares of release 1.1 were then added in the same stage, since a layout without them
+would have lost the metal-only fixes that release 1.1 allows (Design review, F10).
