@@ -889,3 +889,215 @@ Limits
 * The counter checks run at seed 1 only, in one run, with light stalls.
 * Release 1.0's bench is locked and keeps its neighbour as it was (`Start of a run`_). Its gate-level runs were
   not tried from random start 22.
+
+Registers taken at acceptance
+-----------------------------
+
+Revision 2 takes ``CONTROL``, ``CINIT`` and ``SCALE`` with each element when it is accepted or on the next
+``core_clk`` edge, and a write takes effect two or more edges after it enters the block (Catshark-MLD
+interface, section Registers), so a write between two slots of a carrier reaches no element of the earlier
+slot. The patch ``eco/tb_accept.patch`` lets the bench send such a write right after a slot's last acceptance,
+while that slot's elements are still in flight, and ``eco/model_accept.patch`` adds four sections of such
+writes to the ``lte2cw`` case. Both are applied after the other patches in ``eco/``, and the derivative takes
+them with the rest of revision 2's sources. The ``lte2cw`` run reads the new sections after its own, in the
+way the counter checks ride in the ``chain`` run, so the sign-off bench keeps its twelve runs.
+
+Cases
+~~~~~
+
+The four sections follow the first section of ``lte2cw.txt``, whose records are unchanged, and are drawn from
+the same seed. Each begins with an ``S`` line and a comment that names it, writes all 17 core registers and sends its
+estimates before its elements. The generator places every write in flight with ``write_in_flight``
+(Verification, section "Case files"). The model applies every record in file order, so the elements above the
+write are computed with the old value and those below it with the new one, which is the rule at acceptance.
+No change of the model itself is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - ``S`` line
+     - elements
+     - content
+   * - ``control_burst``
+     - 389
+     - 46
+     - Carrier 0 with one codeword. Four bursts of 9 to 12 16QAM elements, each a slot of its own sent into the
+       idle block after a barrier, with ``CONTROL`` toggled after each burst's last element. A slot of 4
+       elements on the last value.
+   * - ``cinit_backlog``
+     - 511
+     - 123
+     - A 256QAM backlog on carrier 1 in the parts of ``control_backlog``. After each part a slot of one element
+       of carrier 0 (two codewords, ``elem_first``) in alternate slot parities, and after that element a new
+       ``CINIT`` of carrier 0 and that parity, for codeword 0 twice and codeword 1 twice in turn. Two slots of
+       2 elements on the last words.
+   * - ``control_backlog``
+     - 799
+     - 123
+     - Carrier 0 with two codewords and 256QAM. A backlog of 40 elements and then 12 parts of 4 to 7, each part
+       followed by a slot of one element with ``elem_first`` and ``CONTROL`` toggled after that element. A slot
+       of 4 elements on the last value.
+   * - ``scale_backlog``
+     - 1087
+     - 48
+     - Carrier 0 with two codewords. A slot of 40 256QAM elements, then ``SCALE`` of carrier 0 and 256QAM
+       (0x123) with half the mantissa and the same shift, then a slot of 8 elements on the new value.
+
+The parts of 4 to 7 elements place the one-element slots at different depths of the element queue. The 40
+elements before them fill the tiles at ``SLICES`` = 2, from where the queue backs up. The case grows from 160
+to 500 elements and from 48 to 74 estimates, and every other case file is unchanged.
+
+Writes in flight
+~~~~~~~~~~~~~~~~
+
+A section in which a ``W`` line directly follows elements runs with no gaps on either port and with
+``llr_ready`` high, whatever the run's profile. Other sections keep the profile, so the first section of
+``lte2cw`` runs with light stalls as before. In such a section a ``W`` line that directly follows elements is driven on the ``core_clk`` edge of the phase's
+last acceptance, instead of on the master's next ``reg_clk`` edge, so that it enters on the first rising edge
+of ``reg_clk`` after that acceptance, the earliest at which a modem can send it. The phase does not wait for
+its words, and the elements below the write are offered only after its acknowledge. A write driven on an edge
+that coincides with a rising edge of ``reg_clk`` enters on the edge after it, because the design samples the
+pins before the bench's nonblocking update.
+
+A run fails when the first write after a phase is acknowledged after every word of the elements before it
+has left, since that write met no element in flight, and when the chain master is busy at the phase's last
+acceptance. The ``lte2cw`` run also fails when a section after its first holds no such write, and when its
+case holds none at all. Each section with such writes ends with a line that gives their number and the least
+and the most words outstanding at their acknowledges:
+
+.. code-block:: text
+
+   in flight: section at line 511, 13 writes, 34 to 40 words outstanding at their acknowledges
+
+Sections without such a write run as before. The other eleven runs printed the same logs in the simulator with
+and without this patch, in both configurations, and so did the ``lte2cw`` run on its case without the new
+sections, up to its verdict (see `Bad inputs`_).
+
+Results
+~~~~~~~
+
+The runs below used this change's files on commit 618b098. For the RTL as it stood, the sources were made as
+``make eco-sources`` and ``make k4-sources`` make them, but without ``eco/rtl_accept.patch`` and with the
+derivative's spine stage patch of commit 618b098, whose context predates the repair. The RTL patch is
+``eco/rtl_accept.patch`` of commit 84c750c, with ``k4/spine_stage.patch`` of commit ec1a564. The words below
+are numbered from 0 in the case, as the run prints them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - revision 2, RTL as it stood
+     - derivative, RTL as it stood
+     - with the RTL patch
+   * - ``control_burst``
+     - fails on the last word of each burst (words 168, 178, 189 and 201)
+     - fails on the same 4 words
+     - passes in both
+   * - ``cinit_backlog``
+     - fails on 3 one-element slots (words 277, 309 and 324)
+     - passes
+     - passes in both
+   * - ``control_backlog``
+     - fails on 15 words, 10 of the 13 one-element slots and 5 elements of parts that waited in the queue
+     - fails on 4 of the one-element slots (words 369, 395, 421 and 447)
+     - passes in both
+   * - ``scale_backlog``
+     - fails on all 40 words of the slot, which take the new mantissa
+     - fails on 31 of the 40 words (words 461 to 491)
+     - passes in both
+
+The runs on the RTL as it stood were made in the simulator. The run stops after 25 failures, so it reports
+the first three sections of revision 2 in full and only the first 3 words of ``scale_backlog``, and in the
+derivative the first 17 words of ``scale_backlog``. The counts of the table come from a copy of the bench with
+a higher limit, which failed 62 words on revision 2 and 39 on the derivative and nothing else. These are the
+same words of each section, counted from the section's first element, as those of a first form of these
+checks that ran each section as a run of its own. The first failure of each section read as follows:
+
+.. code-block:: text
+
+   revision 2
+   BENCH FAIL 2686.575 ns: llr: word 168 (line 429) is 0000000000001761c5d07176, expected 000000000000176e45d07176
+   BENCH FAIL 4764.645 ns: llr: word 277 (line 688) is 1f71c4baebaee83bccb92b92, expected 1f71c4baebaee8344cbaeb92
+   BENCH FAIL 6641.349 ns: llr: word 369 (line 909) is e84107baeb92084dbeb9210f, expected e84139baebae084dbeb9210f
+   BENCH FAIL 8468.559 ns: llr: word 452 (line 1117) is fbd087e89241fbe141dfb049, expected f3a10ed52482f3c2c3bb7092
+   derivative
+   BENCH FAIL 2586.231 ns: llr: word 168 (line 429) is 0000000000001761c5d07176, expected 000000000000176e45d07176
+   BENCH FAIL 5597.907 ns: llr: word 369 (line 909) is e84107baeb92084dbeb9210f, expected e84139baebae084dbeb9210f
+   BENCH FAIL 6968.145 ns: llr: word 461 (line 1135) is 1860f23febae13abc5e6e4ae, expected 2cc1e47bb86123484ace17e1
+
+With the RTL patch, the sign-off command passed the lock, design and bench groups of both configurations
+(``signoff run signoff/catshark_rev2.toml --only lock,design,bench -j 4`` and the same with
+``signoff/catshark_k4.toml``). Verilator and the simulator printed the same lines in the ``lte2cw`` run of
+both. An earlier run of the same bench and cases under more load took 7.2 s and 8.6 s of simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - design check
+     - bench
+     - simulation of all runs
+     - ``lte2cw`` run
+   * - revision 2
+     - 14 of 14, ``bench/runs`` 12 runs
+     - 16 of 16
+     - 5.4 s
+     - 9 us simulated in 0.40 s
+   * - derivative
+     - 14 of 14, ``bench/runs`` 12 runs
+     - 16 of 16
+     - 6.6 s
+     - 7 us simulated in 0.38 s
+
+A copy of the bench that watched the element input stage and the LLR unit was run on the RTL as it stood when
+each section was still a run of its own, and was not kept. A write driven at the acceptance edge changed its
+register 17 to 22 ``core_clk`` cycles after the acceptance. ``CONTROL`` was taken when the element left the
+input stage, 23 cycles after its acceptance in a stream, so the last element of each burst of
+``control_burst`` took the new value (22 and 23 cycles in the first burst). ``CINIT`` was taken when the
+element moved on from the head of the input buffer, 8 cycles earlier, and ``SCALE`` when the LLRs were
+formed, 89 to 329 cycles after the acceptance. In the 256QAM backlog at ``SLICES`` = 2, the three one-element
+slots of ``cinit_backlog`` that failed had waited 120 to 143 cycles in the input buffer, and the others 1 to
+15. At ``SLICES`` = 4 the tiles take a 256QAM element every 8 cycles, the rate of the element port, so no
+backlog forms. There the one-element slots moved on 1 to 15 cycles after their acceptance and the ``CINIT``
+writes landed 17 to 20 cycles after it, so ``cinit_backlog`` cannot fail on the derivative's RTL as it stood.
+
+Bad inputs
+~~~~~~~~~~
+
+Each check of this change was seen to fail, on revision 2 with the RTL patch unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - ``write_in_flight`` with ``CONTROL`` at its own value, with the 256QAM ``SCALE`` after 16QAM elements,
+       after an estimate and with no traffic before it, and a read in flight
+     - all refused by the generator, in a script that was not kept
+   * - ``lte2cw`` run at ``+period_ns=0.1``
+     - fails on the 4 writes of ``control_burst`` ("in flight: write at line 430 acknowledged after every word
+       before it had left"). The backlog sections still had 5 to 18 words outstanding at that period
+   * - ``lte2cw`` run on the case without the new sections
+     - fails at 1993.659 ns with "in flight: the case holds no write after traffic" (1898.061 ns on the
+       derivative), and prints the other lines of the bench without this patch
+   * - ``lte2cw`` run on a copy of the case with a barrier before each write of ``cinit_backlog``
+     - fails with "in flight: section at line 511 holds no write after traffic", and every word matches
+   * - a copy of the bench that queues a read of ``ID`` as each phase before a write in flight begins
+     - fails 19 of the 31 writes with "in flight: the chain master was busy at the last acceptance", 3 of
+       ``control_burst`` and 8 of each backlog section
+
+Open points
+~~~~~~~~~~~
+
+* The ``cinit_backlog`` section does not fail on the derivative's RTL as it stood (see `Results`_). The
+  derivative's ``CINIT`` read point is held only by the shared RTL patch and by revision 2's run.
+* The part sizes of the backlog were chosen by trial on revision 2's RTL as it stood. A change of the
+  design's timing can move the one-element slots out of the queue's waits without any check failing, and
+  ``cinit_backlog`` would then pass that RTL while the other sections still fail on it.
+* The margin of ``control_burst`` on that RTL was one cycle in the probe. A first version of the check, whose
+  write was sent by the master on its next ``reg_clk`` edge as in the other runs, passed that RTL.
+* The probe's cycle counts were taken when each section was a run of its own, after power-up. In ``lte2cw``
+  each section follows a core reset, and only the failing words, not the cycles, were compared.
+* The sections run at seed 1 and without stalls. An output stall combined with a write in flight is not run.
+* The sections were not run at gate level.
