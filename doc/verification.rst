@@ -108,9 +108,13 @@ following two rules, which the model assumes:
 The generator refuses a stimulus that breaks the port rule, that places a C record for an entry after an E
 record of the same slot and entry with no barrier between them (nothing orders those two transfers), that puts
 W or Q records between traffic and the next barrier, or that changes ``CONTROL`` without an ``elem_first`` on the
-next element of each carrier. Every section after the first is also replayed without the reset, and the
-generator refuses it if any expected word or read differs, so the sections are independent whether or not the
-testbench resets at S. Register writes come first in each section, followed by a barrier.
+next element of each carrier. The one exception is revision 2's write in flight (``write_in_flight``), a W
+record directly after an element's E and L records, which the testbench sends once the elements above it have
+been accepted. The generator refuses it after anything but an element, and when that element's word would be the
+same had the write come first, because such a write checks nothing. Every section after the first is also
+replayed without the reset, and the generator refuses it if any expected word or read differs, so the sections
+are independent whether or not the testbench resets at S. Register writes come first in each section, followed
+by a barrier.
 
 Cases
 -----
@@ -406,6 +410,17 @@ which is not released.
      - 31,378 repair cells on 66,203 synthesized cells (47%), 13,455 of them timing repair of the top's
        own logic
      - route run 5 (record Top routing), counted in Catshark-MLD specification, section "Size"
+   * - The routed tops' proofs take the tiles' scan inputs off the chains. The netlist under test has them
+       tied low, as the RTL does, so their function in the routed top rests on the tile's own proof with
+       ``scan_en`` at 0.
+     - 32 tile scan inputs at each routed top
+     - Tools, section "Equivalence settings" (``make equiv-top-layout``)
+   * - A routed top's proof can end without an answer on a faulty netlist instead of naming the difference.
+       The target fails either way, but the faulty point is not named.
+     - one gate swapped: release 1.0's top named in 426 s under 540 s, and exit 2 at 240 s under the
+       routed budget; the derivative's routed top exit 2 after 499 s, so ``make k4-top-equiv-layout-bad``
+       fails
+     - Tools, section "Equivalence settings", runs on layouts of commit 14198b1
    * - Revision 2: the bench cannot tell a clear that keeps the event of its own edge from one that loses
        it and lands an edge later, so that rule rests on the proof (``make eco-formal``).
      - the copies "same edge lost" and "``DROPPED`` edge lost" pass all 12 sign-off runs and the

@@ -76,16 +76,25 @@ REV2_SIGNOFF := build/signoff/catshark_rev2
 
 .PHONY: own-checks-rev2 signoff-rev2 eco-formal
 
+REV2_SIM_VARS = SIM_OUT=build/scan_rev2 SIM_TOP_DEF=$(REV2)/placed.def SIM_TOP_LOG=$(REV2)/place.log \
+  SIM_TOP_SYNTH=$(REV2)/synth.v SIM_TOP_RTL="$(ECO_SRC)/rtl/catshark_pkg.sv $(ECO_RTL) $(SIM_MACROS) $(SIM_ICG)"
+
+.PHONY: rev2-scan-shift rev2-xcheck
+rev2-scan-shift: eco-sources
+	$(MAKE) scan-shift-top $(REV2_SIM_VARS)
+
+rev2-xcheck: eco-sources
+	$(MAKE) xcheck-top $(REV2_SIM_VARS)
+
 own-checks-rev2:
 	$(MAKE) -f scripts/checks.mk check-floorplan-top check-vt-top check-chain-pins check-abutment check-seam-deck \
 	  CHECK_TOP_DEF=$(REV2)/placed.def CHECK_OUT=build/checks_rev2 ABUTMENT_GDS=$(REV2)/final.gds \
 	  ABUTMENT_LEF=$(REV2)/catshark.lef SEAM_GDS=$(REV2)/final.gds
-	$(MAKE) scan-shift-top xcheck-top SIM_OUT=build/scan_rev2 SIM_TOP_DEF=$(REV2)/placed.def \
-	  SIM_TOP_LOG=$(REV2)/place.log SIM_TOP_SYNTH=$(REV2)/synth.v SIM_TOP_RTL="$(ECO_SRC)/rtl/catshark_pkg.sv $(ECO_RTL) $(SIM_MACROS) $(SIM_ICG)"
+	$(MAKE) rev2-scan-shift rev2-xcheck
 	$(MAKE) flat-timing clock-check-top model-check-top TIMING=build/timing_rev2 \
 	  TOP_NETLIST=$(REV2_SIGNOFF)/layout/final.v TOP_SPEF=$(REV2_SIGNOFF)/parasitics/CORNER.spef \
 	  TOP_VIEWS=$(REV2)/catshark_VIEW.lib
-	$(MAKE) eco-bench eco-bench-old eco-formal
+	$(MAKE) eco-bench eco-bench-old eco-formal equiv-rev2 equiv-rev2-layout
 
 # revision 2 from its RTL: the layout, its whole sign-off run, the hand-off set and the own checks
 signoff-rev2: rev2 | $(TILE_SIGNOFF_REPORT)

@@ -24,7 +24,10 @@ step() {
 function_lane() {
   step function-tile signoff run signoff/catshark_tile.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_tile
   step function-top signoff run signoff/catshark.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_top
-  step function-eco signoff run signoff/catshark_eco.toml --only lock,design,bench -j 6 --out build/signoff/ci_function_eco
+  step function-rev2 signoff run signoff/catshark_rev2.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_rev2
+  step coverage-tile signoff run signoff/catshark_tile.toml --only coverage -j 6 --out build/signoff/ci_coverage_tile
+  step coverage-top signoff run signoff/catshark.toml --only coverage -j 6 --out build/signoff/ci_coverage_top
+  step coverage-rev2 signoff run signoff/catshark_rev2.toml --only coverage -j 6 --out build/signoff/ci_coverage_rev2
   step eco-bench make eco-bench
   step eco-bench-old make eco-bench-old
   step eco-formal make eco-formal
@@ -35,12 +38,14 @@ function_lane() {
   step formal make formal
   step k4-function-tile signoff run signoff/catshark_k4_tile.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_k4_tile
   step k4-function-top signoff run signoff/catshark_k4.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_k4
+  step k4-coverage-tile signoff run signoff/catshark_k4_tile.toml --only coverage -j 6 --out build/signoff/ci_coverage_k4_tile
+  step k4-coverage-top signoff run signoff/catshark_k4.toml --only coverage -j 6 --out build/signoff/ci_coverage_k4
   step k4-formal make k4-formal
   step k4-pair-bench make k4-pair-bench
   echo "lane done"
 }
 
-# the derivative's layouts: the tile and the top through detailed routing
+# the derivative's layouts: the tile and the top through detailed routing, and the routed top's proof
 derivative_lane() {
   step k4-tile-flow make k4-tile-route k4-tile-gds
   step k4-tile-early make k4-tile-early
@@ -49,6 +54,7 @@ derivative_lane() {
   step k4-top-place make k4-place
   step k4-top-early make k4-early
   step k4-top-route make k4-route
+  step k4-top-equiv-layout make k4-top-equiv-layout K4_LAYOUT_STAGE=route
   echo "lane done"
 }
 
@@ -62,21 +68,18 @@ layout_lane() {
   step tile-xcheck make xcheck-tile
   step gds-same-bad make -f scripts/checks.mk check-gds-same-bad
 
-  step top-flow make top-route top-gds
-  step top-early make top-early
-  step top-floorplan make -f scripts/checks.mk check-floorplan-top
-  step top-vt make -f scripts/checks.mk check-vt-top
-  step top-chain-pins make -f scripts/checks.mk check-chain-pins
-  step top-seam-deck make -f scripts/checks.mk check-seam-deck
-  step top-results python3 scripts/check_flow.py catshark build/catshark
-  step top-scan make scan-shift-top
-  step top-xcheck make xcheck-top
+  # the top is revision 2's, laid out by the top's own flow from the patched RTL
+  local rev2_checks="CHECK_TOP_DEF=build/catshark_rev2/placed.def CHECK_OUT=build/checks_rev2"
+  step rev2-flow make rev2-route rev2-gds
+  step rev2-early make rev2-early
+  step rev2-floorplan make -f scripts/checks.mk check-floorplan-top $rev2_checks
+  step rev2-vt make -f scripts/checks.mk check-vt-top $rev2_checks
+  step rev2-chain-pins make -f scripts/checks.mk check-chain-pins $rev2_checks
+  step rev2-seam-deck make -f scripts/checks.mk check-seam-deck $rev2_checks SEAM_GDS=build/catshark_rev2/final.gds
+  step rev2-results python3 scripts/check_flow.py catshark_rev2 build/catshark_rev2
+  step rev2-scan make rev2-scan-shift
+  step rev2-xcheck make rev2-xcheck
 
-  step eco-flow make eco-route eco-gds
-  step eco-results python3 scripts/check_flow.py catshark_eco build/catshark_eco
-  step eco-frozen signoff run signoff/catshark_eco.toml --only frozen -j 4 --out build/signoff/ci_frozen_eco
-  step eco-except-bad make eco-except-bad
-  step eco-cone-check make eco-cone-check
   step own-bad-inputs make -f scripts/checks.mk check-flow-bad-inputs
   step abutment-bad-inputs make -f scripts/checks.mk check-abutment-bad-inputs
   step seam-deck-bad-inputs make -f scripts/checks.mk check-seam-deck-bad-inputs
@@ -84,8 +87,8 @@ layout_lane() {
   step handoff-bad-inputs make handoff-bad
 
   step equiv-tile make equiv-tile
-  step equiv-top make equiv-top
-  step equiv-eco make equiv-eco
+  step equiv-rev2 make equiv-rev2
+  step equiv-rev2-layout make equiv-rev2-layout
   echo "lane done"
 }
 

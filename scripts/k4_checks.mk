@@ -134,6 +134,18 @@ k4-pair-bench:
 k4-top-equiv: k4-top-links
 	$(MAKE) equiv-top $(K4_EQUIV_VARS)
 
+# the routed top's last netlist: final after the ECO rounds, or route, where CI's flow stops
+K4_LAYOUT_STAGE ?= final
+K4_LAYOUT_EQUIV_VARS = $(K4_EQUIV_VARS) EQUIV_TOP_DEF=$(K4_LINKS)/$(K4_LAYOUT_STAGE).def EQUIV_TOP_LEFS="$(K4_MACRO_LEFS)"
+
+.PHONY: k4-layout-links k4-top-equiv-layout k4-top-equiv-layout-bad
+k4-layout-links:
+	+@$(call link_inputs,$(K4_LINKS),$(K4)/$(K4_LAYOUT_STAGE).def $(K4)/synth.v $(K4_SRC)/rtl \
+	  $(K4_TILE)/catshark_k4_tile_slow.lib)
+
+k4-top-equiv-layout k4-top-equiv-layout-bad: k4-top-equiv-%: k4-layout-links
+	$(MAKE) equiv-top-$* $(K4_LAYOUT_EQUIV_VARS)
+
 k4-top-timing:
 	$(MAKE) flat-timing clock-check-top model-check-top chain-hop $(K4_TIMING_VARS)
 
