@@ -53,6 +53,31 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# an input port that an earlier repair left driving logic directly gets a buffer again, kept out of the
+# repairs below, because sign-off wants a buffer between every port and its logic
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name port_buffer -net_name port_net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      $inst setDoNotTouch 1
+      set_dont_touch [get_cells [$inst getName]]
+      puts "port [$term getName]: buffer [$inst getName] put back"
+    }
+  }
+}
+
 repair_timing -hold -hold_margin $margin
 
 # setup ends that the sign-off extraction reads as missed, where the layout asks for it; a margin covers

@@ -80,6 +80,11 @@ Run 3: lookups on the edge after acceptance
      - -0.12 ps
      - +9.50 ps
      - 1,857 cells added (667 by the repair, 1,105 spares, 85 ties), 1,651 nets routed again, 0 violations
+   * - ECO with the port buffer put back, router's extraction after it
+     - -0.25 ps
+     - -0.25 ps
+     - +8.78 ps
+     - 1,853 cells added, 1,814 nets routed again, 0 violations, 104,274 um2 (73%)
 
 After the tree the worst ends were ``head_cinit`` from the element ports (-36.4 ps, whose clock came 64 ps
 earlier than in 1.0's tree), the result registers of tiles 7 and 15 (-23.8 and -12.1 ps) and the operand and
@@ -88,3 +93,22 @@ repaired setup as well as hold on the sign-off extraction, with 10 ps in hand, a
 does. A first ECO without spares (667 cells added, 1,566 nets routed again) read -0.21 ps and +9.50 ps on the
 router's extraction; the spares of release 1.1 were then added in the same stage, since a layout without them
 would have lost the metal-only fixes that release 1.1 allows (Design review, F10).
+
+Sign-off run on the ECO with the spares
+---------------------------------------
+
+The whole sign-off run on that layout (``signoff run signoff/catshark_rev2.toml --record -j 6``) was stopped
+after 33 minutes, once it had failed one item:
+
+::
+
+   FAIL  electrical   12 of 13 items passed, 1797 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: elem_slot
+   PASS  slack        39 of 39 items passed, 1801 s
+
+The repair at the tree or at global routing had taken ``elem_slot``'s port buffer away for the element head
+registers' path, and the port drove an inverter, a NOR and an AND itself. The ECO stage now puts a buffer
+(BUFx4) back on every input port that drives a cell other than a buffer, before its hold and setup repair,
+and keeps the repair off it. The derivative's route and ECO databases have no such port, so the step changes
+nothing there, nor in 1.0's layout. The groups that had reported by then passed: lock, size, structure,
+placement, design, crossings, grid, equiv, lvs, coverage, parasitics, slack, corners, bench and rtl.
