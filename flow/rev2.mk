@@ -32,7 +32,21 @@ REV2_VARS = TOP=$(REV2) TOP_PKG=$(ECO_SRC)/rtl/catshark_pkg.sv 'TOP_RTL=$$(ECO_R
 # the ECO after routing repairs setup as well as hold on the sign-off extraction, with 10 ps in hand as in the
 # derivative's second round, since the routed database read 12.4 ps short at global routing, and adds the
 # spare cells of release 1.1 (flow/top_spares.tcl)
-REV2_MAKE = ECO_SETUP=1 ECO_SETUP_MARGIN=10 SPARES=flow/top_spares.tcl $(MAKE) $(REV2_VARS)
+REV2_MAKE = ECO_SETUP=1 ECO_SETUP_MARGIN=10 SPARES=flow/top_spares.tcl $(MAKE) $(REV2_VARS) TOP_ECO_FIRST=eco1
+
+# a second round on the sign-off extraction of the first round's layout, which left elem_valid into the element
+# head registers 1.07 ps short at sign-off (record Revision 2 layout); as the first round, without spares
+ifeq ($(TOP_ECO_FIRST),eco1)
+TOP_ECO1_RC := build/signoff/rev2_eco1_parasitics
+$(TOP_ECO1_RC)/parasitics/SS.spef: $(TOP)/eco1.def \
+  $(foreach corner,slow typical fast,$(TOP_TILE_VIEWS)/catshark_tile_$(corner).lib)
+	signoff run $(TOP_CONFIG) -D stage=eco1 --only parasitics -j 8 --out $(TOP_ECO1_RC)
+	test -s $(TOP_ECO1_RC)/parasitics/FF.spef && test -s $@
+
+$(TOP)/final.def: $(TOP)/eco1.def $(TOP_ECO1_RC)/parasitics/SS.spef flow/top_eco.tcl
+	$(TOP_STAGE_ENV) ECO_SPEF=$(TOP_ECO1_RC)/parasitics/CORNER.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_START=eco1 SPARES= $(PNR) flow/top_eco.tcl > $(TOP)/eco.log 2>&1
+endif
 
 .PHONY: rev2-synth rev2-place rev2-early rev2-cts rev2-route rev2-gds rev2-views rev2-handoff rev2 rev2-picture
 

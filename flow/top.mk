@@ -85,11 +85,13 @@ $(TOP_SIGNOFF_RC)/parasitics/SS.spef: $(TOP)/route.def \
 	signoff run $(TOP_CONFIG) -D stage=route --only parasitics -j 8 --out $(TOP_SIGNOFF_RC)
 	test -s $(TOP_SIGNOFF_RC)/parasitics/FF.spef && test -s $@
 
-# ECO: hold repaired on the sign-off extraction, new cells placed, their nets routed again
+# ECO: hold repaired on the sign-off extraction, new cells placed, their nets routed again. TOP_ECO_FIRST names
+# the round's database, final unless a second round follows (flow/rev2.mk)
 ECO_HOLD_MARGIN ?= 3.0
-$(TOP)/final.def: $(TOP)/route.def $(TOP_SIGNOFF_RC)/parasitics/SS.spef flow/top_eco.tcl flow/top_spares.tcl
+TOP_ECO_FIRST := final
+$(TOP)/$(TOP_ECO_FIRST).def: $(TOP)/route.def $(TOP_SIGNOFF_RC)/parasitics/SS.spef flow/top_eco.tcl flow/top_spares.tcl
 	$(TOP_STAGE_ENV) ECO_SPEF=$(TOP_SIGNOFF_RC)/parasitics/CORNER.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	$(PNR) flow/top_eco.tcl > $(TOP)/eco.log 2>&1
+	ECO_FINISH=$(TOP_ECO_FIRST) $(PNR) flow/top_eco.tcl > $(TOP)/$(TOP_ECO_FIRST:final=eco).log 2>&1
 
 # GDS: the routed DEF merged with the cells' and the tile's layouts, and the SRAMs' where the platform has them
 top-gds: $(TOP)/final.gds

@@ -89,7 +89,7 @@ if {[info exists ::env(ECO_SETUP)]} {
 
 # spare cells for later metal-only fixes, where the layout asks for them; they are placed with the repair's
 # cells and their tie nets are routed with the touched nets
-if {[info exists ::env(SPARES)]} {
+if {[info exists ::env(SPARES)] && $::env(SPARES) ne ""} {
   source $::env(SPARES)
 }
 
