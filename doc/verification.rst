@@ -410,6 +410,14 @@ which is not released.
      - 31,378 repair cells on 66,203 synthesized cells (47%), 13,455 of them timing repair of the top's
        own logic
      - route run 5 (record Top routing), counted in Catshark-MLD specification, section "Size"
+   * - The register reads at acceptance rest on the four sections of the ``lte2cw`` run, seed 1 only, without
+       output stalls and at the RTL alone. Their backlog sizes were chosen by trial on the RTL before the
+       repair, so a timing change could move the one-element slots out of the queue's waits unnoticed. At K = 4
+       no backlog forms, so the ``CINIT`` section passes on the derivative's RTL before the repair too, and the
+       derivative's ``CINIT`` read point rests on the shared patch and on revision 2's run.
+     - before the repair revision 2 fails all four sections (4, 3, 15 and 40 words), catshark_k4 three
+       (4, 4 and 31 words)
+     - Catshark-MLD testbench, section "Registers taken at acceptance"
    * - The routed tops' proofs take the tiles' scan inputs off the chains. The netlist under test has them
        tied low, as the RTL does, so their function in the routed top rests on the tile's own proof with
        ``scan_en`` at 0.

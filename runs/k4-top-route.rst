@@ -157,3 +157,46 @@ after the tile's run. The tile's run must be made again on the present files bef
 tile's layout is unchanged. The figures rows that ``--record`` wrote were not kept. The project's flat timing over tiles and top passed in the functional mode at SS (setup +12.62 ps, 0 misses)
 and at FF (hold +3.45 ps, at a scan input of a wing stage register; +9.68 ps inside the tiles), with
 ``make k4-top-timing``; its shift-mode runs had not finished.
+
+Layout with the register repair
+-------------------------------
+
+The top was laid out again with revision 2's register repair (the lookups on the edge after acceptance) and
+the even scan cut, by the same stages (``make k4-gds k4-views handoff-k4``, files of commit 84c750c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+   * - placement
+     - -23.5 ps (TNS -84.9 ps), ``scan_out[3]`` and the front end's multipliers, as run 8
+     - -0.1 ps (ideal clocks)
+   * - tree
+     - -59.1 ps (TNS -2,522 ps)
+     - +5.1 ps
+   * - global route
+     - -2.0 ps
+     - +9.8 ps
+   * - detailed route
+     - 0 violations
+     -
+   * - second ECO round, sign-off extraction before it
+     - +8.32 ps
+     - +8.91 ps
+   * - after it, router's extraction
+     - +2.03 ps
+     - +9.89 ps
+
+The scan chains are 2,360 and 2,361 flip-flops long, and the project's layout checks pass on the final
+layout (floorplan with ``scan_lengths``, Vt 0.3%, chain pins, abutment, seam deck), as do scan shift through
+all 9 chains, the four-state check and the proof of the final routed netlist (``make k4-top-equiv-layout``,
+EQUIVALENT). No input port lost its buffer. The whole sign-off run (``signoff run signoff/catshark_k4.toml
+--record -j 6``) had passed every group that had reported when this record was written:
+
+::
+
+   PASS  lock, design, size, structure, placement, equiv, bench, lvs, grid, crossings, power, parasitics, electrical, slack (39 of 39), corners, coverage, macros, rtl, ir, gatesim (24 of 24), routing, exceptions, constrained, clocks (16 of 16), sdc, mutants
+
+while the deck, ``levels`` and the goals were still running; its verdict is not recorded here.

@@ -323,27 +323,35 @@ environment apart from ``PATH`` and an empty ``HOME`` at lower priority beside t
 block's flow (688 s), the ECO's frozen check (171 s) and the block's early check (170 s), and the function
 lane's were the block's function groups (685 s) and ``make formal`` (211 s).
 
+Revision 2 repaired
+-------------------
+
+Release 1.1 read ``CONTROL`` when an element left the tag stage, ``CINIT`` when an element came to the head of
+the input buffer and ``SCALE`` when the LLR unit formed an element's LLRs, so a register write between slots
+reached the last elements of the earlier slot whenever the element queue was backed up. Revision 2 now looks
+them up by the element's own tags on the acceptance edge or the edge after it and carries them with the
+element (``eco/rtl_accept.patch``), and its bench checks the rule in four sections of the ``lte2cw`` run
+(``eco/tb_accept.patch``, ``eco/model_accept.patch``). The wider metadata can't be carried by an ECO on 1.0's
+routed top, so revision 2 is laid out by the top's own flow (record Revision 2 layout). Release 1.1's ECO
+scripts run at commit 618b098 and stay outside the build. The repaired revision 2 is not yet signed off and not
+released: see the README's status.
+
 Release 2.0
 -----------
 
 Release 2.0 is the derivative ``catshark_k4`` (Catshark-MLD specification, section "Derivative
-catshark_k4"). It is not declared. Its tile said SIGNOFF PASS with its record (record Derivative tile
-sign-off). Its top is routed to GDS with its views and hand-off set (``make k4-gds k4-views handoff-k4``,
-commit 1fc234f's flow). A whole sign-off run of it in the working build passed 28 checks and failed only
-``levels``, since the tile's sign-off run predates the derived top RTL that its bench reads (record Derivative
-top clock tree and routing, section "Sign-off run"). Still open for the release:
-
-* the tile's sign-off run again on the present files, then the top's;
+catshark_k4"). It is not declared. Both levels were laid out again on this machine with the register repair
+of revision 2 and the even scan cut (``flow/scan.tcl``): the tile to the same final DEF and figures, and the
+top through its two ECO rounds, with scan chains of 2,360 and 2,361 flip-flops, which the project's floorplan
+check now passes. The tile's whole sign-off run with ``--record`` said SIGNOFF PASS (27 checks), and the top's
+whole run with ``--record`` had passed the 26 groups that had reported when this was written (lock, design, size, structure, placement, equiv, bench, lvs, grid, crossings, power, parasitics, electrical, slack (39 of 39), corners, coverage, macros, rtl, ir, gatesim (24 of 24), routing, exceptions, constrained, clocks (16 of 16), sdc and mutants), while the deck, ``levels`` and the goals were still running (record Derivative top clock tree and routing, section "Layout with the register repair"). Still open
+for the release:
 
 * the release run, which must build both derivative levels from RTL in a clean checkout and run both
   configurations with ``--release``, the project's own checks and the hand-off set there;
-* the project's own floorplan check on the top fails one item: the stitcher cuts the top's flip-flops into
-  chains by a rounded-up share, so the last core chain is 5 flip-flops shorter than the rest, where the check
-  allows 1 (``scan_lengths``, 2,086 against 2,081). The fix is an even cut in ``flow/scan.tcl``, which leaves
-  release 1.0's chains as they are, since there the count leaves a remainder of 7; it needs the top placed
-  and routed again;
-* the rest of the top's own checks: flat timing at FF and in shift mode, the clock and views checks, the chain
-  hop and the two-instance bench at the gate level.
+* the top's own timing checks (flat timing at FF and in shift mode, the clock and views checks, the chain hop)
+  on this layout. Its layout checks (floorplan, Vt, chain pins, abutment, seam deck), scan shift of all 9
+  chains, the four-state check and the proof of its final routed netlist (EQUIVALENT) passed.
 
 The derivative's flow shares release 1.0's scripts, which now take the level names and the derivative's
 steps from the environment, with release 1.0's names and steps by default. A clean checkout of commit 2698d23

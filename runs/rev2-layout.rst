@@ -11,6 +11,10 @@ ECO's scripts, its sign-off configuration and ``flow/eco.mk`` stay in the tree a
 1.0's top was built by the same flow on this machine for comparison (placement +13.0 ps, tree +1.0 ps, global
 route -0.5 ps, ECO before and after +14.81 and +7.94 ps).
 
+.. image:: rev2-route.png
+   :width: 600
+   :alt: revision 2's routed top after the ECO with the spare cells and the port buffer (run 3)
+
 Run 1: skid registers taken from the ports
 ------------------------------------------
 
@@ -112,3 +116,45 @@ registers' path, and the port drove an inverter, a NOR and an AND itself. The EC
 and keeps the repair off it. The derivative's route and ECO databases have no such port, so the step changes
 nothing there, nor in 1.0's layout. The groups that had reported by then passed: lock, size, structure,
 placement, design, crossings, grid, equiv, lvs, coverage, parasitics, slack, corners, bench and rtl.
+
+Sign-off run on the ECO with the port buffer
+--------------------------------------------
+
+The whole run on that layout (``signoff run signoff/catshark_rev2.toml --record -j 4``, flow of commit
+ffc8a32, with the bench of commit c263ad1) failed one item:
+
+::
+
+   FAIL  slack        38 of 39 items passed, 1608 s
+           fail setup/func/SS: -0.00107 ns (at least 0), elem_valid to u_feed.u_elem_input.head_cinit_1[22]$_DFF_P_/D;
+                1 of 38182 endpoints miss, by 0.00107 ns in all
+   PASS  electrical, parasitics, corners, power, bench (16 of 16), ...
+
+The run was still going when this record was written; every other group that reported passed: lock, size, structure, placement, design, equiv, crossings, grid, lvs, electrical, parasitics, corners, power, bench, rtl, ir, coverage, macros, exceptions, constrained, clocks and sdc.
+
+The buffer put back on ``elem_slot`` took the few picoseconds that the element head registers' port path had
+in hand. The ECO repairs setup on the extraction it reads, but that session reads the ports about 6 ps better
+than sign-off does, and the 10 ps margin did not cover this end after the buffer. A second ECO round on the
+sign-off extraction of this layout (``eco1`` in the flow of commit 1b65416) repaired the 34 ends under 10 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - second round
+     - setup
+     - hold
+   * - sign-off extraction of the one-round layout, in the ECO session
+     - +1.76 ps
+     - +8.53 ps
+   * - the round
+     - 65 cells resized (54 by Vt), 41 hold buffers, 321 nets routed again, 0 violations
+     -
+   * - router's extraction after it
+     - -0.25 ps
+     - +8.78 ps
+   * - sign-off slack and electrical groups (``-D stage=final2 --only slack,electrical``)
+     - +9.62 ps, 39 of 39 items
+     - +8.51 ps at FF; electrical 13 of 13
+
+The trial ran by hand on the one-round layout with the settings that the flow's second round now uses. The
+whole sign-off run on the two-round layout has not been made.

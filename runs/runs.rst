@@ -476,6 +476,67 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - 208,557 um2
      - k4-top-route
 
+   * - revision 2 layout, run 1 (lookups by the port tags)
+     - top
+     - placement, tree
+     - -36.4 ps placed, -87.6 ps after the tree
+     - -1,701 ps placed, -5,283 ps after the tree
+     - -8.3 ps (ideal clocks), +1.4 ps after the tree
+     - 14 tracks (trial route)
+     -
+     - 101,898 um2 (72%), 71,849 cells at synthesis
+     - rev2-layout
+   * - revision 2 layout, run 2 (bus registers in channel regions)
+     - top
+     - placement
+     - -57.5 ps
+     - -16,512 ps
+     - -0.1 ps (ideal clocks)
+     -
+     -
+     -
+     - rev2-layout
+   * - revision 2 layout, run 3 (lookups on the edge after acceptance)
+     - top
+     - routed, ECO with spares and the port buffer, GDS
+     - -3.5 ps routed, +3.46 ps on sign-off's extraction before the ECO, -0.25 ps after it (router)
+     - -12.5 ps routed
+     - +8.78 ps after the ECO (router)
+     - 5 tracks at global route
+     - 0
+     - 104,274 um2 (73%), 72,537 cells at synthesis, 1,105 spares
+     - rev2-layout
+   * - revision 2 sign-off, one-round layout
+     - top
+     - whole sign-off run, with the port buffer
+     - -1.07 ps (one end, sign-off)
+     - -1.07 ps
+     - passed
+     -
+     -
+     - SIGNOFF FAIL: slack 38 of 39 (the other 22 groups that reported passed)
+     - rev2-layout
+   * - revision 2, second ECO round
+     - top
+     - ECO on the one-round layout's sign-off extraction, slack and electrical groups
+     - +9.62 ps (sign-off)
+     - 0
+     - +8.51 ps (FF)
+     -
+     - 0 router violations
+     - 65 resized, 41 hold buffers, 321 nets routed again
+     - rev2-layout
+   * - derivative top with the register repair
+     - ``catshark_k4``
+     - routed, two ECO rounds, GDS
+     - -23.5 ps placed, -2.0 ps at global route, +2.03 ps after the ECO (router), +8.32 ps before it (sign-off
+       extraction)
+     - -84.9 ps placed
+     - +9.89 ps after the ECO (router)
+     -
+     - 0
+     - 208,557 um2
+     - k4-top-route
 The top's placement runs use the working tree on top of commit 41e4886.
 The equivalence runs use the working tree on top of commit 1289afa.
 The top's fifth placement, clock tree and routing runs use the working tree on top of commit db910a0.
@@ -489,6 +550,9 @@ the third timing checks use commits bd9cf7b to ad05d14.
 The release runs use a clean clone of commit 37e2747 (the earlier ones, and the CI run, of commit ce42c02).
 The revision 2 runs use the files of commits c5e07f0 to e644dc7, and release 1.1's a clean clone of commit
 1c7b7d7 (the earlier attempts, of e644dc7).
+Revision 2's layout runs use the files of commits 84c750c to 14198b1 (run 3, its route and its ECOs; the ECO
+with the port buffer the flow of commit ffc8a32). The derivative top with the register repair uses the
+files of commit 84c750c.
 The derivative's runs use the files of commits 9176bcd to 1fc234f: the tile's sign-off run those of e87ed17,
 the top's placement trials those of a7b657e to 185dd3e, its route, ECO and sign-off run the flow of 1fc234f
 (records Derivative tile sign-off, Derivative clock tree, Derivative top placement, Derivative top clock tree
