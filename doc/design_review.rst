@@ -363,6 +363,16 @@ RTL patch. A reading of release 1.0 gave the last two rows.
      - corrected in the run record Revision 2 ECO, section "Cones and sweep"
      - ``build/catshark_eco/cones.txt`` of the ECO stage
      - corrected
+   * - V5
+     - high
+     - Revision 2 read ``CONTROL`` when an element left the tag stage, ``CINIT`` at the head of the input buffer
+       and ``SCALE`` when the LLRs were formed, so a register write between slots reached the last elements
+       of the earlier slot behind a backlog (found by a probe after release 1.1).
+     - the element's own tags look the registers up on the acceptance edge or the edge after it, and the
+       values travel with the element (``eco/rtl_accept.patch``; interface, section "Registers")
+     - four sections of the bench's ``lte2cw`` run, which fail on the RTL before the repair (Catshark-MLD
+       testbench, section "Registers taken at acceptance")
+     - repaired in the RTL; revision 2's layout not yet signed off
    * - F9
      - medium
      - The README's weaknesses left out that the top meets timing with 31,378 placement repair cells on its
