@@ -156,5 +156,5 @@ sign-off extraction of this layout (``eco1`` in the flow of commit 1b65416) repa
      - +9.62 ps, 39 of 39 items
      - +8.51 ps at FF; electrical 13 of 13
 
-The trial ran by hand on the one-round layout with the settings that the flow's second round now uses. The
+The trial ran outside make, on the one-round layout, with the settings that the flow's second round now uses. The
 whole sign-off run on the two-round layout has not been made.
