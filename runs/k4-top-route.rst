@@ -193,10 +193,10 @@ The scan chains are 2,360 and 2,361 flip-flops long, and the project's layout ch
 layout (floorplan with ``scan_lengths``, Vt 0.3%, chain pins, abutment, seam deck), as do scan shift through
 all 9 chains, the four-state check and the proof of the final routed netlist (``make k4-top-equiv-layout``,
 EQUIVALENT). No input port lost its buffer. The whole sign-off run (``signoff run signoff/catshark_k4.toml
---record -j 6``) had passed every group that had reported when this record was written:
+--record -j 6``, 1 h 55 min beside revision 2's run) said
 
 ::
 
-   PASS  lock, design, size, structure, placement, equiv, bench, lvs, grid, crossings, power, parasitics, electrical, slack (39 of 39), corners, coverage, macros, rtl, ir, gatesim (24 of 24), routing, exceptions, constrained, clocks (16 of 16), sdc, mutants
-
-while the deck, ``levels`` and the goals were still running; its verdict is not recorded here.
+   PASS  slack        39 of 39, gatesim 24 of 24, clocks 16 of 16, mutants 2 of 2, drc 3 of 3, levels, goals
+   figures: setup_slack_ns=0.010858 hold_slack_ns=0.00892 power_mw=424.16 die_area_um2=2.0855e+05
+   SIGNOFF PASS catshark_k4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

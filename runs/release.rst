@@ -344,7 +344,7 @@ catshark_k4"). It is not declared. Both levels were laid out again on this machi
 of revision 2 and the even scan cut (``flow/scan.tcl``): the tile to the same final DEF and figures, and the
 top through its two ECO rounds, with scan chains of 2,360 and 2,361 flip-flops, which the project's floorplan
 check now passes. The tile's whole sign-off run with ``--record`` said SIGNOFF PASS (27 checks), and the top's
-whole run with ``--record`` had passed the 26 groups that had reported when this was written (lock, design, size, structure, placement, equiv, bench, lvs, grid, crossings, power, parasitics, electrical, slack (39 of 39), corners, coverage, macros, rtl, ir, gatesim (24 of 24), routing, exceptions, constrained, clocks (16 of 16), sdc and mutants), while the deck, ``levels`` and the goals were still running (record Derivative top clock tree and routing, section "Layout with the register repair"). Still open
+whole run with ``--record`` said SIGNOFF PASS with 29 checks (lock, design, size, structure, placement, equiv, bench, lvs, grid, crossings, power, parasitics, electrical, slack (39 of 39), corners, coverage, macros, rtl, ir, gatesim (24 of 24), routing, exceptions, constrained, clocks (16 of 16), sdc and mutants; setup +10.9 ps, hold +8.9 ps at FF) (record Derivative top clock tree and routing, section "Layout with the register repair"). Still open
 for the release:
 
 * the release run, which must build both derivative levels from RTL in a clean checkout and run both

@@ -537,6 +537,16 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - 0
      - 208,557 um2
      - k4-top-route
+   * - derivative top sign-off with the register repair
+     - ``catshark_k4``
+     - whole sign-off run with ``--record``
+     - +10.9 ps
+     - 0
+     - +8.9 ps (FF)
+     -
+     - 0 (deck, 3 of 3)
+     - SIGNOFF PASS, 29 checks; 424.2 mW at TT
+     - k4-top-route
 The top's placement runs use the working tree on top of commit 41e4886.
 The equivalence runs use the working tree on top of commit 1289afa.
 The top's fifth placement, clock tree and routing runs use the working tree on top of commit db910a0.

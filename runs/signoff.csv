@@ -31,6 +31,22 @@ catshark_eco,setup_slack_ns,0.014479
 catshark_eco,synth_cells,63993
 catshark_eco,timed_endpoints,83006
 catshark_eco,wire_length_um,1.19364e+06
+catshark_k4,bench_cycles_per_element,8
+catshark_k4,bench_slices,4
+catshark_k4,cell_area_um2,17815.5
+catshark_k4,core_area_um2,204388
+catshark_k4,cycles_per_element_times_slices,32
+catshark_k4,die_area_um2,208555
+catshark_k4,excepted_endpoints,38728
+catshark_k4,exceptions,14
+catshark_k4,hold_slack_ns,0.00892
+catshark_k4,max_delays_ns,5.67817
+catshark_k4,period_ns,0.67817
+catshark_k4,power_mw,424.163
+catshark_k4,setup_slack_ns,0.010858
+catshark_k4,synth_cells,76767
+catshark_k4,timed_endpoints,103822
+catshark_k4,wire_length_um,1.21172e+06
 catshark_k4_tile,bench_cycles_per_element,8
 catshark_k4_tile,bench_slices,4
 catshark_k4_tile,cell_area_um2,4903.55
