@@ -130,7 +130,10 @@ ffc8a32, with the bench of commit c263ad1) failed one item:
                 1 of 38182 endpoints miss, by 0.00107 ns in all
    PASS  electrical, parasitics, corners, power, bench (16 of 16), ...
 
-The run was still going when this record was written; every other group that reported passed: lock, size, structure, placement, design, equiv, crossings, grid, lvs, electrical, parasitics, corners, power, bench, rtl, ir, coverage, macros, exceptions, constrained, clocks and sdc.
+The run was stopped after 1 h 42 min, before mutants, the deck, levels and goals reported. Every other group
+that reported passed: lock, size, structure, placement, design, equiv, crossings, grid, lvs, electrical,
+parasitics, corners, power, bench, rtl, ir, coverage, macros, exceptions, constrained, clocks, sdc, routing and
+gatesim (24 of 24).
 
 The buffer put back on ``elem_slot`` took the few picoseconds that the element head registers' port path had
 in hand. The ECO repairs setup on the extraction it reads, but that session reads the ports about 6 ps better

@@ -514,7 +514,7 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - passed
      -
      -
-     - SIGNOFF FAIL: slack 38 of 39 (the other 22 groups that reported passed)
+     - SIGNOFF FAIL: slack 38 of 39 (the other 24 groups that reported passed; stopped before mutants, deck, levels, goals)
      - rev2-layout
    * - revision 2, second ECO round
      - top
