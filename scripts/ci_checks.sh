@@ -19,15 +19,11 @@ step() {
   fi
 }
 
-# RTL, bench and proofs; they read no layout, so they run beside the layout lane. The sign-off groups take
-# 6 cores and the flow 8, to keep within the machine's 15
+# RTL, bench and proofs; they read no layout, so they run beside the two layout lanes. The sign-off groups take
+# 6 cores here and 4 at the end of the layout lanes, and each flow 4, to keep within the machine's 15
 function_lane() {
   step function-tile signoff run signoff/catshark_tile.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_tile
   step function-top signoff run signoff/catshark.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_top
-  step function-rev2 signoff run signoff/catshark_rev2.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_rev2
-  step coverage-tile signoff run signoff/catshark_tile.toml --only coverage -j 6 --out build/signoff/ci_coverage_tile
-  step coverage-top signoff run signoff/catshark.toml --only coverage -j 6 --out build/signoff/ci_coverage_top
-  step coverage-rev2 signoff run signoff/catshark_rev2.toml --only coverage -j 6 --out build/signoff/ci_coverage_rev2
   step eco-bench make eco-bench
   step eco-bench-old make eco-bench-old
   step eco-formal make eco-formal
@@ -38,8 +34,6 @@ function_lane() {
   step formal make formal
   step k4-function-tile signoff run signoff/catshark_k4_tile.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_k4_tile
   step k4-function-top signoff run signoff/catshark_k4.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_k4
-  step k4-coverage-tile signoff run signoff/catshark_k4_tile.toml --only coverage -j 6 --out build/signoff/ci_coverage_k4_tile
-  step k4-coverage-top signoff run signoff/catshark_k4.toml --only coverage -j 6 --out build/signoff/ci_coverage_k4
   step k4-formal make k4-formal
   step k4-pair-bench make k4-pair-bench
   echo "lane done"
@@ -55,6 +49,11 @@ derivative_lane() {
   step k4-top-early make k4-early
   step k4-top-route make k4-route
   step k4-top-equiv-layout make k4-top-equiv-layout K4_LAYOUT_STAGE=route
+
+  # groups that read no layout, here rather than in the function lane, which is the longest
+  step function-rev2 signoff run signoff/catshark_rev2.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function_rev2
+  step k4-coverage-tile signoff run signoff/catshark_k4_tile.toml --only coverage -j 4 --out build/signoff/ci_coverage_k4_tile
+  step k4-coverage-top signoff run signoff/catshark_k4.toml --only coverage -j 4 --out build/signoff/ci_coverage_k4
   echo "lane done"
 }
 
@@ -89,6 +88,11 @@ layout_lane() {
   step equiv-tile make equiv-tile
   step equiv-rev2 make equiv-rev2
   step equiv-rev2-layout make equiv-rev2-layout
+
+  # groups that read no layout, here rather than in the function lane
+  step coverage-tile signoff run signoff/catshark_tile.toml --only coverage -j 4 --out build/signoff/ci_coverage_tile
+  step coverage-top signoff run signoff/catshark.toml --only coverage -j 4 --out build/signoff/ci_coverage_top
+  step coverage-rev2 signoff run signoff/catshark_rev2.toml --only coverage -j 4 --out build/signoff/ci_coverage_rev2
   echo "lane done"
 }
 
