@@ -159,5 +159,34 @@ sign-off extraction of this layout (``eco1`` in the flow of commit 1b65416) repa
      - +9.62 ps, 39 of 39 items
      - +8.51 ps at FF; electrical 13 of 13
 
-The trial ran outside make, on the one-round layout, with the settings that the flow's second round now uses. The
-whole sign-off run on the two-round layout has not been made.
+The trial ran outside make, on the one-round layout, with the settings that the flow's second round now uses.
+
+Two-round layout
+----------------
+
+``make rev2`` (files of commit ffe3af9) then made both rounds in the flow from the routed database. The first
+round's ``eco1.def`` has the SHA-256 of the one-round layout above (``dc238b1f...``), and the second round's
+``final.def`` that of the trial (``762a75ac...``). The whole sign-off run on it (``signoff run
+signoff/catshark_rev2.toml --record -j 8``, 1 h 30 min) passed every check:
+
+::
+
+   PASS  slack        39 of 39 items passed, 1186 s
+   PASS  electrical   13 of 13 items passed, 1181 s
+   PASS  gatesim      24 of 24 items passed, 2648 s
+   PASS  ir           2 of 2 items passed, 2830 s      (VDD 1.17%, VSS 1.41%)
+   PASS  mutants      2 of 2 items passed, 4408 s      (28 of 30, control 19 of 20)
+   PASS  drc          3 of 3 items passed, 5406 s      (292 of the die's 1458 windows)
+   figures: synth_cells=72507 cell_area_um2=17644 wire_length_um=1.2229e+06 power_mw=308.72
+            setup_slack_ns=0.00962 hold_slack_ns=0.00851 timed_endpoints=94002
+   SIGNOFF PASS catshark_rev2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Coverage is 99.4% of lines and 98.7% of branches. The mutant survivors are those of 1.0 (the two clock-gate
+enables and the pending slot). Its 16 figures are the ``catshark_rev2`` rows of ``runs/signoff.csv``.
+
+The project's own checks on this layout: the abutment check and the deck across the seam on its GDS pass, the
+final routed netlist is EQUIVALENT to revision 2's RTL (``make equiv-rev2-layout``), and the hand-off SDC
+checks pass in both modes at SS, TT and FF. Floorplan, Vt and chain pins, scan shift through all 9 chains and
+the four-state check read the placed database and the synthesized netlist, which the second round does not
+change, and passed on them before.
+

@@ -526,6 +526,16 @@ wires; hold is at the fast corner (FF). All runs use the working tree on top of 
      - 0 router violations
      - 65 resized, 41 hold buffers, 321 nets routed again
      - rev2-layout
+   * - revision 2 sign-off, two-round layout (``make rev2``)
+     - top
+     - whole sign-off run with ``--record``
+     - +9.62 ps
+     - 0
+     - +8.51 ps (FF)
+     -
+     - 0 (deck, 3 of 3)
+     - SIGNOFF PASS, 29 checks; 308.7 mW at TT
+     - rev2-layout
    * - derivative top with the register repair
      - ``catshark_k4``
      - routed, two ECO rounds, GDS
@@ -561,7 +571,8 @@ The release runs use a clean clone of commit 37e2747 (the earlier ones, and the 
 The revision 2 runs use the files of commits c5e07f0 to e644dc7, and release 1.1's a clean clone of commit
 1c7b7d7 (the earlier attempts, of e644dc7).
 Revision 2's layout runs use the files of commits 84c750c to 14198b1 (run 3, its route and its ECOs; the ECO
-with the port buffer the flow of commit ffc8a32). The derivative top with the register repair uses the
+with the port buffer the flow of commit ffc8a32). Its two-round layout and whole sign-off run use the files of commit
+ffe3af9. The derivative top with the register repair uses the
 files of commit 84c750c.
 The derivative's runs use the files of commits 9176bcd to 1fc234f: the tile's sign-off run those of e87ed17,
 the top's placement trials those of a7b657e to 185dd3e, its route, ECO and sign-off run the flow of 1fc234f

@@ -61,6 +61,22 @@ catshark_k4_tile,setup_slack_ns,0.012622
 catshark_k4_tile,synth_cells,30545
 catshark_k4_tile,timed_endpoints,18903
 catshark_k4_tile,wire_length_um,154630
+catshark_rev2,bench_cycles_per_element,16
+catshark_rev2,bench_slices,2
+catshark_rev2,cell_area_um2,17643.5
+catshark_rev2,core_area_um2,142319
+catshark_rev2,cycles_per_element_times_slices,32
+catshark_rev2,die_area_um2,145800
+catshark_rev2,excepted_endpoints,34800
+catshark_rev2,exceptions,14
+catshark_rev2,hold_slack_ns,0.00851
+catshark_rev2,max_delays_ns,5.67817
+catshark_rev2,period_ns,0.67817
+catshark_rev2,power_mw,308.717
+catshark_rev2,setup_slack_ns,0.00962
+catshark_rev2,synth_cells,72507
+catshark_rev2,timed_endpoints,94002
+catshark_rev2,wire_length_um,1.22288e+06
 catshark_tile,bench_cycles_per_element,16
 catshark_tile,bench_slices,2
 catshark_tile,cell_area_um2,3002.98
