@@ -200,3 +200,27 @@ EQUIVALENT). No input port lost its buffer. The whole sign-off run (``signoff ru
    PASS  slack        39 of 39, gatesim 24 of 24, clocks 16 of 16, mutants 2 of 2, drc 3 of 3, levels, goals
    figures: setup_slack_ns=0.010858 hold_slack_ns=0.00892 power_mw=424.16 die_area_um2=2.0855e+05
    SIGNOFF PASS catshark_k4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own timing checks then ran on the sign-off run's netlist and extraction of this layout
+(``make k4-top-timing``) and passed. The ECO stage's script had changed since this layout was made, in steps
+that apply only to revision 2 (the spare cells and the port buffer), so both ECO rounds were run again with the
+script of commit ffe3af9: ``eco1.def`` and ``final.def`` came out with the same SHA-256 as before
+(``a93f6f10...`` and ``9cb35fb0...``), and the hand-off set was rebuilt from them (``make handoff-k4``, 16
+files, the hand-off SDC checks passing in both modes at SS, TT and FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, ``func``
+     - setup +11.31 ps at SS (``u_front_end.u_order_a.u_m3``), hold +8.92 ps at FF, no end below zero
+   * - flat timing, ``shift``
+     - ``scan_en`` setup +2,005 ps at SS, hold +107.7 ps at FF; hold +8.92 ps at FF
+   * - insertion and skew at SS
+     - ``core_clk`` 573.94 ps, skew 62.7 ps; tile pins 319.1 to 323.1 ps, inside a tile at most 213.7 ps;
+       the top's own flip-flops 511.2 to 573.9 ps; ``reg_clk`` 408.9 ps, skew 5.8 ps
+   * - block views against the netlist
+     - worst 7.86 ps at SS (``elem_ready`` output), 5.84 ps at TT, 4.12 ps at FF
+   * - chain hop between two instances
+     - setup +2,890 ps, hold +227.6 ps
