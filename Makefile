@@ -151,8 +151,8 @@ test:
 .PHONY: test tools-check
 
 # every level from a clean checkout to GDS, then the sign-off command, the hand-off set and the project's own
-# checks, release 1.0 first and then revision 2's ECO on its database; each sign-off run takes SIGNOFF_JOBS
-# cores, so that other runs can share the machine
+# checks: release 1.0 first, then revision 2's top on 1.0's tile, then the derivative; each sign-off run takes
+# SIGNOFF_JOBS cores, so that other runs can share the machine
 SIGNOFF_JOBS ?= 8
 signoff: tile-route tile-gds tile-views top-route top-gds
 	signoff run signoff/catshark_tile.toml -j $(SIGNOFF_JOBS)
@@ -160,6 +160,7 @@ signoff: tile-route tile-gds tile-views top-route top-gds
 	$(MAKE) handoff
 	$(MAKE) -k own-checks
 	$(MAKE) signoff-rev2
+	$(MAKE) signoff-k4
 
 # proofs of the RTL that the bench can't give, with SymbiYosys: the reorder buffer's pending-slot mutant is
 # equivalent, and collect grants a waiting tile after at most 15 grants to others; each script also runs its

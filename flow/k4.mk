@@ -273,3 +273,12 @@ $(K4_HANDOFF_SET)/manifest.tsv: $(K4)/handoff_copied scripts/handoff_manifest.py
 	$(MAKE) k4-handoff-check
 	$(PYTHON) scripts/handoff_manifest.py --folder $(K4_HANDOFF_SET) --commit "$(HANDOFF_COMMIT)" \
 	  $(foreach entry,$(K4_HANDOFF_ENTRIES),--file $(subst :, ,$(entry)))
+
+# the derivative from its RTL: both levels to GDS with views, both sign-off runs, the hand-off set and the own
+# checks; the top's levels check reads the tile's run, so the tile signs off first
+.PHONY: signoff-k4
+signoff-k4: k4-tile k4-gds k4-views
+	signoff run signoff/catshark_k4_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/catshark_k4.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) handoff-k4
+	$(MAKE) -k own-checks-k4
