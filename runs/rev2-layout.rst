@@ -188,5 +188,24 @@ The project's own checks on this layout: the abutment check and the deck across 
 final routed netlist is EQUIVALENT to revision 2's RTL (``make equiv-rev2-layout``), and the hand-off SDC
 checks pass in both modes at SS, TT and FF. Floorplan, Vt and chain pins, scan shift through all 9 chains and
 the four-state check read the placed database and the synthesized netlist, which the second round does not
-change, and passed on them before.
+change, and passed on them before. The bench runs, proofs and synthesized-netlist proof of revision 2's RTL
+passed in CI at the landing of commit 444b062. The timing checks ran on the sign-off run's netlist and
+extraction (``make flat-timing clock-check-top model-check-top`` with revision 2's variables, as
+``make own-checks-rev2`` gives them) and passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, ``func``
+     - setup +10.3 ps at SS, hold +8.51 ps at FF, no end below zero
+   * - flat timing, ``shift``
+     - ``scan_en`` setup +1,275 ps at SS, hold +83.0 ps at FF; hold +8.51 ps at FF
+   * - insertion and skew at SS
+     - ``core_clk`` 528.3 ps, skew 35.1 ps, inside a tile at most 177.6 ps; ``reg_clk`` 336.0 ps, skew 10.7 ps
+   * - block views against the netlist
+     - worst 9.19 ps at SS (``chan_valid`` setup), 6.20 ps at TT, 4.79 ps at FF
+
+The views' margin at SS is 0.81 ps under the 10 ps bar, against 0.4 ps for 1.0's views (9.6 ps).
 
