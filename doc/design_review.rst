@@ -372,7 +372,8 @@ RTL patch. A reading of release 1.0 gave the last two rows.
        values travel with the element (``eco/rtl_accept.patch``; interface, section "Registers")
      - four sections of the bench's ``lte2cw`` run, which fail on the RTL before the repair (Catshark-MLD
        testbench, section "Registers taken at acceptance")
-     - repaired in the RTL; revision 2's layout not yet signed off
+     - closed: revision 2's layout and ``catshark_k4``'s top said SIGNOFF PASS with the repair (records
+       Revision 2 layout and Derivative top clock tree and routing)
    * - F9
      - medium
      - The README's weaknesses left out that the top meets timing with 31,378 placement repair cells on its

@@ -346,8 +346,9 @@ Revision 2 layout
 Revision 2 (Catshark-MLD specification, section "Revision 2") is laid out by the top's own flow from its
 patched RTL, with 1.0's floorplan, pins, scripts and tile (``make rev2`` into ``build/catshark_rev2``). Its
 element metadata carries the two layer scales from the element input to the LLR unit, so the top holds
-17,189 registers against 1.0's 14,991 at synthesis. The ECO after routing repairs setup as well as hold on
-the sign-off extraction, with 10 ps in hand, and adds 1,105 spare cells in 85 clusters with a tie cell each
+17,189 registers against 1.0's 14,991 at synthesis. Two ECO rounds after routing repair setup as well as
+hold, with 10 ps in hand, the first on the sign-off extraction of the routed database and the second on that
+of the first round's layout. The first also adds 1,105 spare cells in 85 clusters with a tie cell each
 (``flow/top_spares.tcl``), so that a later fix of the top's control logic can be made in metal alone. The
 spares stand in the logic column, the band under the SRAM columns, the channels between them and the port
 regions, about 1% of the top's own standard cells, and their inputs and clock pins are tied low.

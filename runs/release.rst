@@ -333,8 +333,9 @@ them up by the element's own tags on the acceptance edge or the edge after it an
 element (``eco/rtl_accept.patch``), and its bench checks the rule in four sections of the ``lte2cw`` run
 (``eco/tb_accept.patch``, ``eco/model_accept.patch``). The wider metadata can't be carried by an ECO on 1.0's
 routed top, so revision 2 is laid out by the top's own flow (record Revision 2 layout). Release 1.1's ECO
-scripts run at commit 618b098 and stay outside the build. The repaired revision 2 is not yet signed off and not
-released: see the README's status.
+scripts run at commit 618b098 and stay outside the build. The repaired revision 2, laid out by ``make rev2`` at
+commit ffe3af9, said SIGNOFF PASS in a whole run with ``--record`` (29 checks, setup +9.62 ps, hold +8.51 ps
+at FF, 308.7 mW at TT). It is not released: no clean-checkout run with ``--release`` has been made.
 
 Release 2.0
 -----------
@@ -345,13 +346,12 @@ of revision 2 and the even scan cut (``flow/scan.tcl``): the tile to the same fi
 top through its two ECO rounds, with scan chains of 2,360 and 2,361 flip-flops, which the project's floorplan
 check now passes. The tile's whole sign-off run with ``--record`` said SIGNOFF PASS (27 checks), and the top's
 whole run with ``--record`` said SIGNOFF PASS with 29 checks (lock, design, size, structure, placement, equiv, bench, lvs, grid, crossings, power, parasitics, electrical, slack (39 of 39), corners, coverage, macros, rtl, ir, gatesim (24 of 24), routing, exceptions, constrained, clocks (16 of 16), sdc and mutants; setup +10.9 ps, hold +8.9 ps at FF) (record Derivative top clock tree and routing, section "Layout with the register repair"). Still open
-for the release:
-
-* the release run, which must build both derivative levels from RTL in a clean checkout and run both
-  configurations with ``--release``, the project's own checks and the hand-off set there;
-* the top's own timing checks (flat timing at FF and in shift mode, the clock and views checks, the chain hop)
-  on this layout. Its layout checks (floorplan, Vt, chain pins, abutment, seam deck), scan shift of all 9
-  chains, the four-state check and the proof of its final routed netlist (EQUIVALENT) passed.
+for the release is the release run, which must build both derivative levels from RTL in a clean checkout
+(``make signoff-k4``) and run both configurations with ``--release``, the project's own checks and the
+hand-off set there. On the working build the top's own checks all pass: layout checks (floorplan, Vt, chain
+pins, abutment, seam deck), scan shift of all 9 chains, the four-state check, the proof of its final routed
+netlist (EQUIVALENT), flat timing in both modes at SS and FF, insertion and skew, the views at SS, TT and FF,
+the chain hop and the hand-off SDC checks (same record, files of commit ffe3af9).
 
 The derivative's flow shares release 1.0's scripts, which now take the level names and the derivative's
 steps from the environment, with release 1.0's names and steps by default. A clean checkout of commit 2698d23
