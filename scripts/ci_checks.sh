@@ -20,7 +20,7 @@ step() {
 }
 
 # RTL, bench and proofs; they read no layout, so they run beside the two layout lanes. The sign-off groups take
-# 6 cores here and 4 at the end of the layout lanes, and each flow 4, to keep within the machine's 15
+# 6 cores here and 4 at the end of the derivative's lane, and each flow 4, to keep within the machine's 15
 function_lane() {
   step function-tile signoff run signoff/catshark_tile.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_tile
   step function-top signoff run signoff/catshark.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_top
@@ -36,6 +36,9 @@ function_lane() {
   step k4-function-top signoff run signoff/catshark_k4.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_k4
   step k4-formal make k4-formal
   step k4-pair-bench make k4-pair-bench
+  step coverage-tile signoff run signoff/catshark_tile.toml --only coverage -j 6 --out build/signoff/ci_coverage_tile
+  step coverage-top signoff run signoff/catshark.toml --only coverage -j 6 --out build/signoff/ci_coverage_top
+  step coverage-rev2 signoff run signoff/catshark_rev2.toml --only coverage -j 6 --out build/signoff/ci_coverage_rev2
   echo "lane done"
 }
 
@@ -50,7 +53,7 @@ derivative_lane() {
   step k4-top-route make k4-route
   step k4-top-equiv-layout make k4-top-equiv-layout K4_LAYOUT_STAGE=route
 
-  # groups that read no layout, here rather than in the function lane, which is the longest
+  # groups that read no layout, here to shorten the function lane
   step function-rev2 signoff run signoff/catshark_rev2.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function_rev2
   step k4-coverage-tile signoff run signoff/catshark_k4_tile.toml --only coverage -j 4 --out build/signoff/ci_coverage_k4_tile
   step k4-coverage-top signoff run signoff/catshark_k4.toml --only coverage -j 4 --out build/signoff/ci_coverage_k4
@@ -88,11 +91,6 @@ layout_lane() {
   step equiv-tile make equiv-tile
   step equiv-rev2 make equiv-rev2
   step equiv-rev2-layout make equiv-rev2-layout
-
-  # groups that read no layout, here rather than in the function lane
-  step coverage-tile signoff run signoff/catshark_tile.toml --only coverage -j 4 --out build/signoff/ci_coverage_tile
-  step coverage-top signoff run signoff/catshark.toml --only coverage -j 4 --out build/signoff/ci_coverage_top
-  step coverage-rev2 signoff run signoff/catshark_rev2.toml --only coverage -j 4 --out build/signoff/ci_coverage_rev2
   echo "lane done"
 }
 
