@@ -446,12 +446,11 @@ which is not released.
        element input stage. The interface states this, and no case exercises it (Design review, row V2).
      - none
      - Design review, section "Revision 2 review"
-   * - Revision 2: the deck samples windows on each run, and revision 2's layout has had one whole run. Release
-       1.1's ECO layout had more seeds.
-     - 292 of the block's 1,458 windows checked on revision 2's layout; on 1.1's ECO layout 193 of the 205
-       changed windows and 655 of 1,458 over the whole run and seeds 2 to 8
-     - record Revision 2 layout, section "Two-round layout"; record Deck windows over several seeds, section
-       "ECO layout of revision 2"
+   * - Revision 2: the deck samples windows on each run, and revision 2's layout has had one whole run and one
+       further seed. Release 1.1's ECO layout had more seeds.
+     - 378 of the block's 1,458 windows checked on revision 2's layout over the whole run and seed 2; on
+       1.1's ECO layout 193 of the 205 changed windows and 655 of 1,458 over the whole run and seeds 2 to 8
+     - record Deck windows over several seeds, sections "Layout of revision 2" and "ECO layout of revision 2"
    * - The bench's ``mixed`` case (and the ``full`` and ``chain`` cases) send elements whose two layers carry
        different modulations on a carrier with one codeword, which the interface does not allow (Catshark-MLD
        interface, section "Modulation codes"). The block and the model both detect each layer with its own

@@ -226,3 +226,13 @@ marks of the map below (``#`` changed and checked, ``+`` checked only, north at 
    ...+++++.+......++######.#o.#.######.......+........++
    +........+.+.....+++++++..++#.##+#+++........+....+.+.
    +.+..+.+.+++.++.++++++++++##++++++++..+..++.+.........
+
+Layout of revision 2
+--------------------
+
+Revision 2 is now laid out by the top's own flow (record Revision 2 layout), so every window of its layout is
+new. Its whole sign-off run covered 289 of the 1,458 windows. Seed 2 ran alone with ``-j 3``
+(``signoff run signoff/catshark_rev2.toml --only drc --seed 2 -j 3 --out build/signoff/rev2_drc_seed2``, 2 h
+36 min beside CI and other runs) and passed with no marker outside the rules that stock blocks break, which
+brings the windows covered to 378 of 1,458 (25.9%), as ``scripts/drc_windows.py`` counted them. Seeds 3 and
+4 were stopped unfinished at about half of their windows, to leave the machine to CI, and are not counted.
